@@ -25,9 +25,14 @@ foreach inst [$block getInsts] {
 
 # The builder's dummy loads stop it (CTS-0118, no physical master for CKINVDCx10), so it places
 # none. Its obstruction avoidance pushed the gated branches' buffers up to 55 um from their
-# registers, so buffers are legalized out of the SRAMs and channels afterwards instead.
+# registers, so buffers are legalized out of the SRAMs and channels afterwards instead. Its
+# double-spacing rule on the 80 upper nets of the trees made global routing take some of them
+# far round on the two clock layers (run G5: one lane's level-0 net had 276 um of route, and
+# gated registers were clocked up to 80 ps late at the fast corner); without the rule, on the
+# same tree, every lane's latest register came at 175 to 189 ps, so the trees have none.
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware \
+  -apply_ndr none
 
 # The clock pin would drive the long wire down to the root buffers with a slow edge, so a
 # buffer halfway between the pin and the roots takes over.
@@ -49,6 +54,17 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk -buffer_name clkbuf_pin 
 
 # An ICGx1 is too weak for the wire to the first buffer of its branch, which stands among the
 # gated registers, so that buffer moves beside the gate and drives the wire itself.
+# The builder moves each lane's gate to the root of its branch, near the centre of its
+# registers' bounding box, which lies among the SRAM columns. Their blockage of M1-M4 made global routing take the branch's first
+# wires round the columns (at run G2, 298 um of route for an 85 um net, up to 80 ps late at the
+# fast corner), so the gate and that buffer stand below the SRAM rows instead.
+set sram_base ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set base [[$inst getBBox] yMin]
+  if {$sram_base eq "" || $base < $sram_base} { set sram_base $base }
+}
+set gate_limit [expr {$sram_base - [ord::microns_to_dbu 4.0]}]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set loads {}
@@ -57,12 +73,52 @@ foreach inst [$block getInsts] {
   }
   if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} continue
   lassign [$inst getLocation] x y
+  set y [expr {min($y, $gate_limit)}]
+  $inst setLocation $x $y
   [lindex $loads 0] setLocation $x $y
 }
 
+# The branch's next buffers, which feed the registers west of the SRAM columns, stood at the
+# mouth of the logger banks' pin channel for all 20 lanes, and global routing sent some of their
+# wires 250 um round (run G4: lane 8's level-0 net 333 um of route, lane 18's 93 um). Every
+# buffer of a gated branch that drives buffers rather than registers also stands below the
+# SRAM rows, so that those wires run in the open rows and rise into the pockets on M5.
+proc lower_branch {net limit} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    set drives_buffers 0
+    foreach load [$out getITerms] {
+      if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} { set drives_buffers 1 }
+    }
+    if {!$drives_buffers} continue
+    lassign [$inst getLocation] x y
+    if {$y > $limit} { $inst setLocation $x $limit }
+    lower_branch $out $limit
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  lower_branch [[$inst findITerm GCLK] getNet] $gate_limit
+}
+
 # SRAM clocks join the register tree. Each SRAM gets a leaf buffer of its own beside its clock
-# pin, fed from the net that feeds the nearest leaf buffer, so that it is clocked with the
-# registers around it.
+# pin, fed from the net that feeds the nearest leaf buffer of the ungated tree, so that it is
+# clocked with the registers around it. A leaf behind a lane's clock gate would stop the SRAM's
+# clock whenever that lane is idle (run G2 hung a logger bank on lane 11's branch).
+proc ungated {net} {
+  foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "clk"}] }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master]} { return 0 }
+    return [ungated [[$driver findITerm A] getNet]]
+  }
+  return 0
+}
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -72,7 +128,7 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr flops }
   }
-  if {$driver ne "" && $flops && [string match BUF* [[$driver getMaster] getName]]} { lappend leaves $driver }
+  if {$driver ne "" && $flops && [string match BUF* [[$driver getMaster] getName]] && [ungated $net]} { lappend leaves $driver }
 }
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
@@ -98,6 +154,9 @@ foreach pin $sram_clocks {
   $buffer setPlacementStatus PLACED
   puts "[[$pin getInst] getName] clocked from [$feed getName], beside [$nearest getName]"
   incr index
+}
+foreach pin $sram_clocks {
+  if {![ungated [$pin getNet]]} { error "[[$pin getInst] getName] is clocked through a clock gate" }
 }
 global_connect
 detailed_placement

@@ -42,18 +42,23 @@ check_constraints
 estimate_parasitics -global_routing
 set before_repair [timing_line "global route"]
 set cells [llength [$block getInsts]]
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin 5
+# Legalizing and routing the repair's cells again moves some wires: at run G3 one input's
+# repeater then drove a longer wire with 384 ps of slew and missed setup by 68 ps. So both
+# repairs run twice, the second time on the rerouted wires.
+foreach round {1 2} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100 -setup_margin 5
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/10_congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
 set repair_cells [expr {[llength [$block getInsts]] - $cells}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/10_congestion_repair.rpt
 check_placement -verbose
-estimate_parasitics -global_routing
 set after_repair [timing_line "global route repaired"]
 set summary [open $report_dir/10_summary.txt w]
 puts $summary $before_repair
@@ -62,12 +67,13 @@ close $summary
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout input_pins} -digits 1 > $report_dir/10_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout input_pins} -digits 1 > $report_dir/10_hold_paths.txt
 
-# Detailed routing takes most of an hour, so it starts only from setup that is nearly met. Hold
-# is left to the routed database: global routing takes the gated branches of the tree around the
-# SRAM columns, up to 125 ps late at the fast corner, and hold repair on its parasitics added
-# about 100 buffers in 30 minutes against 1,925 endpoints.
+# Detailed routing takes most of an hour, so it starts only from setup that is nearly met, and a
+# database that misses is kept under another name for diagnosis. Hold is left to the routed
+# database (eco.tcl): hold repair on global-route parasitics added about 100 buffers in 30
+# minutes at run G2.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 if {$setup_slack < -20} {
+  write_db $build_dir/10_global_route_rejected.odb
   error [format "setup after global route is too far off for detailed routing: %.1f ps" $setup_slack]
 }
 write_db $build_dir/10_global_route.odb
