@@ -65,19 +65,24 @@ $(PORT_BUILD)/8_detail_place.odb: $(call PORT_SUM,$(PORT_BUILD)/7_scan_stitch.od
 $(PORT_BUILD)/9_cts.odb: $(call PORT_SUM,$(PORT_BUILD)/8_detail_place.odb $(PORT_FLOW)/cts.tcl $(PORT_FLOW)/two_corners.tcl) $(PORT_SESSION)
 	$(call port_stage,cts)
 
-# global routing with repair on its parasitics, then detailed routing and filler cells
+# global routing with repair on its parasitics, then detailed routing
 $(PORT_BUILD)/10_global_route.odb: $(call PORT_SUM,$(PORT_BUILD)/9_cts.odb $(PORT_FLOW)/global_route.tcl \
   $(PORT_FLOW)/two_corners.tcl) $(PORT_SESSION)
 	$(call port_stage,global_route)
 
-$(PORT_BUILD)/10_route.odb: $(call PORT_SUM,$(PORT_BUILD)/10_global_route.odb $(PORT_FLOW)/route.tcl \
+$(PORT_BUILD)/10_detail_route.odb: $(call PORT_SUM,$(PORT_BUILD)/10_global_route.odb $(PORT_FLOW)/route.tcl \
   $(PORT_FLOW)/two_corners.tcl) $(PORT_SESSION)
 	$(call port_stage,route)
+
+# setup and hold repair on the extracted routed database, detailed routing again, filler cells
+$(PORT_BUILD)/11_eco.odb: $(call PORT_SUM,$(PORT_BUILD)/10_detail_route.odb $(PORT_FLOW)/eco.tcl \
+  $(PORT_FLOW)/two_corners.tcl) $(PORT_SESSION)
+	$(call port_stage,eco)
 
 # Final database, DEF, GDS and SPEF, written together. The database comes before the stream and
 # the extraction, which can still fail, so a failed run removes all four.
 PORT_FINAL := $(addprefix $(PORT_BUILD)/final.,odb def gds spef)
-$(PORT_FINAL) &: $(call PORT_SUM,$(PORT_BUILD)/10_route.odb $(PORT_FLOW)/final.tcl $(PORT_FLOW)/two_corners.tcl) $(PORT_SESSION)
+$(PORT_FINAL) &: $(call PORT_SUM,$(PORT_BUILD)/11_eco.odb $(PORT_FLOW)/final.tcl $(PORT_FLOW)/two_corners.tcl) $(PORT_SESSION)
 	@mkdir -p $(PORT_BUILD)/logs
 	rm -f $(PORT_FINAL)
 	PORT_BUILD=$(PORT_BUILD) $(OPENROAD) -no_init -exit $(PORT_FLOW)/final.tcl > $(PORT_BUILD)/logs/final.log 2>&1 \
@@ -141,7 +146,7 @@ $(PORT_BUILD)/reports/8_congestion.rpt: $(call PORT_SUM,$(PORT_BUILD)/8_detail_p
 	touch $@
 
 .PHONY: port-synth port-floorplan port-tap port-pdn port-scan-swap port-global-place port-scan-stitch port-place port-cts port-early
-.PHONY: port-global-route port-route port-final
+.PHONY: port-global-route port-route port-eco port-final
 .PHONY: port-views port-placed-views port-picture port-congestion
 port-synth: $(PORT_BUILD)/synth.v
 port-floorplan: $(PORT_BUILD)/2_floorplan.odb
@@ -153,7 +158,8 @@ port-scan-stitch: $(PORT_BUILD)/7_scan_stitch.odb
 port-place: $(PORT_BUILD)/8_detail_place.odb
 port-cts: $(PORT_BUILD)/9_cts.odb
 port-global-route: $(PORT_BUILD)/10_global_route.odb
-port-route: $(PORT_BUILD)/10_route.odb
+port-route: $(PORT_BUILD)/10_detail_route.odb
+port-eco: $(PORT_BUILD)/11_eco.odb
 port-final: $(PORT_FINAL)
 port-views: $(addprefix $(PORT_VIEWS_FINAL)/,amt_port.lef final.gds amt_port.spef amt_port.sdc amt_port_slow.lib amt_port_typ.lib amt_port_fast.lib)
 port-placed-views: $(addprefix $(PORT_VIEWS_PLACED)/,amt_port.lef amt_port_slow.lib amt_port_typ.lib amt_port_fast.lib)

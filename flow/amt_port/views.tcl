@@ -16,6 +16,17 @@ if {$::env(PORT_VIEW_SPEF) ne ""} {
 }
 check_constraints
 
+# The mean clock arrival of the registers, from which the port budgets count, beside the view:
+# the Liberty model states only the earliest and latest clock tree paths, and the top matches its
+# own registers to this mean. A placed view has no tree and no such file.
+if {$::env(PORT_VIEW_SPEF) ne ""} {
+  lassign [::clock_arrival::measure clk] name pins means
+  if {[dict size $means] != 1} { error "clk has no mean register arrival at this corner" }
+  set channel [open $::env(PORT_VIEW_DIR)/amt_port_$::env(PORT_VIEW).insertion w]
+  puts $channel [format "%.2f" [sta::time_sta_ui [lindex [dict values $means] 0]]]
+  close $channel
+}
+
 # write_timing_model would count a source latency into the model
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name amt_port_$::env(PORT_VIEW) -cell_name amt_port \
