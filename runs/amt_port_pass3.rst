@@ -120,3 +120,84 @@ the west pocket, so its net crosses the logger and histogram columns and took
 SRAM rows, as is done for the gated branches, is the next change to the tree
 stage; it was not made in this pass, and the misses are left to hold repair
 on the routed database.
+
+Detailed route
+--------------
+
+R3 was the detailed route of G2 (on a database with the SRAM clock fault, so
+used only to try the later stages). R4 is the detailed route of G6. Both used
+6 threads; R4 ran nearly alone and took 30 minutes, R3 beside other runs about
+1 hour 45 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - R3 violations
+     - R4 violations
+   * - 1
+     - 23,933
+     - 23,358
+   * - 2
+     - 3,799
+     - 3,857
+   * - 3
+     - 2,868
+     - 2,826
+   * - 4
+     - 94
+     - 129
+   * - final
+     - 3
+     - 3
+
+Both ended on the same three M4 spacing faults, which the router's remaining
+iterations (about 50) did not move: in each of the three stacked SRAM pairs
+(logger banks, histogram banks 0 and 1, histogram banks 2 and 3) the upper
+SRAM's ``rd_out[0]`` pin lies 0.048 um above its base, and the wire that
+reaches it comes within spacing of the obstruction of the SRAM below, which it
+abuts. The fix is a gap between the stacked SRAMs in the floorplan, which
+means rebuilding the partition from its floorplan; it was not made in this
+pass. The route stage now writes its database with up to 10 violations, which
+then stand in sign-off's routing check, and stops on more.
+
+Rerouting only the three nets, in the same session or in a new one, did not
+work: the detailed router, run on a routed database, assigned tracks to every
+global-route guide again (its log counts 286,386 vertical wires, the whole
+partition) with the old wires still there; a trial on R3 had 256 violations
+and rising part way through its first iteration when the machine ran out of
+memory and ended it (22.6 GB, beside a second trial of 27 GB, which rerouted
+after a hold repair with only the changed nets' wires removed and had 1.6
+million violations part way through). The repair stage
+after routing (``flow/amt_port/eco.tcl``) therefore removes every signal wire
+and routes the whole partition again from the guides, with 20 iterations.
+
+Repair on the routed database
+-----------------------------
+
+Run E4 (``flow/amt_port/eco.tcl`` on R4) extracted the routed partition and
+timed it at both corners, repaired setup and then hold on the extracted wires,
+and routed the partition again from the guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R4 extracted
+     - E4 repaired (changed nets estimated)
+   * - Setup WNS at SS (ps)
+     - -10.8 (TNS -35.8)
+     - +5.4
+   * - Hold WNS at SS (ps)
+     - +7.2
+     - +19.5
+   * - Setup WNS at FF (ps)
+     - +132.3
+     - +132.3
+   * - Hold WNS at FF (ps)
+     - -23.6 (TNS -1,105)
+     - +5.1
+
+Setup repair resized 5 cells; hold repair added 266 buffers. The second
+detailed route, capped at 20 iterations, ended on the same 3 violations at the
+stacked SRAMs' pins, in 31 minutes for the whole stage.

@@ -279,3 +279,32 @@ Not checked, or open
   of sign-off were not run on this layout. The GDS holds the stand-in
   partition layout only, and the top was timed by the partition's views, not
   flat.
+
+Runs on routed partition views
+------------------------------
+
+Run T3 took the top from synthesis to GDS on the views of the trial partition
+R3 (routed and extracted, but carrying the SRAM clock fault described in the
+partition's third-pass record), to try the stages on real views before the
+partition was final. It found three faults in the top's stages, each mended
+before the top's run on the final partition views:
+
+- With the column matched to the partition's latest clock tree path (337.2 ps
+  at SS in R3's view) the column registers stood 76 ps later than the
+  partitions' registers, and the lane inputs, whose 650 ps budget counts from
+  the column's mean arrival, missed setup by 26.4 ps after the tree stage.
+  The partition's mean register arrival was 267.5 ps (SS) and 166.6 ps (FF).
+  The views stage now writes that mean beside each Liberty view
+  (``amt_port_slow.insertion`` and the others), and the top matches the
+  column to it: setup after the tree stage then read -2.0 ps, +45.4 ps after
+  global-route repair and +23.3 ps extracted, hold +5.4 ps at FF.
+- The GDS merge stopped on the partition layout's empty SRAM cell; the top's
+  final stage now allows empty ``fakeram*`` cells, as the partition's does.
+- The tie cells now stand at the east end of the north strip. The floorplan
+  check on T3's final database passes every item but the column's
+  utilization (22.8%, listed in ``signoff/pending``), keep-outs included.
+
+In T3 the column's ``clk`` registers came +34.5 ps (SS) and +31.8 ps (FF)
+from the partitions' registers once extracted, against +11.9 ps on
+global-route parasitics: the chains are trimmed at global route, and
+extraction moved the column's tree by about 20 ps against the partitions'.

@@ -56,6 +56,13 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The response chain shifts its done and alarm vectors one place at each partition, in the
+# register stage that adds the partition's own bit, so the top bit from the east falls off.
+[[allow]]
+what = "unread_input"
+names = ["rsp_in_done[7]", "rsp_in_alarm[7]"]
+reason = "each partition forwards rsp_in_done[6:0] and rsp_in_alarm[6:0] with its own bit below them; bit 7 would be a ninth partition's"
+
 # scan flops and chains come after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

@@ -136,6 +136,14 @@ $(PORT_BUILD)/reports/8_detail_place.png: $(call PORT_SUM,$(PORT_BUILD)/8_detail
 	  > $(PORT_BUILD)/logs/picture.log 2>&1 || { tail -n 30 $(PORT_BUILD)/logs/picture.log; exit 1; }
 	test -s $@
 
+# the same of the final partition, with its wires
+$(PORT_BUILD)/reports/final.png: $(call PORT_SUM,$(PORT_BUILD)/final.odb $(PORT_FLOW)/picture.tcl)
+	@mkdir -p $(PORT_BUILD)/logs $(PORT_BUILD)/reports
+	rm -f $@
+	PORT_BUILD=$(PORT_BUILD) PORT_IMAGE_DB=$(PORT_BUILD)/final.odb PORT_IMAGE=$@ xvfb-run -a $(OPENROAD) -gui -no_init -exit \
+	  $(PORT_FLOW)/picture.tcl > $(PORT_BUILD)/logs/picture_final.log 2>&1 || { tail -n 30 $(PORT_BUILD)/logs/picture_final.log; exit 1; }
+	test -s $@
+
 # global routing of the placed partition, for its overflow by layer
 $(PORT_BUILD)/reports/8_congestion.rpt: $(call PORT_SUM,$(PORT_BUILD)/8_detail_place.odb $(PORT_FLOW)/congestion.tcl) $(PORT_SESSION)
 	@mkdir -p $(PORT_BUILD)/logs $(PORT_BUILD)/reports
@@ -147,7 +155,7 @@ $(PORT_BUILD)/reports/8_congestion.rpt: $(call PORT_SUM,$(PORT_BUILD)/8_detail_p
 
 .PHONY: port-synth port-floorplan port-tap port-pdn port-scan-swap port-global-place port-scan-stitch port-place port-cts port-early
 .PHONY: port-global-route port-route port-eco port-final
-.PHONY: port-views port-placed-views port-picture port-congestion
+.PHONY: port-views port-placed-views port-picture port-final-picture port-congestion
 port-synth: $(PORT_BUILD)/synth.v
 port-floorplan: $(PORT_BUILD)/2_floorplan.odb
 port-tap: $(PORT_BUILD)/3_tap.odb
@@ -164,6 +172,7 @@ port-final: $(PORT_FINAL)
 port-views: $(addprefix $(PORT_VIEWS_FINAL)/,amt_port.lef final.gds amt_port.spef amt_port.sdc amt_port_slow.lib amt_port_typ.lib amt_port_fast.lib)
 port-placed-views: $(addprefix $(PORT_VIEWS_PLACED)/,amt_port.lef amt_port_slow.lib amt_port_typ.lib amt_port_fast.lib)
 port-picture: $(PORT_BUILD)/reports/8_detail_place.png
+port-final-picture: $(PORT_BUILD)/reports/final.png
 port-congestion: $(PORT_BUILD)/reports/8_congestion.rpt
 
 # constraints and taps of the placed partition against its sign-off configuration

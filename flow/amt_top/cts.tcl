@@ -217,8 +217,20 @@ report_worst_slack -min
 
 # constants
 # Synthesis leaves one tie cell in the column, and its net runs the length of the row to port 7's
-# unused response inputs with 366 ps of slew. Every load now gets a tie cell of its own beside it.
+# unused response inputs with 366 ps of slew. Every load now gets a tie cell of its own. The
+# loads are on port 7's east edge, whose margin has no rows, and the south strip holds port
+# buffers alone, so the tie cells stand at the east end of the north strip.
+set ties_before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}} { dict set ties_before [$inst getName] 1 }
+}
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+set north_y [expr {[[[$block findInst u_port7] getBBox] yMax] + [ord::microns_to_dbu 2.0]}]
+set east_x [expr {[[$block getDieArea] xMax] - [ord::microns_to_dbu 3.0]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ni {CORE_TIELOW CORE_TIEHIGH} || [dict exists $ties_before [$inst getName]]} continue
+  $inst setLocation $east_x $north_y
+}
 join_column
 detailed_placement
 estimate_parasitics -placement

@@ -73,25 +73,23 @@ proc partition_pins {corner} {
   return $times
 }
 
-# Inside a partition, the clock reaches its registers after the insertion of its own tree, which
-# its Liberty view states as the clock tree path of clk. We match the column to the latest of
-# them, since the partition's port registers and SRAMs sit at the late end of its tree.
+# Inside a partition, the clock reaches its registers after the insertion of its own tree. The
+# partition's views give its registers' mean arrival at each corner beside the Liberty view, which
+# states only the earliest and latest clock tree paths; the port budgets of both levels count
+# from the mean, and the port registers sit within a few ps of it. Matching the column to the
+# latest path instead (routed trial R3: 337 ps at SS against a mean of 267 ps) made the lane
+# inputs miss setup by 26 ps.
 proc partition_insertion {file} {
-  set channel [open $file]
-  set text [read $channel]
+  if {[catch {open $file} channel]} { error "the partition's views give no mean clock arrival: $channel" }
+  set text [string trim [read $channel]]
   close $channel
-  set clock_pin [string first {pin("clk")} $text]
-  set tree_path [string first max_clock_tree_path $text $clock_pin]
-  if {![regexp {time_unit\s*:\s*"1ps"} $text] || $clock_pin < 0 || $tree_path < 0
-      || ![regexp -start $tree_path {cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> insertion]} {
-    error "$file gives no clock tree path for clk in ps"
-  }
-  return $insertion
+  if {![string is double -strict $text]} { error "$file holds no arrival in ps: $text" }
+  return $text
 }
 
 proc partition_insertions {} {
-  return [dict create slow [partition_insertion $::port_views/amt_port_slow.lib] \
-    fast [partition_insertion $::port_views/amt_port_fast.lib]]
+  return [dict create slow [partition_insertion $::port_views/amt_port_slow.insertion] \
+    fast [partition_insertion $::port_views/amt_port_fast.insertion]]
 }
 
 # The column's clk registers against the mean partition clk pin plus the partition's insertion,
