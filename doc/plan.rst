@@ -419,21 +419,24 @@ utilization, and are what a limit on ``die_area_um2`` would hold each level to.
      - Die (width x height)
      - Die area
    * - ``amt_port``
-     - 8,618.8 um2 of 61,667 cells, 98.8 um2 of taps and 4,915.7 um2 of
-       SRAMs, from run G2
-     - 25,723 um2, 160.4 um square
-     - 162.5 x 162.5 um, with the 1.08 um margins of the present floorplan
-     - 26,400 um2
+     - 8,626.4 um2 of 61,866 cells, 98.8 um2 of taps and 4,915.7 um2 of
+       SRAMs, from the final database of run E4
+     - 25,738 um2, 160.4 um square
+     - 162.6 x 162.6 um, with the 1.08 um margins of the present floorplan
+     - 26,435 um2
    * - ``amt_top``
-     - 362.7 um2 of 3,169 cells and 55.9 um2 of taps, from run T2
-     - 790 um2 of the top's own area, a column 4.8 um wide over the
+     - 369.2 um2 of 3,252 cells and 55.9 um2 of taps, from the final
+       database of run T4
+     - 802 um2 of the top's own area, a column 4.8 um wide over the
        partitions' height
-     - 1,348.6 x 171.2 um, with eight 162.5 um partitions, 5.04 um channels,
+     - 1,349.4 x 171.3 um, with eight 162.6 um partitions, 5.04 um channels,
        the 3.0 um south strip and the 19-row north strip
-     - 230,900 um2
+     - 231,150 um2
 
-The present partition is 164.9 x 163.1 um (26,886 um2, 52.1% at G2) and the
-present top 1,370.7 x 172.0 um (235,750 um2). The top's column stays at 7.29
+The present partition is 164.9 x 163.1 um (26,886 um2, 52.1% in E4's final
+database) and the present top 1,369.5 x 172.0 um (235,550 um2, run T4). T4's
+cells give the same 4.8 um column as run T2's, and the top's outline moves
+with the partition's side. The top's column stays at 7.29
 um, wider than 53% gives, for the reason given above.
 
 Clock tree

@@ -176,6 +176,92 @@ and scripts the run used.
      - 3,169
      - 17.8% (column)
 
+   * - C6
+     - ``amt_port``
+     - Clock tree on P5: SRAM clocks from the ungated tree, gated branches
+       below the SRAM rows, no non-default rule
+     - ``c1563af``
+     - +11.0
+     - 0
+     - +10.0 (FF)
+     - 
+     - 
+     - 
+     - 61,233
+     - 
+   * - G6
+     - ``amt_port``
+     - Global route of C6 with two repair rounds
+     - ``c1563af``
+     - +5.3
+     - 0
+     - -29.7 (FF)
+     - 0
+     - 
+     - 
+     - 61,600
+     - 
+   * - R3
+     - ``amt_port``
+     - Detailed route of G2, trial only (G2 carries the SRAM clock fault)
+     - ``459b82d``
+     - 
+     - 
+     - 
+     - 
+     - 3
+     - 
+     - 
+     - 
+   * - R4
+     - ``amt_port``
+     - Detailed route of G6
+     - ``5f0b6f5``
+     - -10.8 (extracted)
+     - -35.8
+     - -23.6 (FF)
+     - 
+     - 3
+     - 
+     - 
+     - 
+   * - E4
+     - ``amt_port``
+     - Repair on R4's extraction, routed again, final database and views
+     - ``5f0b6f5``
+     - +2.6 (extracted)
+     - 0
+     - +2.6 (FF)
+     - 
+     - 3
+     - 8,626
+     - 61,866
+     - 
+   * - T3
+     - ``amt_top``
+     - Synthesis to GDS on views of R3, trial only
+     - ``ef78f15``
+     - +23.3 (extracted)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 
+     - 
+     - 22.8% (column)
+   * - T4
+     - ``amt_top``
+     - Synthesis to GDS on E4's views
+     - ``ef78f15``
+     - +58.6 (extracted)
+     - 0
+     - -2.3 (FF)
+     - 0
+     - 0
+     - 
+     - 
+     - 
+
 Records
 -------
 
@@ -183,7 +269,10 @@ Records
 - ``amt_port_pass2.rst``: the partition's second pass, from synthesis to
   detailed routing (P5, C2, G2, R1, R2).
 - ``amt_top_route.rst``: the top's clock trees, routing and final views
-  (T2).
+  (T2), and the runs on routed partition views (T3, T4).
+- ``amt_port_pass3.rst``: the partition's third pass, from its clock tree to
+  the final database (C6, G3 to G6, R3, R4, E4).
+- ``signoff_amt_port_s1.rst``: the partition's first complete sign-off run.
 
 - ``amt_port_cts.rst``: the partition's first clock tree (C1).
 - ``mutants.rst``: the bench's two mutant runs and the survivors.

@@ -201,3 +201,37 @@ and routed the partition again from the guides:
 Setup repair resized 5 cells; hold repair added 266 buffers. The second
 detailed route, capped at 20 iterations, ended on the same 3 violations at the
 stacked SRAMs' pins, in 31 minutes for the whole stage.
+
+Final database and sign-off
+---------------------------
+
+The final stage on E4 (``make port-views``) wrote the DEF, the GDS with the
+kit's cell layouts (the SRAM an empty cell, as the kit has no layout for it),
+the extracted SPEF and the views. On the extracted wires, each corner read
+with its own SPEF:
+
+- SS: setup +2.6 ps (TNS 0), hold +18.9 ps;
+- FF: setup +130.9 ps, hold +2.6 ps.
+
+The views' mean register clock arrival is 272.05 ps at SS, 206.34 ps at TT
+and 169.03 ps at FF. The complete sign-off run S1 on this database is in
+``signoff_amt_port_s1.rst``; its slack check passed in both modes at every
+corner. The layout picture is ``amt_port_routed.png``.
+
+One cause behind three open items
+---------------------------------
+
+The scan_en repeater with the worst slew in S1 (``wire7299``, a ``BUFx16f``
+placed at 94, 150 um in the middle pocket) drives 39 loads at about 123, 140
+um in the east pocket; its net took 40 fF of wire, since it must leave the
+pocket below the SRAM rows and come back up, and the far loads see 1.28 ns
+at SS. This is the mechanism of the late clock branches above: a net from one
+pocket between the SRAM columns to another has no way across the columns
+above their base, because the SRAMs block M1 to M4 and M5 runs north-south,
+and the placement-stage estimates, which see no detour, place repeaters and
+tree buffers as if it were straight. The three stacked SRAM pairs abut, and
+the spacing faults of the routing check sit at their joints. A gap of a few
+um between the two SRAMs of each pair, kept free of cells, would give M4 a
+crossing through each column at mid-height and remove the spacing faults
+with it. It changes the floorplan, and with it every stage of the partition;
+it was not made in this pass.

@@ -87,8 +87,8 @@ if {$copies ne {u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7}
 
 # parasitics
 if {!$no_parasitics} {
-  read_spef [need $top_out/parasitics/$corner.spef]
-  set port_spef [need $port_out/parasitics/$corner.spef]
+  read_spef [need $top_out/parasitics/$process.spef]
+  set port_spef [need $port_out/parasitics/$process.spef]
   foreach copy $copies { read_spef -path $copy $port_spef }
 
   # A driver with no load has nothing to annotate, such as an unused address bit at a port.

@@ -97,6 +97,18 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous at the pins, each released through a two-flop synchronizer on its own clock"
 
+# AXI4-Lite: the slave answers OKAY (00) or SLVERR (10) only, and its registers are 32-bit
+# words, so it reads address bits 19 to 2.
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave's responses are OKAY (2'b00) and SLVERR (2'b10), whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word with all four strobes, so the byte address bits are not decoded"
+
 # scan
 [[allow]]
 what = "latch"
