@@ -273,6 +273,8 @@ Records
 - ``amt_port_pass3.rst``: the partition's third pass, from its clock tree to
   the final database (C6, G3 to G6, R3, R4, E4).
 - ``signoff_amt_port_s1.rst``: the partition's first complete sign-off run.
+- ``signoff_m1.rst``: the one ``make signoff`` run (M1), with the partition's
+  second and the top's first complete sign-off runs and the own checks.
 
 - ``amt_port_cts.rst``: the partition's first clock tree (C1).
 - ``mutants.rst``: the bench's two mutant runs and the survivors.

@@ -111,3 +111,9 @@ gates' ``SE`` pins to don't-care after reading the SDC, since OpenSTA passes no
 rising edge through a gate whose ``SE`` is held at 1; and in the flat session
 the port budgets count from the mean arrival of all registers, not of the
 top's own as in sign-off.
+
+The sign-off command now names its extracted parasitics by corner
+(``parasitics/SS.spef`` and ``FF.spef``), and the first flat timing run on the
+final layouts stopped on the missing ``parasitics/fast.spef``, as the check is
+meant to; ``scripts/flat_timing.tcl`` now reads the corner's name (commit
+``ec15b78``). The missing-SPEF case above was tried with the old names.

@@ -12,35 +12,37 @@ through an AXI4-Lite slave. The block is eight hardened port partitions
 ![The top after placement](runs/amt_top_placed.png)
 
 The figures below are those of the runs that each row names; the run table in
-[runs/README.rst](runs/README.rst) gives each run's commit, and this README is
-current as of commit `cad1ddc`, on which the landing checks passed. The design
-is **not signed off**. The partition has been rebuilt from synthesis through
-global routing (runs P5, C2, G2) and its detailed routing was running at this
-commit; the top has been taken through its clock trees, routing and a GDS on
-views of an earlier partition clock-tree database (run T2). No complete
-`signoff run` of either level and no `make signoff` run has been made yet.
-Figures before extraction rest on estimated wires and on the typical-only SRAM
-model.
+[runs/README.rst](runs/README.rst) gives each run's commit. This README is
+current as of the commit that adds it; the landing checks passed on a clean
+checkout at `ec15b78`, and the later commits change documents and the wording
+of rows in `signoff/pending`. The design is **not signed off**. Both
+levels have been built to GDS: the partition through its clock tree, global
+and detailed routing, a repair on its extracted routed database and a second
+detailed route (runs C6, G6, R4, E4), and the top from synthesis on the
+partition's final views (T4). Each level has had a complete `signoff run`,
+and `make signoff` has run once (run M1, below); the open checks are listed
+under Open and in `signoff/pending`. Figures before extraction rest on
+estimated wires, and every figure on the typical-only SRAM model.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 1.0 GHz | partition: +14.2 ps placed, +11.7 ps after its clock tree, +5.2 ps after global route and repair; top: +14.9 ps extracted on an earlier partition's views | P5, C2, G2, T2 |
-| Hold at FF | met | partition: +10.0 ps after its clock tree, -63.0 ps at global route (open); top: +5.6 ps extracted | C2, G2, T2 |
-| Port registers, clock arrival | within 30 ps of their mean | partition: -3.5 to +11.6 ps (SS), -2.3 to +8.7 ps (FF); top: partition clock pins within 5.8 ps (SS) and 6.2 ps (FF) of each other, port skew 7.3 ps in sign-off's clocks check | C2, T2 |
+| Core clock, setup at SS | 1.0 GHz | partition: +2.6 ps extracted, sign-off slack passed; top: +58.6 ps extracted; flat across the hierarchy: +2.6 ps | E4, S1, T4, M1 |
+| Hold at FF | met | partition: +2.6 ps extracted, sign-off slack passed; top: -2.3 ps on 2 of 2,589 endpoints (scan inputs, open); flat across the hierarchy: -3.3 ps, TNS -9.4 ps (open) | E4, S1, T4, M1 |
+| Port registers, clock arrival | within 30 ps of their mean | flat across all eight partitions: 1,360 registers within 11.0 ps (SS) and 8.7 ps (FF) of their mean; top: partition clock pins within 6.5 ps (SS) and 6.7 ps (FF) | M1, T4 |
 | Sample rate | 100% | 100% | bench `workload` |
 | Lane revisit | 20 cycles | 20 cycles | bench `workload` |
 | Dropped blocks | 0 | 0 | bench `workload` |
 | Status latency | within 5 cycles | 3 cycles, every beat checked | bench, all runs |
-| Bench mutants | 85% and 70% | 96.7% and 75% | [runs/mutants.rst](runs/mutants.rst), commit `1744179` |
-| Coverage | 90% of lines and branches | 99.7% and 98.7% | `signoff --only coverage`, commit `1744179` |
-| SLVT share | at most 25% | 11.0% of partition cells | G2 |
-| Utilization, partition | 53% | 52.1% at global route | G2 |
-| Utilization, top's column | 53% | 17.8% (open) | T2 |
-| Plain channels | at most 12 um | 5.1 um | T2 |
-| Outline | about 8:1 | 1,370.7 x 172.0 um, 8.0:1 | T2 |
-| Partition layers | M1 to M5 | M1 to M5 | G2 |
-| Static IR drop | 3% | not measured yet | |
-| Partition cells | about 22,000 | 61,667 at global route (REF_DEPTH 16) | G2 |
+| Bench mutants | 85% and 70% | top: 96.7% and 75%; partition: 86.7% and 75% | M1 (each level's sign-off), [runs/mutants.rst](runs/mutants.rst) |
+| Coverage | 90% of lines and branches | top: 99.7% and 98.7%; partition: 99.7% and 98.4% | M1 |
+| SLVT share | at most 25% | 11.0% of partition cells, none in the top | E4, T4 |
+| Utilization, partition | 53% | 52.1% routed | E4 |
+| Utilization, top's column | 53% | 23.0% routed (open) | T4 |
+| Plain channels | at most 12 um | 5.06 um | T4 |
+| Outline | about 8:1 | 1,369.5 x 172.0 um, 7.96:1 | T4 |
+| Partition layers | M1 to M5 | M1 to M5 | E4 |
+| Static IR drop | 3% per rail, shared as 1% partition and 2% top | partition: passed its 1%; top: 3.45% VDD and 4.68% VSS (open) | S1, M1 |
+| Partition cells | about 22,000 | 61,866 routed (REF_DEPTH 16) | E4 |
 
 RTL freeze: the RTL is frozen at commit `1744179`. After the freeze an RTL
 change needs a reason from a report, a review or a failing test. The final
@@ -51,7 +53,7 @@ outlines that 53% utilization gives are in the design plan, "Final outlines at
 
 | Level | Picture | Record |
 | --- | --- | --- |
-| `amt_port` | [runs/amt_port_placed.png](runs/amt_port_placed.png) | [runs/amt_port_placement.rst](runs/amt_port_placement.rst), [runs/amt_port_cts.rst](runs/amt_port_cts.rst), [runs/amt_port_route.rst](runs/amt_port_route.rst), [runs/amt_port_pass2.rst](runs/amt_port_pass2.rst) |
+| `amt_port` | [runs/amt_port_placed.png](runs/amt_port_placed.png), routed E4: [runs/amt_port_routed.png](runs/amt_port_routed.png) | [runs/amt_port_placement.rst](runs/amt_port_placement.rst), [runs/amt_port_cts.rst](runs/amt_port_cts.rst), [runs/amt_port_route.rst](runs/amt_port_route.rst), [runs/amt_port_pass2.rst](runs/amt_port_pass2.rst), [runs/amt_port_pass3.rst](runs/amt_port_pass3.rst), [runs/signoff_amt_port_s1.rst](runs/signoff_amt_port_s1.rst) |
 | `amt_top` | [runs/amt_top_placed.png](runs/amt_top_placed.png), routed T2: [runs/amt_top_routed.png](runs/amt_top_routed.png), [its south-west corner](runs/amt_top_routed_west.png) | [runs/amt_top_placement.rst](runs/amt_top_placement.rst), [runs/amt_top_route.rst](runs/amt_top_route.rst) |
 
 ## Repository
@@ -101,38 +103,61 @@ simulation through every chain of both levels (`make check-scan-amt_port`,
 `check-scan-amt_top`), the four-state reset simulation (`check-reset-x`) and
 flat timing across the hierarchy with the port registers' clock arrival
 (`check-flat-timing`). It fails on any failure that `signoff/pending` does
-not list. Single stages: `make port-synth`, `port-place`, `port-cts`,
-`port-global-route`, `port-route`, `port-final`, `port-views`,
-`amt_top-place`, `amt_top-cts`, `amt_top-route`, `amt_top-final`. Each
-partition stage runs again only when the content of one of its inputs
-changes.
+not list. Its one run so far (M1, [runs/signoff_m1.rst](runs/signoff_m1.rst))
+found the partition's and the top's stages up to date and took the time given
+there for the two sign-off runs and the own checks; a rebuild from a clean
+checkout adds the partition flow (about 1 hour 45 minutes on this machine, of
+which about an hour is the two detailed routes) and the top flow (about 22
+minutes). Single stages: `make port-synth`, `port-place`, `port-cts`,
+`port-global-route`, `port-route` (detailed route), `port-eco` (repair on the
+extracted routed database and a second detailed route), `port-final`,
+`port-views`, `port-final-picture`, `amt_top-place`, `amt_top-cts`,
+`amt_top-route`, `amt_top-final`. Each partition stage runs again only when
+the content of one of its inputs changes.
 
 ## Open
 
-- `make signoff` has not been run, and no complete `signoff run` of either
-  level exists yet. The partition's detailed routing (run R2, 9 router
-  violations left after six iterations) was still running at this commit;
-  its GDS, extraction and routed views have not been made.
-- Partition hold: at global route the sampler's gated lane registers are
-  clocked up to 125 ps late at the fast corner, because global routing takes
-  their tree's upper nets around the SRAM columns (M1 to M4 blocked), and
-  1,925 endpoints miss hold by up to 63 ps. Hold repair on global-route
-  parasitics was too slow to finish, and the repair on the routed database
-  has not run.
-- The top's run T2 rests on views of an earlier partition clock-tree
-  database, and its GDS merge was tested only with a stand-in partition
-  layout. The floorplan check fails T2's keep-outs on 53 tie cells that the
-  tree stage placed in the south strip.
-- Mutants pass at 29 of 30 and 15 of 20 in control logic. The survivors and
-  their reasons are in [runs/mutants.rst](runs/mutants.rst).
+Each sign-off item below stands in `signoff/pending` with its figure.
+
+- Partition routing: 3 M4 spacing faults, one where each stacked SRAM pair
+  abuts (the upper SRAM's `rd_out[0]` pin is 0.048 um above its base). The
+  fix is a gap between the stacked SRAMs, which would also give M4 a way
+  across each SRAM column: nets between the pockets that the columns leave
+  now go round below the SRAMs, which made gated clock branches late at
+  global route (runs G2 to G5), and makes a scan_en repeater's net long
+  (below). It changes the floorplan and every stage after it, and was not
+  made in this pass ([runs/amt_port_pass3.rst](runs/amt_port_pass3.rst)).
+- Partition clocks: 66.7 ps of clock slew at TT against 60 ps at 9 of 9,440
+  clock pins, on one leaf of lane 4's gated branch.
+- Partition electrical: scan_en's repeater tree reaches 1.28 ns of slew at SS
+  on 122 pins after routing (the repair stage after routing does not repair
+  scan_en with its case analysis lifted), and `scan_out[0]` to `scan_out[4]`
+  have no port buffer.
+- Top: hold misses by 2.3 ps at FF on 2 of 2,589 endpoints (scan inputs to
+  `u_axi_slave` registers); one pin's slew is 0.324 ns against 0.32 ns; the
+  static drop is 3.45% on VDD and 4.68% on VSS against the top's 2% share of
+  the 3% per rail; the wells item of `lvs` finds 4,392 n-wells that reach no
+  tap inside the partitions' area, though the partition's own run passes the
+  item on the same layout (not yet diagnosed).
+- Top `equiv` and `rtl`: the 8 partition `scan_in` pins of port 0 differ from
+  the synthesized netlist, because stitching feeds them from the top's own
+  chain segment. `[[inserted]]` names top-level ports only, so the pending
+  row is a `tool:` row; the scan shift simulation through every chain
+  (`make check-scan-amt_top`) stands in for those pins.
+- The top's own column is at 23.0% utilization against 53%, because the top's
+  logic is about 3,250 cells with its port buffers and tree, not the 10,000
+  estimated, and a 53% column overflowed at global route.
+- `make signoff` has run once, on a build folder whose partition stages were
+  run by hand from the same scripts and given their stamps (run M1), not from
+  a clean checkout. It failed on the top's checks above, which were not yet
+  listed when it ran.
+- Mutants: survivors and their reasons are in
+  [runs/mutants.rst](runs/mutants.rst) and in each sign-off run's notes.
 - When the reference sends back to back past held leading blocks, the design
   gives more samples and fewer `OUT_OF_SPAN` counts than the bench's and the
   reference model's reading of the specification. The case is not yet
   diagnosed and is left out of the bench's `skew_sweep` run.
-- The top's own column is at 17.8% utilization against 53%, because the top's
-  logic is about 3,200 cells with its port buffers and tree, not the 10,000
-  estimated, and a 53% column overflowed at global route.
-- The partition is 61,667 cells against the estimate of 22,000; the plan
-  explains the difference.
-- The locked planned sizes (44,000 and 20,000 cells) are twice the
-  requirements' estimates; both levels pass the size check against them.
+- The partition is 61,866 cells against the estimate of 22,000; the plan
+  explains the difference. The locked planned sizes (44,000 and 20,000
+  cells) are twice the requirements' estimates; both levels pass the size
+  check against them.
