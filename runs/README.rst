@@ -176,6 +176,45 @@ and scripts the run used.
      - 3,169
      - 17.8% (column)
 
+   * - G3
+     - ``amt_port``
+     - Tree and global route on P5, SRAM clocks from the ungated tree only
+       (uncommitted step towards ``c1563af``); stopped before detailed route
+     - ``459b82d`` and a changed ``cts.tcl``
+     - -68.0
+     - -68.0
+     - -43.9 (FF)
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - G4
+     - ``amt_port``
+     - As G3, gates and first buffers moved below the SRAM rows (uncommitted
+       step); hold worse, so not routed
+     - ``459b82d`` and a changed ``cts.tcl``
+     - +5.1
+     - 0
+     - -73.6 (FF)
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - G5
+     - ``amt_port``
+     - As G4, every buffer of a gated branch that drives buffers lowered too
+       (uncommitted step); its detailed route was stopped for G6
+     - ``459b82d`` and a changed ``cts.tcl``
+     - +5.6
+     - 0
+     - -65.9 (FF)
+     - 0
+     - 
+     - 
+     - 
+     - 
    * - C6
      - ``amt_port``
      - Clock tree on P5: SRAM clocks from the ungated tree, gated branches
