@@ -88,3 +88,8 @@ max = 20
 [[goal]]
 figure = "bench_dropped_blocks"
 max = 0
+
+# outline: eight partitions at 53%, plain channels and the top's own area at 53%
+[[goal]]
+figure = "die_area_um2"
+max = 231200
