@@ -299,7 +299,11 @@ A port holds about 9,000 flops (the lane state and error counters of 20 lanes,
 15 statistics per lane, the histogram bases and overflow counters, the ring
 and the held slots), and ASAP7 has no flop with an enable, so each such
 register also costs a multiplexer. We set ``REF_DEPTH`` to 16, the depth that
-comes nearest the estimate, and corrected the planned size to 44,000 cells.
+comes nearest the estimate. At that depth the partition synthesizes to about
+60,000 cells, which is the planned size. That is 2.7 times the specification's
+estimate of 22,000 cells. The specification's limits put the partition's size
+at 44,000 cells, and their size check allows 1.5 times that (66,000
+synthesized cells).
 
 .. list-table::
    :header-rows: 1
