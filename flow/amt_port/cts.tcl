@@ -53,11 +53,11 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk -buffer_name clkbuf_pin 
   -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]]
 
 # An ICGx1 is too weak for the wire to the first buffer of its branch, which stands among the
-# gated registers, so that buffer moves beside the gate and drives the wire itself.
-# The builder moves each lane's gate to the root of its branch, near the centre of its
-# registers' bounding box, which lies among the SRAM columns. Their blockage of M1-M4 made global routing take the branch's first
-# wires round the columns (at run G2, 298 um of route for an 85 um net, up to 80 ps late at the
-# fast corner), so the gate and that buffer stand below the SRAM rows instead.
+# gated registers, so that buffer moves beside the gate and drives the wire itself. The builder
+# moves each lane's gate to the root of its branch, near the centre of its registers' bounding
+# box, which lies among the SRAM columns. Their blockage of M1-M4 made global routing take the
+# branch's first wires round the columns (at run G2, 298 um of route for an 85 um net, up to
+# 80 ps late at the fast corner), so the gate and that buffer stand below the SRAM rows instead.
 set sram_base ""
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

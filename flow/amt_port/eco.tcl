@@ -28,19 +28,8 @@ set ::clock_tree_built 1
 read_constraints $flow_dir/func.sdc
 check_constraints
 
-proc timing_line {label} {
-  set line $label
-  foreach scene {slow fast} {
-    append line [format ", %s setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" $scene \
-      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]]]
-  }
-  puts $line
-  return $line
-}
 set before [timing_line "routed"]
+set bin_address_before [bin_address_line]
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout input_pins} -digits 1 \
   > $report_dir/11_hold_paths_before.txt
 
@@ -51,10 +40,19 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 set old_cells [llength [$block getInsts]]
 set limits {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 global_route -start_incremental
+
+# scan_en's repeater tree is repaired for the shift mode's slew on the extracted wires.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set design_cells [expr {[llength [$block getInsts]] - $old_cells}]
+
+# Hold is repaired with 12 ps to spare, since flat timing in the top reads hold inside a
+# partition 4 to 6 ps worse than here, and the final routing moved it by 2.5 ps at run E4.
 repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$limits
-set setup_cells [expr {[llength [$block getInsts]] - $old_cells}]
-repair_timing -hold -hold_margin 5 {*}$limits
-set buffers [expr {[llength [$block getInsts]] - $old_cells - $setup_cells}]
+set setup_cells [expr {[llength [$block getInsts]] - $old_cells - $design_cells}]
+repair_timing -hold -hold_margin 12 {*}$limits
+set buffers [expr {[llength [$block getInsts]] - $old_cells - $design_cells - $setup_cells}]
 
 # Only new and resized cells move: every other placed cell is locked while they are legalized.
 set changed {}
@@ -75,8 +73,8 @@ set after [timing_line "repaired, with the changed nets estimated"]
 # Global routing gives the changed nets new guides. Run on the routed database with only the
 # changed nets' wires removed, the detailed router reported 1.6 million violations part way
 # through its first iteration in a trial on R3, in 27 GB, so every signal wire is removed and
-# the whole partition is routed again from the guides. 20 iterations: the 3 violations at the stacked SRAMs' pins (route.tcl) do not move
-# after the sixth.
+# the whole partition is routed again from the guides. The router stops after 20 iterations,
+# since the last violations at run E4 did not move after the sixth.
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -100,8 +98,11 @@ check_placement -verbose
 
 set summary [open $report_dir/11_eco_summary.txt w]
 puts $summary $before
-puts $summary "setup repair cells $setup_cells, hold buffers $buffers, new or resized cells [llength $changed] on [llength $touched] nets, router violations $violations"
+puts $summary $bin_address_before
+puts $summary "design repair cells $design_cells, setup repair cells $setup_cells, hold buffers $buffers"
+puts $summary "new or resized cells [llength $changed] on [llength $touched] nets, router violations $violations"
 puts $summary $after
+puts $summary [bin_address_line]
 puts $summary [format "runtime %d s" [expr {[clock seconds] - $start}]]
 close $summary
 if {$violations > 10} { error "detailed routing after the repair left $violations violations" }

@@ -46,6 +46,7 @@ foreach scene {slow fast} {
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]] \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]]
 }
+puts $summary [bin_address_line]
 close $summary
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout input_pins} -digits 1 > $report_dir/final_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout input_pins} -digits 1 > $report_dir/final_hold_paths.txt

@@ -16,8 +16,9 @@ check_constraints
 set block [ord::get_db_block]
 proc um {value} { return [ord::dbu_to_microns $value] }
 
-# Core size. Routed cell area is taken as 1.2 times the synthesized area (scan flops, the clock
-# tree and repair), taps and SRAMs are added, and the sum is 53% of the core.
+# Core size. Routed cell area is taken as 1.18 times the synthesized area (scan flops, the clock
+# tree and repair: 1.16 at run E4, whose hold margin was smaller), taps as 1.15% of it (E4), SRAMs
+# are added, and the sum is 53% of the core.
 set cells 0
 set cell_area 0.0
 set macro_area 0.0
@@ -33,25 +34,30 @@ foreach inst [$block getInsts] {
     incr cells
   }
 }
-set routed_area [expr {1.2 * $cell_area}]
-set tap_area [expr {0.004 * $routed_area}]
+set routed_area [expr {1.18 * $cell_area}]
+set tap_area [expr {0.0115 * $routed_area}]
 set core_area [expr {($routed_area + $tap_area + $macro_area) / 0.53}]
 
 # The core is about square, so that eight partitions in one row give the top its 8:1. Its
 # height is the whole number of rows nearest the square's side that puts the SRAM pins, 0.06 um
 # above an SRAM's base, on M4 tracks (0.012 um plus multiples of 0.048) with the north row flush
-# with the core's top; the width then follows from the area, in whole sites. The pins stand in
-# a 1.08 um margin around the core, clear of the rails and straps.
+# with the core's top; the width then follows from the area, in whole sites. The 0.5 um pins
+# stand in a 0.54 um margin around the core, clear of the rails and straps.
 set site_width 0.054
 set row_height 0.27
-set margin 1.08
+set margin 0.54
 set sram_height 42.0
 set pin_offset 0.06
+
+# Stacked SRAMs stand 4.32 um apart (16 rows, 90 M4 tracks). Abutting, the upper bank's lowest
+# pin wire came within M4 spacing of the bank below (run E4), and no net could cross a column
+# without going round below it.
+set sram_gap 4.32
 set side [expr {sqrt($core_area)}]
 set rows 0
 for {set offset 0} {$offset < 8 && !$rows} {incr offset} {
   foreach candidate [list [expr {round($side / $row_height) - $offset}] [expr {round($side / $row_height) + $offset}]] {
-    set pin_y [expr {$margin + $candidate * $row_height - 2 * $sram_height + $pin_offset - 0.012}]
+    set pin_y [expr {$margin + $candidate * $row_height - 2 * $sram_height - $sram_gap + $pin_offset - 0.012}]
     if {abs($pin_y / 0.048 - round($pin_y / 0.048)) < 1e-6} {
       set rows $candidate
       break
@@ -89,7 +95,7 @@ set hist_logic [expr {round(0.35 * $spare / $site_width) * $site_width}]
 set core_x $margin
 set core_top [expr {$margin + $core_height}]
 set north_row [expr {$core_top - $sram_height}]
-set south_row [expr {$north_row - $sram_height}]
+set south_row [expr {$north_row - $sram_gap - $sram_height}]
 set logger_x [expr {$core_x + $west_logic + $channel}]
 set hist_west_x [expr {$logger_x + $sram_span}]
 set hist_middle_x [expr {$hist_west_x + $sram_span + $channel + $hist_logic + $channel}]
@@ -157,15 +163,22 @@ set pin_channels [list \
   [expr {$hist_west_x + $sram_span}] $south_row [expr {$hist_west_x + $sram_span + $channel}] $core_top \
   [expr {$hist_middle_x - $channel}] $south_row $hist_middle_x $core_top \
   [expr {$hist_east_x - $channel}] $north_row $hist_east_x $core_top]
-foreach {x1 y1 x2 y2} $pin_channels {
+
+# The gaps between stacked SRAMs carry wires only.
+set gap_bottom [expr {$south_row + $sram_height}]
+set sram_gaps [list \
+  $logger_x $gap_bottom [expr {$hist_west_x + $sram_span}] $north_row \
+  $hist_middle_x $gap_bottom [expr {$hist_middle_x + $sram_span}] $north_row]
+set keepouts [concat $pin_channels $sram_gaps]
+foreach {x1 y1 x2 y2} $keepouts {
   create_blockage -region [list $x1 $y1 $x2 $y2]
 }
 
-# The rows are cut at the channels too, so that no tap or end cap lands in one. Row pieces
-# keep whole sites from the core's west edge.
+# The rows are cut at the channels and gaps too, so that no tap or end cap lands in one. Row
+# pieces keep whole sites from the core's west edge.
 set site_dbu [ord::microns_to_dbu $site_width]
 set core_x_dbu [ord::microns_to_dbu $core_x]
-foreach {x1 y1 x2 y2} $pin_channels {
+foreach {x1 y1 x2 y2} $keepouts {
   set cut_left [expr {$core_x_dbu + int(floor(([ord::microns_to_dbu $x1] - $core_x_dbu) / double($site_dbu))) * $site_dbu}]
   set cut_right [expr {$core_x_dbu + int(ceil(([ord::microns_to_dbu $x2] - $core_x_dbu) / double($site_dbu))) * $site_dbu}]
   foreach row [$block getRows] {

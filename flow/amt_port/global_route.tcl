@@ -1,7 +1,6 @@
 # Global route, and repair on its parasitics
 
 read_db $::env(PORT_BUILD)/9_cts.odb
-set start [clock seconds]
 
 source [file dirname [info script]]/two_corners.tcl
 
@@ -16,18 +15,6 @@ check_constraints
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
-
-proc timing_line {label} {
-  set line $label
-  foreach scene {slow fast} {
-    append line [format ", %s setup %.1f ps (TNS %.1f ps), hold %.1f ps" $scene \
-      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]]
-  }
-  puts $line
-  return $line
-}
 
 # global route
 set_global_routing_layer_adjustment M2-M5 0.25
@@ -45,8 +32,12 @@ set cells [llength [$block getInsts]]
 # Legalizing and routing the repair's cells again moves some wires: at run G3 one input's
 # repeater then drove a longer wire with 384 ps of slew and missed setup by 68 ps. So both
 # repairs run twice, the second time on the rerouted wires.
+# scan_en is released from its case analysis for design repair, so that its repeater tree is
+# repaired for the shift mode's slew on routed wires too.
 foreach round {1 2} {
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
@@ -63,12 +54,13 @@ set after_repair [timing_line "global route repaired"]
 set summary [open $report_dir/10_summary.txt w]
 puts $summary $before_repair
 puts $summary "$after_repair, $repair_cells cells added"
+puts $summary [bin_address_line]
 close $summary
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout input_pins} -digits 1 > $report_dir/10_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout input_pins} -digits 1 > $report_dir/10_hold_paths.txt
 
-# Detailed routing takes most of an hour, so it starts only from setup that is nearly met, and a
-# database that misses is kept under another name for diagnosis. Hold is left to the routed
+# Detailed routing takes half an hour (run R4), so it starts only from setup that is nearly met,
+# and a database that misses is kept under another name for diagnosis. Hold is left to the routed
 # database (eco.tcl): hold repair on global-route parasitics added about 100 buffers in 30
 # minutes at run G2.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]

@@ -11,11 +11,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The M5 straps must stop at the SRAM pin channels, whose M5 tracks carry the 139 pins away,
-# so the channels are held as M5 obstructions while the grid is built and freed after it.
+# so the channels are held as M5 obstructions while the grid is built and freed after it. The
+# gaps between stacked SRAMs lie within a column's width and keep their straps, which join the
+# upper bank's grid to the rows.
 set m5 [[ord::get_db_tech] findLayer M5]
 set held {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
+  set in_column 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set sram [$inst getBBox]
+    if {[$box xMin] < [$sram xMax] && [$sram xMin] < [$box xMax]} { set in_column 1 }
+  }
+  if {$in_column} continue
   lappend held [odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 

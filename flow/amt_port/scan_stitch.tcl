@@ -47,10 +47,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $output
   }
 
-  # The RTL ties scan_out low; the chain's last flop takes over the port, and a tie cell
-  # left with no load goes.
+  # The RTL ties scan_out low; the chain's last flop takes over the port through a port buffer
+  # of its own beside the pin, and a tie cell left with no load goes. The ports were buffered
+  # before the chains existed.
   set tied [$chain_out getNet]
-  $chain_out connect $previous
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $chain_out connect $port_net
+  set pin_box [$chain_out getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {[$core xMax] - [[$buffer getMaster] getWidth]}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
   if {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
     set tie [[lindex [$tied getITerms] 0] getInst]
     if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }

@@ -6,18 +6,27 @@ set flow_dir [file dirname [info script]]
 set_thread_count [expr {[info exists ::env(PORT_THREADS)] ? $::env(PORT_THREADS) : 8}]
 
 # One corner a session: the slow one (SS, 0.63 V, 100 C) for the flow, and each in turn for
-# the timing views. The kit's own Liberty warns on every output-pin timing group.
+# the timing views. Stages that repair hold name two scenes in ::scenes instead. The kit's own
+# Liberty warns on every output-pin timing group.
 suppress_message STA 1212
 set corner [expr {[info exists ::env(PORT_CORNER)] ? $::env(PORT_CORNER) : "SS"}]
 set lib_dir $platform_dir/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+proc read_kit_liberty {process args} {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$args $::lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$args $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty {*}$args $::lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$args $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$args $::lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  read_liberty {*}$args $::lib_dir/fakeram_256x64.lib
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+if {[info exists ::scenes]} {
+  define_corners {*}[dict keys $::scenes]
+  dict for {scene process} $::scenes { read_kit_liberty $process -corner $scene }
+} else {
+  read_kit_liberty $corner
+}
 
 # Every stage reads the SDC through this, so that a name that matches nothing stops the stage
 # instead of leaving a constraint out with a warning.

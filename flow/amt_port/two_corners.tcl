@@ -1,16 +1,31 @@
-# Slow and fast corners in one session, so that hold buffers are checked against setup. The
-# session script reads one corner's Liberty, which here becomes the slow corner.
-define_corners slow fast
-rename read_liberty read_liberty_corner
-proc read_liberty {file} { read_liberty_corner -corner slow $file }
+# Slow and fast corners in one session, so that hold buffers are checked against setup
+set scenes {slow SS fast FF}
 source [file dirname [info script]]/session.tcl
-rename read_liberty {}
-rename read_liberty_corner read_liberty
-foreach vt {LVT RVT SLVT} {
-  read_liberty -corner fast $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
-  read_liberty -corner fast $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
-  read_liberty -corner fast $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
-  read_liberty -corner fast $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
-  read_liberty -corner fast $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+
+# worst slack and TNS of both checks at both corners, on one line
+proc timing_line {label} {
+  set line $label
+  foreach scene {slow fast} {
+    append line [format ", %s setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" $scene \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]]]
+  }
+  puts $line
+  return $line
 }
-read_liberty -corner fast $lib_dir/fakeram_256x64.lib
+
+# The overflow-rule revision adds logic ahead of the histogram's read-stage registers, so each
+# stage reports how much setup slack that path keeps at the slow corner.
+proc bin_address_line {} {
+  set ends [get_pins {u_hist/read_address*/D u_hist/read_half*/D u_hist/read_valid*/D}]
+  set paths [find_timing_paths -path_delay max -scenes slow -to $ends -group_path_count 1]
+  if {![llength $paths]} { error "no timing path ends at the histogram's read-stage registers" }
+  set path [lindex $paths 0]
+  set line [format "bin-address path: worst setup slack %.1f ps at the slow corner, %s -> %s" \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+  puts $line
+  return $line
+}
