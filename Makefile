@@ -8,4 +8,5 @@ include flow/amt_port/rules.mk
 include flow/ci.mk
 include flow/timing.mk
 include flow/signoff.mk
+include flow/handoff.mk
 include flow/checks.mk

@@ -89,15 +89,18 @@ $(PORT_FINAL) &: $(call PORT_SUM,$(PORT_BUILD)/11_eco.odb $(PORT_FLOW)/final.tcl
 	  || { rm -f $(PORT_FINAL); tail -n 30 $(PORT_BUILD)/logs/final.log; exit 1; }
 
 # Hand-off views for the top: the LEF abstract with the gate netlist, one Liberty view a corner,
-# each written in a session with only its own corner loaded, and the GDS, SPEF and SDC. views/
-# holds those of the routed partition, from its extracted parasitics; placed_views/ those of the
-# placed one, with estimated wires, for early top runs.
+# each written in a session with only its own corner loaded, and the GDS, SPEF and SDC of each
+# mode. views/ holds those of the routed partition, from its extracted parasitics; placed_views/
+# the LEF and Liberty of the placed one, with estimated wires, for early top runs.
 PORT_CORNER_slow := SS
 PORT_CORNER_typ := TT
 PORT_CORNER_fast := FF
 PORT_VIEWS_FINAL := $(PORT_BUILD)/views
 PORT_VIEWS_PLACED := $(PORT_BUILD)/placed_views
+PORT_HANDOFF := amt_port.lef final.gds amt_port.spef amt_port_func.sdc amt_port_shift.sdc \
+  amt_port_slow.lib amt_port_typ.lib amt_port_fast.lib
 
+# LEF and Liberty: folder, database and SPEF (none for the placed views)
 define port_view_rules
 $(1)/amt_port.lef: $$(call PORT_SUM,$(2) $$(PORT_FLOW)/abstract.tcl)
 	@mkdir -p $(1) $$(PORT_BUILD)/logs
@@ -113,20 +116,28 @@ $(1)/amt_port_%.lib: $$(call PORT_SUM,$(2) $(3) $$(PORT_FLOW)/views.tcl) $$(PORT
 	  > $$(PORT_BUILD)/logs/views_$(notdir $(1))_$$*.log 2>&1 || { tail -n 30 $$(PORT_BUILD)/logs/views_$(notdir $(1))_$$*.log; exit 1; }
 endef
 
+# GDS, SPEF and the SDC of each mode of a routed partition: folder, database, SPEF and GDS
+define port_handoff_rules
+$(1)/amt_port_func.sdc $(1)/amt_port_shift.sdc: $(1)/amt_port_%.sdc: $$(call PORT_SUM,$(2) $(3) $$(PORT_FLOW)/constraints.tcl $$(PORT_FLOW)/two_corners.tcl \
+  $$(PORT_FLOW)/%.sdc) $$(PORT_SESSION)
+	@mkdir -p $(1) $$(PORT_BUILD)/logs
+	rm -f $$@
+	PORT_BUILD=$$(PORT_BUILD) PORT_VIEW_MODE=$$* PORT_VIEW_DB=$(2) PORT_VIEW_SPEF=$(3) PORT_VIEW_DIR=$(1) \
+	  $$(OPENROAD) -no_init -exit $$(PORT_FLOW)/constraints.tcl > $$(PORT_BUILD)/logs/constraints_$(notdir $(1))_$$*.log 2>&1 \
+	  || { tail -n 30 $$(PORT_BUILD)/logs/constraints_$(notdir $(1))_$$*.log; exit 1; }
+
+$(1)/final.gds: $$(call PORT_SUM,$(4))
+	@mkdir -p $(1)
+	cp $(4) $$@
+
+$(1)/amt_port.spef: $$(call PORT_SUM,$(3))
+	@mkdir -p $(1)
+	cp $(3) $$@
+endef
+
 $(eval $(call port_view_rules,$(PORT_VIEWS_FINAL),$(PORT_BUILD)/final.odb,$(PORT_BUILD)/final.spef))
+$(eval $(call port_handoff_rules,$(PORT_VIEWS_FINAL),$(PORT_BUILD)/final.odb,$(PORT_BUILD)/final.spef,$(PORT_BUILD)/final.gds))
 $(eval $(call port_view_rules,$(PORT_VIEWS_PLACED),$(PORT_BUILD)/8_detail_place.odb,))
-
-$(PORT_VIEWS_FINAL)/final.gds: $(PORT_BUILD)/final.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(PORT_VIEWS_FINAL)/amt_port.spef: $(PORT_BUILD)/final.spef
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(PORT_VIEWS_FINAL)/amt_port.sdc: $(PORT_FLOW)/func.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
 
 # layout picture of the placed partition, drawn by the GUI under a virtual display
 $(PORT_BUILD)/reports/8_detail_place.png: $(call PORT_SUM,$(PORT_BUILD)/8_detail_place.odb $(PORT_FLOW)/picture.tcl)
@@ -169,7 +180,7 @@ port-global-route: $(PORT_BUILD)/10_global_route.odb
 port-route: $(PORT_BUILD)/10_detail_route.odb
 port-eco: $(PORT_BUILD)/11_eco.odb
 port-final: $(PORT_FINAL)
-port-views: $(addprefix $(PORT_VIEWS_FINAL)/,amt_port.lef final.gds amt_port.spef amt_port.sdc amt_port_slow.lib amt_port_typ.lib amt_port_fast.lib)
+port-views: $(addprefix $(PORT_VIEWS_FINAL)/,$(PORT_HANDOFF))
 port-placed-views: $(addprefix $(PORT_VIEWS_PLACED)/,amt_port.lef amt_port_slow.lib amt_port_typ.lib amt_port_fast.lib)
 port-picture: $(PORT_BUILD)/reports/8_detail_place.png
 port-final-picture: $(PORT_BUILD)/reports/final.png

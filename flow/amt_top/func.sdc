@@ -22,7 +22,11 @@ set_clock_uncertainty -hold 60 -from [get_clocks axi_clk] -to [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without the driver, since write_timing_model would count its
+# delay into every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # derates

@@ -63,6 +63,46 @@ $(TOP_FINAL) &: $(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/stage.t
 	rm -f $(TOP_FINAL)
 	$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/final.log 2>&1 || { rm -f $(TOP_FINAL); tail -40 $(TOP_BUILD)/final.log; exit 1; }
 
+# Hand-off views of the final top in views/: the LEF abstract with the gate netlist, one Liberty
+# view a corner, each written in a session with only its own corner loaded, the GDS, the SPEF and
+# the SDC of each mode. Each view is written again when the content of one of its inputs changes,
+# which the md5 stamps under sums/ track.
+TOP_HANDOFF = $(TOP_BUILD)/views
+TOP_SUM = $(patsubst %,$(TOP_BUILD)/sums/%.md5,$(1))
+TOP_TIMED = $(call TOP_SUM,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_FLOW)/load.tcl)
+
+$(TOP_BUILD)/sums/%.md5: % port-force
+	@mkdir -p $(dir $@)
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+
+$(TOP_HANDOFF)/amt_top.lef: $(call TOP_SUM,$(TOP_BUILD)/final.odb $(TOP_FLOW)/abstract.tcl)
+	rm -f $@
+	$(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(TOP_BUILD)/abstract.log 2>&1 || { tail -40 $(TOP_BUILD)/abstract.log; exit 1; }
+
+$(addprefix $(TOP_HANDOFF)/amt_top_,slow.lib typ.lib fast.lib): $(TOP_HANDOFF)/amt_top_%.lib: $(TOP_TIMED) \
+  $(call TOP_SUM,$(TOP_FLOW)/views.tcl $(TOP_FLOW)/func.sdc $(TOP_PORT_VIEWS)/amt_port_%.lib)
+	rm -f $@
+	export TOP_VIEW=$*; $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP_BUILD)/views_$*.log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/views_$*.log; exit 1; }
+
+$(addprefix $(TOP_HANDOFF)/amt_top_,func.sdc shift.sdc): $(TOP_HANDOFF)/amt_top_%.sdc: $(TOP_TIMED) \
+  $(call TOP_SUM,$(TOP_FLOW)/constraints.tcl $(TOP_FLOW)/%.sdc $(TOP_VIEWS))
+	rm -f $@
+	export TOP_MODE=$*; $(TOP_OPENROAD) $(TOP_FLOW)/constraints.tcl > $(TOP_BUILD)/constraints_$*.log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/constraints_$*.log; exit 1; }
+
+$(TOP_HANDOFF)/final.gds: $(call TOP_SUM,$(TOP_BUILD)/final.gds)
+	@mkdir -p $(dir $@)
+	cp $(TOP_BUILD)/final.gds $@
+
+$(TOP_HANDOFF)/amt_top.spef: $(call TOP_SUM,$(TOP_BUILD)/final.spef)
+	@mkdir -p $(dir $@)
+	cp $(TOP_BUILD)/final.spef $@
+
+.PHONY: amt_top-views
+amt_top-views: $(addprefix $(TOP_HANDOFF)/,amt_top.lef final.gds amt_top.spef amt_top_func.sdc amt_top_shift.sdc \
+  amt_top_slow.lib amt_top_typ.lib amt_top_fast.lib)
+
 amt_top-early: $(TOP_BUILD)/placed.odb
 	signoff run signoff/amt_top.toml --early $<
 
