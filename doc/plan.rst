@@ -379,10 +379,10 @@ the placer's congestion map.
      - Bus 0 then bus 1, each ``lane_b_valid``, ``lane_b_tag[0..4]``,
        ``lane_b_block[0..65]``, ``status_b_valid``, ``status_b_tag[0..4]``,
        ``status_b_marker``, ``status_b_locked``, ``status_b_pcs_lane[0..4]``,
-       at 1.104 um
+       at 0.912 um in run E4
    * - West, M4, from the south
      - ``scan_in[0..7]``, the ``rsp_out_*`` outputs, the ``req_in_*`` inputs,
-       at 0.72 um
+       at 0.912 um in run E4
    * - East, M4, from the south
      - ``scan_out[0..7]``, ``rsp_in_*``, ``req_out_*``, each at the height of
        its partner on the west edge
@@ -472,9 +472,9 @@ Power grid
 Each partition has M1 and M2 rails and M5 straps, 0.12 um wide in VDD and VSS
 pairs every 2.976 um, which are also its supply pins. The SRAMs' M4 supply pins
 are joined from the M5 straps that cross them. The top's mesh runs on M6 and
-M7 over everything, with M8 and M9 straps along the row, and connects to the
-partitions' M5 straps. The 3% static drop is shared as 1.0% inside a
-partition and 2.0% in the top.
+M7 over everything, with M8 straps along the row and M9 straps across it, and
+connects to the partitions' M5 straps. The 3% static drop is shared as 1.0%
+inside a partition and 2.0% in the top.
 
 Power enters at bumps in an area array over the row, 54 um apart along it and
 43 um apart across it, with VDD and VSS alternating in both directions. VDD
