@@ -1,10 +1,115 @@
 Sugilite-AMT integration notes
 ==============================
 
-Sugilite-AMT is delivered as one hardened block, ``amt_top``, which contains
-eight copies of the hardened port partition ``amt_port``. This note gives what
-the chip needs around it: clocks, resets, pin placement and timing at the
-pins, and the views that are handed over.
+Sugilite-AMT is handed to the chip as one hardened block, ``amt_top``, a row
+of eight copies of the port partition ``amt_port`` with the top's own logic
+in a column at the west end. The block is 1,369.5 x 172.0 um (run T4) and
+each partition 164.9 x 163.1 um (run E4). The chip sees the top alone. The
+partition's views are handed over as well, because the top's layout, netlist
+and parasitics name the partition as a macro, so a flat check of the block
+needs both levels.
+
+The block is not signed off. The open items are listed at the end. Every
+timing and power figure here rests on the typical-only SRAM model, so it is
+an estimate.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each level's views into one folder,
+``build/amt_top/views`` and ``build/amt_port/views``. Every view is written
+again when the content of one of its inputs changes. The present views are
+revision A, written in run H1 from the final databases of runs E4 (partition)
+and T4 (top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Use
+   * - ``final.gds``
+     - Layout. The kit's cells stay instances, and the top's GDS holds the
+       partition's layout as a cell of its own. The kit has no layout for
+       ``fakeram_256x64``, so each SRAM stands as an empty cell.
+     - Chip GDS merge, DRC and LVS
+   * - ``amt_top.lef``, ``amt_port.lef``
+     - Abstract: outline, every pin, and obstructions that cover each
+       occupied layer (M1 to M5 in the partition, M1 to M9 in the top)
+     - Chip floorplan and routing
+   * - ``amt_top.v``, ``amt_port.v``
+     - Gate netlist of the final database. Filler, decap and tap cells are
+       left out. The top's netlist holds ``u_port0`` to ``u_port7`` as
+       instances of ``amt_port``.
+     - Gate simulation, equivalence, flat timing
+   * - ``amt_top_slow.lib``, ``_typ.lib``, ``_fast.lib`` (and
+       ``amt_port_*.lib``)
+     - Liberty timing model at SS, TT and FF, on the extracted parasitics
+       and the built clock tree
+     - Chip timing with the block as one cell
+   * - ``amt_port_slow.insertion``, ``_typ``, ``_fast``
+     - Mean clock arrival at the partition's registers, in ps from its
+       ``clk`` pin
+     - The top's clock tree, and flat timing checks
+   * - ``amt_top.spef``, ``amt_port.spef``
+     - Extracted parasitics of the level's own nets
+     - Flat timing, with the partition's file read once for each copy
+       (``read_spef -path u_port3``)
+   * - ``amt_top_func.sdc``, ``_shift.sdc`` (and ``amt_port_*.sdc``)
+     - Constraints of each mode, times in ps and loads in fF
+     - Timing the block flat, in context
+
+.. list-table:: Corners of the Liberty views
+   :header-rows: 1
+
+   * - View
+     - Kit corner
+     - Supply
+     - Temperature
+   * - ``slow``
+     - SS
+     - 0.63 V
+     - 100 C
+   * - ``typ``
+     - TT
+     - 0.70 V
+     - 25 C
+   * - ``fast``
+     - FF
+     - 0.77 V
+     - 0 C
+
+Each Liberty view is written by ``write_timing_model`` in an OpenROAD session
+with only its own corner loaded. With several corners loaded every view takes
+the slow corner's clock-to-output, which would hide hold at the fast corner.
+The sessions read the functional SDC without its input driver, since the
+model would otherwise count the driver's delay into every arc. The chip's
+own drivers and loads then apply. The top's view at each corner is written on
+the partition's view of the same corner, so a revision's top views must come
+from that revision's partition views.
+
+The Liberty model's clock tree path attributes stop at the partitions' ``clk``
+pins. At SS the top's view gives 209.2 to 233.6 ps, close to the 221.6 to
+228.1 ps at which T4 reaches those pins, and leaves out each partition's own
+tree of about 270 ps. The mean arrival at the block's registers is given under
+Clocks below, and a chip tree must be balanced against that figure, not
+against the attributes.
+
+ASAP7's extraction rules have a single corner, so one extraction serves SS,
+TT and FF alike, and each level has one SPEF file. The sign-off runs of M1
+agree, with the same wire capacitance at all three corners.
+
+The SDC views are the level's own SDC (``flow/amt_top/func.sdc`` and
+``shift.sdc``) as OpenSTA holds it on the final database and its SPEF, with
+the slow and fast corners loaded, written by ``write_sdc``. The source SDC
+counts each port delay from the mean clock arrival at the registers through a
+helper of the sign-off tool. The written view names instead one register clock
+pin that stands for that mean (``-reference_pin``), so it reads in any SDC
+tool. That pin is chosen on this layout, and the view changes with every new
+layout. Read back in ``sta`` on the views' own netlist, SPEF and partition
+Liberty (run H1), the top's functional SDC gives the same worst slack as the
+final stage of T4 (setup +58.6 ps at SS, hold -2.3 ps at FF), and the
+partition's the same as E4's (+2.6 ps and +2.6 ps).
 
 Clocks
 ------
@@ -15,29 +120,107 @@ rising edge of ``clk``. The block times the two together, with 60 ps of
 uncertainty between them, and has no asynchronous crossing between them. A
 phase error between the two edges counts against that 60 ps.
 
-In scan shift both clocks run at 100 MHz and ``scan_en`` is held at 1.
+.. list-table::
+   :header-rows: 1
 
-Scan chains
------------
+   * - Pin
+     - Edge, layer
+     - Position
+     - Capacitance SS / TT / FF
+   * - ``clk``
+     - North, M5
+     - x = 689.53 um, above the channel between ports 3 and 4
+     - 2.50 / 2.68 / 2.96 fF
+   * - ``axi_clk``
+     - West, M4
+     - y = 71.29 um
+     - 2.90 / 3.09 / 3.36 fF
 
-Chain j runs from ``scan_in[j]`` through the top's own ``axi_clk`` flops, one
-``DLLx1`` lockup latch, the top's ``clk`` flops and then 1,180 flops in each of
-ports 0 to 7, to ``scan_out[j]``. In the layout of commit ``b429979`` the top's
-segments hold 32, 32, 32, 33, 32, 32, 32 and 34 flops for chains 0 to 7, so
-the chains are 9,472 to 9,474 flops long. Every scan flop inverts, so a chain
-returns its input inverted when its length is odd (chain 3 here). The
-lengths change with each layout of the top; the scan shift check traces them
-from the netlist.
+The capacitances are those of the Liberty views of run H1. Inside the block,
+``clk`` drives an H-tree of ``BUFx16f`` in the north strip, and every
+partition's ``clk`` pin is reached through four buffers and 595 um of wire.
+A branch from the root feeds the top's column through a delay chain matched
+to a partition's register arrival, and ``axi_clk`` runs a branch of as much
+wire and as many buffers before its own chain, so that both clocks reach the
+column's registers together.
+
+.. list-table:: Clock arrival from the block's ``clk`` pin (ps)
+   :header-rows: 1
+
+   * - Port
+     - Pin SS
+     - Pin FF
+     - Registers SS
+     - Registers FF
+   * - 0
+     - 227.4
+     - 161.0
+     - 499.5
+     - 330.0
+   * - 1
+     - 227.1
+     - 160.7
+     - 499.2
+     - 329.7
+   * - 2
+     - 228.1
+     - 162.1
+     - 500.2
+     - 331.1
+   * - 3
+     - 227.9
+     - 161.9
+     - 500.0
+     - 330.9
+   * - 4
+     - 222.6
+     - 156.5
+     - 494.7
+     - 325.5
+   * - 5
+     - 222.6
+     - 156.5
+     - 494.7
+     - 325.5
+   * - 6
+     - 221.6
+     - 155.3
+     - 493.7
+     - 324.3
+   * - 7
+     - 221.7
+     - 155.5
+     - 493.8
+     - 324.5
+
+The pin arrivals are those of the final stage of run T4, which reports SS
+and FF only. The register column adds the partition's mean insertion from
+the ``.insertion`` files of E4's views, 272.1 ps at SS, 206.3 ps at TT and
+169.0 ps at FF. Ports 0 to 3 are clocked about 5 ps after ports 4 to 7,
+because the west arm of the root also carries the column's branch. The
+column's own ``clk`` registers sit at 501.1 ps (SS) and 335.3 ps (FF) on
+average, and its ``axi_clk`` registers at 518.5 and 345.8 ps.
+
+Flat timing across both levels (run M1) puts the 1,360 port registers, which
+capture the lane buses and drive the status outputs, at a mean of 507.5 ps
+(496.8 to 518.5) at SS and 333.2 ps (325.0 to 342.0) at FF. The pin budgets
+below count from that mean, so the front end's own registers must be clocked
+at about the same arrival, which moves by 174 ps between the corners, or the
+difference counts against the 650 ps.
 
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are active low and may be driven asynchronously.
-Each passes a two-flop synchronizer inside the block. ``rst_n`` must stay low
-for at least 16 ``clk`` cycles, and ``axi_rst_n`` for at least 8 ``axi_clk``
-cycles, with the clocks running. Either can be applied alone. After ``rst_n``
-rises, the block clears its memories and accepts its first AXI4-Lite transfer
-280 ``clk`` cycles later.
+``rst_n`` and ``axi_rst_n`` are active low and may be asserted
+asynchronously. They enter on the west edge on M4, at y = 77.34 um and
+80.22 um. Each passes a two-flop synchronizer inside the block, and the SDC
+bounds the wire from the pin to its first stage at one ``clk`` cycle, with no
+hold relation. ``rst_n`` must stay low for at least 16 ``clk`` cycles, and
+``axi_rst_n`` for at least 8 ``axi_clk`` cycles, with the clocks running.
+Either can be applied alone. After ``rst_n`` rises, the block clears its
+memories and accepts its first AXI4-Lite transfer 280 ``clk`` cycles later.
+The interface specification, "Resets", states what a reset of one domain
+alone does.
 
 Pin timing
 ----------
@@ -73,7 +256,299 @@ registers, as the chip's timing does at its boundary.
      - 40% of the period
      - 40% of the period
 
-Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every
-output to drive 10 fF. The lane buses go straight to registers inside each
-partition, and each status output comes straight from a register, so the
-front end sees one register at each end of the interface.
+The minimum input and output delays are 0. Every input is assumed to be
+driven by a ``BUFx4_ASAP7_75t_R`` and every output to drive 10 fF. The lane
+buses go straight to registers inside each partition, and each status output
+comes straight from a register, so the front end sees one register at each
+end of the interface.
+
+Lane pin order
+--------------
+
+This order is the proposal for the front end's agreement. Every lane and
+status pin is on the south edge, on M5, directly below the matching pin of
+its partition, so each connection inside the block is one vertical wire.
+Within each port the 170 pins stand 0.912 um apart, west to east, in this
+order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Pins of bus 0
+     - Index
+     - Pins of bus 1
+   * - 0
+     - ``lane_p<p>_0_valid``
+     - 85
+     - ``lane_p<p>_1_valid``
+   * - 1 to 5
+     - ``lane_p<p>_0_tag[0]`` to ``[4]``
+     - 86 to 90
+     - ``lane_p<p>_1_tag[0]`` to ``[4]``
+   * - 6 to 71
+     - ``lane_p<p>_0_block[0]`` to ``[65]``
+     - 91 to 156
+     - ``lane_p<p>_1_block[0]`` to ``[65]``
+   * - 72
+     - ``status_p<p>_0_valid``
+     - 157
+     - ``status_p<p>_1_valid``
+   * - 73 to 77
+     - ``status_p<p>_0_tag[0]`` to ``[4]``
+     - 158 to 162
+     - ``status_p<p>_1_tag[0]`` to ``[4]``
+   * - 78
+     - ``status_p<p>_0_marker``
+     - 163
+     - ``status_p<p>_1_marker``
+   * - 79
+     - ``status_p<p>_0_locked``
+     - 164
+     - ``status_p<p>_1_locked``
+   * - 80 to 84
+     - ``status_p<p>_0_pcs_lane[0]`` to ``[4]``
+     - 165 to 169
+     - ``status_p<p>_1_pcs_lane[0]`` to ``[4]``
+
+Pin ``i`` of port ``p`` has its centre at x = 17.772 + 169.92 p + 0.912 i um
+in run T4. For example, ``lane_p3_1_block[0]`` (index 91) is at 610.524 um.
+Port 0's pins span 17.8 to 171.9 um and port 7's 1,207.2 to 1,361.3 um. The
+partition pitch of 169.92 um and the pin pitch follow from the outlines, so
+these positions move when the levels are rebuilt to the specification's
+outlines (see Open items), while the order stays.
+
+The other pins are on the west edge on M4. ``scan_in[0]`` to ``[7]`` are at
+y = 5.1 to 11.7 um, the AXI4-Lite pins, ``run_start``, ``alarm``,
+``axi_clk`` and the resets between 68.4 and 103.5 um in the order that the
+pin placer chose, the four unread byte address bits (``axi_awaddr[1:0]``,
+``axi_araddr[1:0]``) at 165.8 to 166.6 um, and ``scan_en`` at 167.4 um.
+``scan_out[0]`` to ``[7]`` are on the east edge at 5.1 to 11.5 um.
+
+Scan
+----
+
+The scan plan has nine chains. Chain j (0 to 7) runs from ``scan_in[j]``
+through segment j of ports 0 to 7 in order to ``scan_out[j]`` on the east
+edge, so every partition's ``scan_in`` pins are driven as the RTL connects
+them. The top's own flops form a chain of their own between a scan input and
+a scan output of its own on the west edge, with the ``axi_clk`` flops first
+and a ``DLLx1`` lockup latch where the chain passes to ``clk``. The
+synchronizers stay out of every chain. In shift mode ``scan_en`` is held at 1
+and both clocks run at 100 MHz.
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Output
+     - Run
+   * - 0 to 7
+     - 8 x 1,180 = 9,440
+     - Not inverted
+     - E4 (each partition segment 1,180 flops)
+   * - The top's own chain
+     - 259 flops in T4's netlist
+     - Inverted, if the count stays odd
+     - T4, counted by ``make check-scan-amt_top`` in run M1
+
+Every scan flop (``SDFHx1``) inverts, so a chain returns its input inverted
+when its length is odd. The layout of T4 predates this plan. It splits the
+top's 259 flops over the eight chains ahead of the partitions, which are then
+9,472 to 9,474 flops long, and it has no ninth chain. The scan shift check
+(``make check-scan-amt_top``) traces every chain from the netlist, so the
+first build of the top with its own chain gives that chain's length and pins.
+
+Supplies, bumps and IR drop
+---------------------------
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9
+straps, 1.6 um wide and running the full height of the die, every 54 um for
+each rail, with ``VDD`` at x = 12 + 54k um and ``VSS`` at x = 10 + 54k um
+for k = 0 to 25. The LEF also shows short pieces of the M1, M2, M6 and M8
+rails and straps at the die's edges, which need no connection. Inside the
+block the partitions' supply pins are their M5 straps, 0.12 um wide in
+``VDD`` and ``VSS`` pairs every 2.976 um, which the top's M6 mesh joins.
+
+Power enters at bumps in an area array over the row, as the design plan
+derives under "Power grid".
+
+.. list-table:: Bump plan
+   :header-rows: 1
+
+   * - Rail
+     - Rows (y)
+     - Columns (x)
+   * - ``VDD``
+     - 21.5 and 107.5 um
+     - 12 + 108k um
+   * - ``VDD``
+     - 64.5 and 150.5 um
+     - 66 + 108k um
+   * - ``VSS``
+     - 21.5 and 107.5 um
+     - 64 + 108k um
+   * - ``VSS``
+     - 64.5 and 150.5 um
+     - 10 + 108k um
+
+With k = 0 to 12 this gives 52 bumps a rail, 54 um apart along the row and
+43 um across it, with the rails alternating in both directions. Each bump
+sits on one M9 strap of its rail, and sign-off feeds each strap at three
+points 6 um apart under the bump's 16 um pad, which are the power sources of
+the top's sign-off configuration. A different bump pitch changes the top's
+drop, and the top must then be analysed again.
+
+The specification allows 3% of static drop on each rail. Because the drops
+of the two levels add, the plan shares it as 1.0% inside a partition and
+2.0% in the top. Sign-off analyses it at the typical corner (0.70 V), with
+the SRAMs at the Liberty's 2.69 mW each, above the specification's 2 mW.
+
+.. list-table:: Static IR drop (run M1)
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Drop
+   * - ``amt_port``
+     - 1.0%
+     - 0.30% (2.1 mV), passed
+   * - ``amt_top``, ``VDD``
+     - 2.0%
+     - 3.45% (24.2 mV, at ``u_port3``), open
+   * - ``amt_top``, ``VSS``
+     - 2.0%
+     - 4.68% (32.8 mV, at a port buffer at the die's east end), open
+
+Revisions
+---------
+
+The block comes in two revisions. They differ only in what a port does with
+a sample that falls outside its histogram's range, and software must know
+which one it talks to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Out-of-range sample
+     - Make targets
+   * - A
+     - Dropped, and counted in the lane's overflow register
+     - ``port-views`` and ``amt_top-views``, both within ``make handoff``
+   * - B
+     - Also counted in bin 0 or bin 127, and still counted in the overflow
+       register
+     - To be named with revision B
+
+The specification makes revision B an ECO on the routed partition. The
+change sits in the bin-address path into the histogram banks and adds or
+moves at most 200 cells. Macros, pins, the power grid and the clock tree
+stay frozen, and any new flop joins an existing clock leaf and scan chain.
+The outline, the pins and the LEF of both levels are therefore the same in
+both revisions, and the chip's floorplan need not change between them. The
+GDS, netlists, Liberty, SPEF and SDC views differ, and each revision has its
+own sign-off.
+
+The revised rule awaits the customer's approval of their test method. Choose
+revision A while the overflow register alone counts out-of-range samples,
+and revision B once the test method that reads them in the edge bins is
+approved. The interface specification, "Histograms", gives the rule of
+revision A.
+
+Open items
+----------
+
+The block is not signed off. These are the items that the README's Open
+section and ``signoff/pending`` carry, with their figures, and the two that
+the hand-off adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Partition routing
+     - 3 M4 spacing faults, one where each stacked SRAM pair abuts
+     - E4
+   * - Partition clock slew
+     - 66.7 ps at TT against 60 ps at 9 of 9,440 clock pins
+     - E4
+   * - Partition ``scan_en`` slew
+     - Up to 1.28 ns at SS against 0.32 ns on 122 pins
+     - E4
+   * - Partition port buffers
+     - ``scan_out[0]`` to ``[4]`` have none
+     - E4
+   * - Top hold
+     - -2.3 ps at FF on 2 of 2,589 endpoints (scan inputs)
+     - T4
+   * - Top slew
+     - 0.324 ns against 0.32 ns at one pin
+     - T4
+   * - Top IR drop
+     - 3.45% on ``VDD`` and 4.68% on ``VSS`` against 2%
+     - T4, M1
+   * - Top wells
+     - 4,392 n-wells reach no tap inside the partitions' area, not yet
+       diagnosed
+     - T4
+   * - Top equivalence
+     - The 8 ``scan_in`` pins of ``u_port0`` differ from the netlist and RTL,
+       which the scan plan above removes
+     - T4
+   * - Flat hold
+     - -3.3 ps at FF in functional mode, -3.2 ps in shift mode
+     - M1
+   * - Outlines
+     - Partition 26,886 um2 against 26,500 um2, top 235,550 um2 against
+       231,200 um2
+     - E4, T4
+   * - Top column utilization
+     - 23.0% against 53%
+     - T4
+   * - Reference sending back to back past held leading blocks
+     - More samples and fewer ``OUT_OF_SPAN`` counts than the reference
+       model, not yet diagnosed
+     - Bench
+   * - SRAM layout
+     - The GDS holds each SRAM as an empty cell, since the kit has no
+       layout for it
+     - E4
+   * - Clock tree path in the Liberty views
+     - Stops at the partitions' ``clk`` pins, about 270 ps short of the
+       registers
+     - H1
+
+The outlines must shrink to the specification's, so the pin positions
+above will move with the next build of both levels. ``make signoff`` has run
+once (M1), on a build folder whose partition stages were run by hand, and
+not from a clean checkout.
+
+Rebuilding from a clean checkout
+--------------------------------
+
+The flow needs the installed OpenROAD-flow-scripts with its ASAP7 platform
+(``$FLOW_HOME``), OpenROAD, OpenSTA, Yosys and KLayout, as the README lists
+under "Tools". Build outputs go to ``build/``, which may be a link to a
+folder elsewhere. From the checkout's root:
+
+.. code-block:: sh
+
+   make handoff
+
+This builds the partition from synthesis to its final database and views, then
+the top from synthesis on those views to its final database and views. The
+README estimates a rebuild from a clean checkout at about 1 hour 45 minutes
+for the partition and 22 minutes for the top on this machine, from run M1. By
+the times of run H1 the views add about ten minutes in one job. The
+partition's stages run at ``PORT_THREADS`` threads (8 unless set) and the
+top's at ``TOP_THREADS`` (4). ``make -j2 handoff`` writes two views at a time.
+``make signoff`` then runs sign-off on both levels and the project's own
+checks.
+
+Run H1 built the views on copies of the E4 and T4 build folders, with the
+final databases held as they were, and read them back. The hand-off has not
+yet been built from a clean checkout.

@@ -300,6 +300,18 @@ and scripts the run used.
      - 
      - 
      - 
+   * - H1
+     - both
+     - Hand-off views of E4 and T4, read back in ``sta``
+     - ``a88a2cf``
+     - +58.6 (top), +2.6 (partition)
+     - 0
+     - -2.3 (top, FF), +2.6 (partition, FF)
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -325,3 +337,5 @@ Records
   with ``amt_top_placed.png``.
 
 - ``ref_depth_sizing.rst``: the ring depth chosen from the cell counts.
+- ``handoff_h1.rst``: the hand-off views of both levels (H1) and their
+  reading back.

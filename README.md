@@ -112,8 +112,18 @@ minutes). Single stages: `make port-synth`, `port-place`, `port-cts`,
 `port-global-route`, `port-route` (detailed route), `port-eco` (repair on the
 extracted routed database and a second detailed route), `port-final`,
 `port-views`, `port-final-picture`, `amt_top-place`, `amt_top-cts`,
-`amt_top-route`, `amt_top-final`. Each partition stage runs again only when
-the content of one of its inputs changes.
+`amt_top-route`, `amt_top-final`, `amt_top-views`. Each partition stage runs
+again only when the content of one of its inputs changes.
+
+The hand-off views of both levels:
+
+    make handoff
+
+It builds both levels to GDS, then writes each level's GDS, LEF abstract,
+gate netlist, Liberty at SS, TT and FF, SPEF and the SDC of each mode into
+`build/amt_port/views` and `build/amt_top/views`, each view again when the
+content of one of its inputs changes. The integration notes describe the
+views (run H1, [runs/handoff_h1.rst](runs/handoff_h1.rst)).
 
 ## Open
 
