@@ -102,14 +102,15 @@ agree, with the same wire capacitance at all three corners.
 The SDC views are the level's own SDC (``flow/amt_top/func.sdc`` and
 ``shift.sdc``) as OpenSTA holds it on the final database and its SPEF, with
 the slow and fast corners loaded, written by ``write_sdc``. The source SDC
-counts each port delay from the mean clock arrival at the registers through a
-helper of the sign-off tool. The written view names instead one register clock
-pin that stands for that mean (``-reference_pin``), so it reads in any SDC
-tool. That pin is chosen on this layout, and the view changes with every new
-layout. Read back in ``sta`` on the views' own netlist, SPEF and partition
-Liberty (run H1), the top's functional SDC gives the same worst slack as the
-final stage of T4 (setup +58.6 ps at SS, hold -2.3 ps at FF), and the
-partition's the same as E4's (+2.6 ps and +2.6 ps).
+counts each port delay from the mean clock arrival at the registers through
+the sign-off tool's procedure ``at_mean_arrival``, which other tools do not
+have. The written view names instead one register clock pin that stands for
+that mean (``-reference_pin``), so it reads in any SDC tool. That pin is
+chosen on this layout, and the view changes with every new layout. Read back
+in ``sta`` on the views' own netlist, SPEF and partition Liberty (run H1), the
+top's functional SDC gives the same worst slack as the final stage of T4
+(setup +58.6 ps at SS, hold -2.3 ps at FF), and the partition's the same as
+E4's (+2.6 ps and +2.6 ps).
 
 Clocks
 ------
