@@ -9,3 +9,4 @@ include flow/ci.mk
 include flow/timing.mk
 include flow/signoff.mk
 include flow/checks.mk
+include flow/revb.mk
