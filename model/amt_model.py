@@ -5,7 +5,8 @@ that edge, and commands are given in port-local terms: "start" is the edge C
 at which the clear starts, "stop" is the last visit. The stamper handles a
 block at its capture edge plus three, the edge at which its skew reaches the
 lane's slot, so a visit at edge T sees the ring and slots as left by the
-blocks taken at T-4 or earlier.
+blocks taken at T-4 or earlier. A sample's histogram increment lands at edge
+T+3, and a HIST access given to the model before that step meets it.
 """
 
 import argparse
@@ -41,6 +42,8 @@ LANES_PER_BUS = 10
 HISTOGRAM_BINS = 128
 DRIFT_ENTRIES = 512
 REF_DEPTHS = (16, 32, 64)
+REVISIONS = ("A", "B")
+HISTOGRAM_WRITE_DELAY = 3
 LOCK_LOSS_MARKERS = 4
 SKEW_PIPELINE = 3
 
@@ -167,11 +170,14 @@ def sat_increment(value, mask):
 class PortModel:
     """One amt_port, from the end of a core reset onwards."""
 
-    def __init__(self, ref_depth=32, overflow_in_edge_bins=False, trace=False):
+    def __init__(self, ref_depth=32, revision="A", trace=False):
+        """revision "B" of the overflow rule also counts an out-of-range sample in bin 0 or 127."""
         if ref_depth not in REF_DEPTHS:
             raise ValueError(f"REF_DEPTH must be one of {REF_DEPTHS}, not {ref_depth}")
+        if revision not in REVISIONS:
+            raise ValueError(f"the overflow rule's revision must be one of {REVISIONS}, not {revision!r}")
         self.ref_depth = ref_depth
-        self.overflow_in_edge_bins = overflow_in_edge_bins
+        self.revision = revision
         self.edge = 0
 
         # configuration registers
@@ -213,6 +219,11 @@ class PortModel:
         self.drift_pointer = 0
         self.drift_wraps = 0
 
+        # Histogram increments in flight, as (last edge, lane, bin). A sample
+        # visited at edge T reads, increments and writes its word over the
+        # three cycles after T, and a software access in them meets it.
+        self.increments = []
+
         # observation for tests and the command line
         self.trace = trace
         self.resolved_lane = None
@@ -252,6 +263,8 @@ class PortModel:
 
         if self.capture_queue[0].edge == edge - SKEW_PIPELINE:
             self.stamper(self.capture_queue.popleft(), edge)
+
+        self.finish_increments(edge)
 
         if starting:
             self.start_clear(edge)
@@ -494,10 +507,23 @@ class PortModel:
         bin_number = 64 + ((skew - statistics.base) >> self.bin_shift)
         if not 0 <= bin_number < HISTOGRAM_BINS:
             statistics.overflow = sat_increment(statistics.overflow, MASK32)
-            if not self.overflow_in_edge_bins:
+            if self.revision == "A":
                 return
             bin_number = 0 if bin_number < 0 else HISTOGRAM_BINS - 1
-        statistics.histogram[bin_number] = sat_increment(statistics.histogram[bin_number], MASK32)
+        self.increments.append((self.edge + HISTOGRAM_WRITE_DELAY, lane, bin_number))
+
+    def finish_increments(self, edge):
+        waiting = []
+        for last, lane, bin_number in self.increments:
+            if last > edge:
+                waiting.append((last, lane, bin_number))
+                continue
+            histogram = self.stats[lane].histogram
+            histogram[bin_number] = sat_increment(histogram[bin_number], MASK32)
+        self.increments = waiting
+
+    def incrementing(self, lane, bin_number):
+        return any(entry[1:] == (lane, bin_number) for entry in self.increments)
 
     def close_interval(self, lane, statistics):
         count = statistics.int_count
@@ -530,6 +556,7 @@ class PortModel:
         self.interval_number = 0
         for statistics in self.stats:
             statistics.clear()
+        self.increments = []
         self.drift_pointer = 0
         self.drift_wraps = 0
 
@@ -550,7 +577,8 @@ class PortModel:
         elif name == "INTERVAL":
             self.interval = max(32, value & 0xFFFFFF)
         elif name == "HIST":
-            self.stats[lane].histogram[index] = value
+            if not self.incrementing(lane, index):
+                self.stats[lane].histogram[index] = value
         elif name == "OVERFLOW":
             self.stats[lane].overflow = value
         elif name not in PORT_REGISTERS and name not in LANE_REGISTERS and name != "DRIFT":

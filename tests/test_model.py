@@ -462,11 +462,165 @@ def test_histogram_and_overflow_saturate():
 
 def test_revised_rule_counts_overflow_in_the_edge_bins():
     skews = [600, 664, 535, 700]
-    model, traffic, end = histogram_port(skews, overflow_in_edge_bins=True)
+    model, traffic, end = histogram_port(skews, revision="B")
     run(model, traffic, end)
     assert model.read("OVERFLOW", lane=10) == 3
     assert model.read("HIST", lane=10, index=127) == 2
     assert model.read("HIST", lane=10, index=0) == 1
+
+
+# revision B of the overflow rule: bins 0 and 127
+
+def next_sample(model, traffic, lane=10, commands=None):
+    """Steps up to and including lane's next sample; returns its visit edge T."""
+    count = len(samples_of(model, lane))
+    while len(samples_of(model, lane)) == count:
+        run(model, traffic, model.edge + 1, commands)
+    return samples_of(model, lane)[-1][0]
+
+
+def test_revision_is_a_setting():
+    assert PortModel().revision == "A"
+    with pytest.raises(ValueError):
+        PortModel(revision="C")
+
+
+def test_edge_bins_at_both_edges():
+    # 664 and 700 lie above the range and 535 and 500 below it; 663 and 536 are in it at its edges
+    skews = [600, 664, 535, 663, 536, 700, 500]
+    for revision, low, high in (("A", 1, 1), ("B", 3, 3)):
+        model, traffic, end = histogram_port(skews, revision=revision)
+        run(model, traffic, end)
+        assert [skew for _, skew in samples_of(model, 10)] == skews
+        assert model.read("OVERFLOW", lane=10) == 4
+        assert model.read("HIST", lane=10, index=0) == low
+        assert model.read("HIST", lane=10, index=127) == high
+        assert model.read("HIST", lane=10, index=64) == 1
+        assert model.read("HIST", lane=10, index=1) == 0
+        assert model.read("HIST", lane=10, index=126) == 0
+        assert model.read("SAMPLES", lane=10) == 7
+
+
+def test_edge_bins_after_the_shift():
+    # with BIN_SHIFT 2, 855 and 344 are bins 127 and 0, and 856 and 343 leave the range
+    skews = [600, 855, 856, 344, 343]
+    model, traffic, end = histogram_port(skews, shift=2, revision="B")
+    run(model, traffic, end)
+    assert model.read("OVERFLOW", lane=10) == 2
+    assert model.read("HIST", lane=10, index=127) == 2
+    assert model.read("HIST", lane=10, index=0) == 2
+    assert model.read("HIST", lane=10, index=64) == 1
+
+
+def test_edge_bins_at_the_widest_difference():
+    # a base of 32,767 and a sample of -32,768 differ by -65,535: outside the range at shift 0,
+    # and bin 0 itself at shift 10, the smallest shift at which no sample can leave the range
+    for shift, overflow in ((0, 1), (9, 1), (10, 0)):
+        model = PortModel(revision="B")
+        model.bin_shift = shift
+        statistics = model.stats[3]
+        model.take_sample(3, statistics, 32767)
+        model.take_sample(3, statistics, -32768)
+        model.idle(4)
+        assert statistics.overflow == overflow
+        assert statistics.histogram[0] == 1
+        assert statistics.histogram[64] == 1
+
+
+def test_edge_bins_and_overflow_saturate_apart():
+    skews = [600, 500, 500, 500, 700, 700, 700]
+    for revision in ("A", "B"):
+        model, traffic, _ = histogram_port(skews, revision=revision)
+        assert model.read("SAMPLES", lane=10) == 0
+        model.write("HIST", 0xFFFFFFFE, lane=10, index=0)
+        model.write("HIST", 5, lane=10, index=127)
+        model.write("OVERFLOW", 0xFFFFFFFD, lane=10)
+        run(model, traffic, model.edge + 8000)
+        assert model.read("SAMPLES", lane=10) == 7
+        assert model.read("OVERFLOW", lane=10) == 0xFFFFFFFF
+        if revision == "B":
+            # bin 0 stops at its largest value while bin 127 counts on past the full OVERFLOW
+            assert model.read("HIST", lane=10, index=0) == 0xFFFFFFFF
+            assert model.read("HIST", lane=10, index=127) == 8
+        else:
+            assert model.read("HIST", lane=10, index=0) == 0xFFFFFFFE
+            assert model.read("HIST", lane=10, index=127) == 5
+
+
+def test_edge_bin_read_during_its_increment():
+    model, traffic, _ = histogram_port([600, 700, 700], revision="B")
+    next_sample(model, traffic)
+    visit = next_sample(model, traffic)
+    seen = []
+    while model.edge <= visit + 4:
+        seen.append((model.edge - visit, model.read("HIST", lane=10, index=127)))
+        run(model, traffic, model.edge + 1)
+    assert seen == [(1, 0), (2, 0), (3, 0), (4, 1)]
+    assert model.read("OVERFLOW", lane=10) == 1
+
+
+def test_edge_bin_write_during_its_increment_is_lost():
+    for offset in (1, 2, 3):
+        model, traffic, _ = histogram_port([600, 500], revision="B")
+        next_sample(model, traffic)
+        model.write("HIST", 40, lane=10, index=0)
+        visit = next_sample(model, traffic)
+        run(model, traffic, visit + offset)
+        model.write("HIST", 1000, lane=10, index=0)
+        model.write("HIST", 2000, lane=10, index=1)
+        run(model, traffic, visit + 10)
+        assert model.read("HIST", lane=10, index=0) == 41
+        assert model.read("HIST", lane=10, index=1) == 2000
+
+
+def test_edge_bin_write_before_and_after_its_increment_is_kept():
+    # the sample's visit edge, from a first pass over the same traffic
+    model, traffic, _ = histogram_port([600, 700], revision="B")
+    next_sample(model, traffic)
+    visit = next_sample(model, traffic)
+
+    model, traffic, _ = histogram_port([600, 700], revision="B")
+    run(model, traffic, visit)
+    model.write("HIST", 1000, lane=10, index=127)
+    model.write("HIST", 2000, lane=10, index=126)
+    run(model, traffic, visit + 4)
+    assert model.read("HIST", lane=10, index=127) == 1001
+    model.write("HIST", 3000, lane=10, index=127)
+    run(model, traffic, visit + 40)
+    assert model.read("HIST", lane=10, index=127) == 3000
+    assert model.read("HIST", lane=10, index=126) == 2000
+
+
+def test_run_start_drops_an_edge_increment_in_flight():
+    model, traffic, end = histogram_port([600, 700, 700, 700], revision="B")
+    next_sample(model, traffic)
+    visit = next_sample(model, traffic)
+    assert model.read("OVERFLOW", lane=10) == 1
+    run(model, traffic, visit + 2, {visit + 1: "start"})
+    assert model.read("OVERFLOW", lane=10) == 0
+    run(model, traffic, end)
+    # the new run's base is 700, so its samples count in bin 64 and never in an edge bin
+    assert model.read("HIST", lane=10, index=127) == 0
+    assert model.read("OVERFLOW", lane=10) == 0
+    assert model.read("BASE", lane=10) == 700
+    assert model.read("HIST", lane=10, index=64) == model.read("SAMPLES", lane=10) >= 1
+
+
+def test_bin_shift_of_the_next_run_applies_at_its_start():
+    model, traffic, end = histogram_port([600, 700, 800, 800, 800], revision="B")
+    next_sample(model, traffic)
+    next_sample(model, traffic)
+    model.write("BIN_SHIFT", 2)
+    next_sample(model, traffic)
+    run(model, traffic, model.edge + 3)
+    # the shift written during the run waits for the next start, so 800 is still above the range
+    assert model.read("HIST", lane=10, index=127) == 2
+    restart = model.edge
+    run(model, traffic, end, {restart: "start"})
+    # base 800 and shift 2 in the new run: every sample in bin 64
+    assert model.read("BIN_SHIFT") == 2
+    assert model.read("HIST", lane=10, index=127) == 0
+    assert model.read("OVERFLOW", lane=10) == 0
 
 
 # alarms and duplicates
