@@ -486,19 +486,19 @@ def test_revision_is_a_setting():
 
 
 def test_edge_bins_at_both_edges():
-    # 664 and 700 lie above the range and 535 and 500 below it; 663 and 536 are in it at its edges
-    skews = [600, 664, 535, 663, 536, 700, 500]
-    for revision, low, high in (("A", 1, 1), ("B", 3, 3)):
+    # 664, 700 and 720 lie above the range and 535 and 500 below it; 663 and 536 are in it at its edges
+    skews = [600, 664, 535, 663, 536, 700, 500, 720]
+    for revision, low, high in (("A", 1, 1), ("B", 3, 4)):
         model, traffic, end = histogram_port(skews, revision=revision)
         run(model, traffic, end)
         assert [skew for _, skew in samples_of(model, 10)] == skews
-        assert model.read("OVERFLOW", lane=10) == 4
+        assert model.read("OVERFLOW", lane=10) == 5
         assert model.read("HIST", lane=10, index=0) == low
         assert model.read("HIST", lane=10, index=127) == high
         assert model.read("HIST", lane=10, index=64) == 1
         assert model.read("HIST", lane=10, index=1) == 0
         assert model.read("HIST", lane=10, index=126) == 0
-        assert model.read("SAMPLES", lane=10) == 7
+        assert model.read("SAMPLES", lane=10) == 8
 
 
 def test_edge_bins_after_the_shift():
