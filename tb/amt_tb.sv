@@ -1422,6 +1422,10 @@ module amt_tb;
   int drift_wraps;
   longint stat_run_cycles;
 
+  // Revision B of the overflow rule also counts a sample outside the
+  // histogram in bin 0 or bin 127 (+revision=b)
+  bit edge_bins;
+
   function automatic void empty_slots();
     /*verilator unroll_disable*/
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1668,6 +1672,10 @@ module amt_tb;
       if (stat_hist[lane][bin] < 64'hffff_ffff) stat_hist[lane][bin]++;
     end else begin
       if (stat_overflow[lane] < 64'hffff_ffff) stat_overflow[lane]++;
+      if (edge_bins) begin
+        bin = (bin < 0) ? 0 : 127;
+        if (stat_hist[lane][bin] < 64'hffff_ffff) stat_hist[lane][bin]++;
+      end
     end
   endfunction
 
@@ -2415,7 +2423,7 @@ module amt_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       axi_read(lane_address(port, lane, L_SAMPLES), samples);
       axi_read(lane_address(port, lane, L_OVERFLOW), overflow);
-      total = total + longint'(samples) - longint'(overflow);
+      total = total + longint'(samples) - (edge_bins ? 0 : longint'(overflow));
       if (fewest < 0 || longint'(samples) < fewest) begin
         fewest = samples;
       end
@@ -3764,11 +3772,207 @@ module amt_tb;
   endfunction
 
   // ---------------------------------------------------------------
+  // Edge bins
+  // ---------------------------------------------------------------
+
+  // Bins 0, 64 and 127, OVERFLOW and SAMPLES of one lane, read back after
+  // a stop, with the sums that the overflow rule gives. Every skew of the
+  // edge_bins test is the lane's base, 80 below it or 80 above it, and a
+  // centred lane has only its base. A preset lane is judged by the replay.
+  task automatic judge_edge_counts(int port, int lane, bit centred, bit preset);
+    logic [31:0] low;
+    logic [31:0] middle;
+    logic [31:0] high;
+    logic [31:0] overflow;
+    logic [31:0] samples;
+    axi_read(hist_address(port, lane, 0), low);
+    axi_read(hist_address(port, lane, 64), middle);
+    axi_read(hist_address(port, lane, 127), high);
+    axi_read(lane_address(port, lane, L_OVERFLOW), overflow);
+    axi_read(lane_address(port, lane, L_SAMPLES), samples);
+    if (centred) begin
+      if (low != 0 || high != 0 || overflow != 0 || middle != samples) begin
+        fail($sformatf("port %0d centred lane %0d: bins 0, 64, 127 read %0d, %0d, %0d with OVERFLOW %0d and SAMPLES %0d",
+                       port, lane, low, middle, high, overflow, samples));
+      end
+    end else if (edge_bins) begin
+      if (low == 0 || high == 0 || (!preset && (samples != middle + low + high || overflow != low + high))) begin
+        fail($sformatf("port %0d lane %0d: bins 0, 64, 127 read %0d, %0d, %0d with OVERFLOW %0d and SAMPLES %0d",
+                       port, lane, low, middle, high, overflow, samples));
+      end
+    end else begin
+      if (overflow == 0 || (!preset && (low != 0 || high != 0 || samples != middle + overflow))) begin
+        fail($sformatf("port %0d lane %0d: bins 0, 64, 127 read %0d, %0d, %0d with OVERFLOW %0d and SAMPLES %0d",
+                       port, lane, low, middle, high, overflow, samples));
+      end
+    end
+  endtask
+
+  // The overflow rule at both edges of the histogram in every lane of every
+  // port. The run starts with every lane in bin 64. The reference then
+  // pauses, so that every other lane leads and falls 80 cycles below its
+  // base, and the other lanes next pause, so that they lag 80 cycles above
+  // it. Bins 0 and 127 and one OVERFLOW counter of each port are preset near
+  // saturation, and the other bin of each counting edge word is written at
+  // every phase of the visits. Revision A counts both edges in OVERFLOW
+  // alone. A second run ends with a start while its lanes count below the
+  // range, and the third run must start from empty edge bins.
+  task automatic test_edge_bins();
+    int reference [PORTS];
+    int low_lane [PORTS];
+    int high_lane [PORTS];
+    int over_lane [PORTS];
+    longint base;
+    longint start;
+    longint stop;
+    longint first_visit;
+    logic [31:0] data;
+    begin_test();
+    write_all_ports(4 * W_SPACING, 256);
+    base = edge_now + 4;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      reference[port] = $urandom_range(0, LANES - 1);
+      low_lane[port] = (reference[port] + 1 + port) % LANES;
+      high_lane[port] = (reference[port] + 9 + port) % LANES;
+      over_lane[port] = (reference[port] + 17) % LANES;
+      frame_port(port, reference[port], 4, base);
+      frame_jitter[port] = 0;
+    end
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      axi_write(port_address(port, 4 * W_REF_LANE), tx_pcs[port][reference[port]]);
+    end
+    wait_locked('1, '1, 4000);
+    step(12);
+    start_at(start_edge_for(edge_now + 2, base, 5), start);
+    first_visit = start + 11 + 257;
+    step_until(first_visit + 60);
+
+    // presets while every sample is in bin 64
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      axi_write(hist_address(port, low_lane[port], 0), 32'hffff_fffd);
+      axi_write(hist_address(port, high_lane[port], 127), 32'hffff_fffe);
+      axi_write(lane_address(port, over_lane[port], L_OVERFLOW), 32'hffff_fffc);
+    end
+
+    // below the range, with bin 1 written at every phase
+    set_reference_sending(reference, 0);
+    step(80);
+    set_reference_sending(reference, 1);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane != reference[port]) begin
+          while (modulo(edge_now - first_visit - lane, LANES) != lane) begin
+            step(1);
+          end
+          axi_write(hist_address(port, lane, 1), $urandom);
+        end
+      end
+      read_hist_range(port, low_lane[port], 0, 1);
+    end
+
+    // above the range, with bin 126 written at every phase
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        tx_active[port][lane] = lane == reference[port];
+      end
+    end
+    step(160);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        tx_active[port][lane] = 1;
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane != reference[port]) begin
+          while (modulo(edge_now - first_visit - lane, LANES) != lane) begin
+            step(1);
+          end
+          axi_write(hist_address(port, lane, 126), $urandom);
+        end
+      end
+      read_hist_range(port, high_lane[port], 126, 127);
+    end
+    axi_run_command(2, stop);
+    conclude_run(stop);
+
+    // readback, and saturation of the preset counters
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        judge_edge_counts(port, lane, lane == reference[port], lane == low_lane[port] || lane == high_lane[port] || lane == over_lane[port]);
+        read_hist_range(port, lane, 1, 1);
+        read_hist_range(port, lane, 126, 126);
+      end
+      axi_read(hist_address(port, low_lane[port], 0), data);
+      if (data != (edge_bins ? 32'hffff_ffff : 32'hffff_fffd)) begin
+        fail($sformatf("port %0d lane %0d bin 0 reads %h after its preset", port, low_lane[port], data));
+      end
+      axi_read(hist_address(port, high_lane[port], 127), data);
+      if (data != (edge_bins ? 32'hffff_ffff : 32'hffff_fffe)) begin
+        fail($sformatf("port %0d lane %0d bin 127 reads %h after its preset", port, high_lane[port], data));
+      end
+      axi_read(lane_address(port, over_lane[port], L_OVERFLOW), data);
+      if (data != 32'hffff_ffff) begin
+        fail($sformatf("port %0d lane %0d OVERFLOW reads %h after its preset", port, over_lane[port], data));
+      end
+    end
+
+    // a start while the second run counts below the range
+    pin_start(start);
+    first_visit = start + 11 + 257;
+    step_until(first_visit + 200);
+    set_reference_sending(reference, 0);
+    step(80);
+    set_reference_sending(reference, 1);
+    step(200);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      axi_read(lane_address(port, low_lane[port], L_OVERFLOW), data);
+      if (data == 0) begin
+        fail($sformatf("port %0d lane %0d counts no overflow before the restart", port, low_lane[port]));
+      end
+      axi_read(hist_address(port, low_lane[port], 0), data);
+      if ((data != 0) != edge_bins) begin
+        fail($sformatf("port %0d lane %0d bin 0 reads %h before the restart", port, low_lane[port], data));
+      end
+    end
+    pin_start(start);
+    first_visit = start + 11 + 257;
+    step_until(first_visit + 200);
+    axi_run_command(2, stop);
+    conclude_run(stop);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      axi_read(hist_address(port, low_lane[port], 0), data);
+      if (data != 0) begin
+        fail($sformatf("port %0d lane %0d bin 0 reads %h after the restart", port, low_lane[port], data));
+      end
+      judge_edge_counts(port, low_lane[port], 1, 0);
+      judge_edge_counts(port, over_lane[port], 1, 0);
+    end
+    judge_everything();
+  endtask
+
+  // ---------------------------------------------------------------
   // Test selection
   // ---------------------------------------------------------------
 
   initial begin
     int seed;
+    string revision_name;
     $readmemh("tests/cases/alignment_markers.hex", marker_table);
     /*verilator unroll_disable*/
     for (int lane = 1; lane < LANES; lane++) begin
@@ -3782,6 +3986,14 @@ module amt_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("revision=%s", revision_name)) begin
+      revision_name = "a";
+    end
+    if (revision_name != "a" && revision_name != "b") begin
+      fail($sformatf("unknown revision %s", revision_name));
+    end
+    edge_bins = revision_name == "b";
+    $display("overflow rule of revision %s", revision_name);
     void'($urandom(seed));
     rst_n = 0;
     axi_rst_n = 0;
@@ -3829,6 +4041,7 @@ module amt_tb;
       "reset_sweep": watchdog_edge = 60000;
       "hist_access": watchdog_edge = 40000;
       "skew_sweep": watchdog_edge = 40000;
+      "edge_bins": watchdog_edge = 60000;
       default: watchdog_edge = 1000;
     endcase
     case (test_name)
@@ -3842,6 +4055,7 @@ module amt_tb;
       "reset_sweep": test_reset_sweep();
       "hist_access": test_hist_access();
       "skew_sweep": test_skew_sweep();
+      "edge_bins": test_edge_bins();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     step(10);
