@@ -1,10 +1,10 @@
-# Landing checks: the reference model, the bench with its coverage and mutants, the partition through
-# placement with its early sign-off and floorplan check, and the top's early sign-off
+# Landing checks: the reference model, the bench with its coverage and mutants, revision B's bench,
+# the partition through placement with its early sign-off and floorplan check, and the top's early sign-off
 
 CI_OUT := build/signoff-ci
 CI_JOBS ?= 6
 
-.PHONY: ci ci-model ci-function ci-layout ci-top-function ci-port-function
+.PHONY: ci ci-model ci-function ci-layout ci-top-function ci-port-function ci-revb-function
 
 ci:
 	$(MAKE) -j3 ci-model ci-function ci-layout
@@ -13,7 +13,7 @@ ci:
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 
-ci-function: ci-top-function ci-port-function
+ci-function: ci-top-function ci-port-function ci-revb-function
 
 ci-top-function:
 	signoff run signoff/amt_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/amt_top
@@ -22,6 +22,12 @@ ci-top-function:
 # drawn over the partition's modules too, so the partition's own run leaves mutants out.
 ci-port-function: ci-top-function
 	signoff run signoff/amt_port.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/amt_port
+
+# Revision B of the overflow rule runs the same bench with its edge-bin run on the patched copy
+# of rtl/, after revision A's runs so that the two benches don't share the cores.
+ci-revb-function: revb-rtl ci-port-function
+	signoff run signoff/amt_top_revb.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/amt_top_revb
+	signoff run signoff/amt_port_revb.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/amt_port_revb
 
 # The top is placed on the placed partition's views, in a build folder of its own.
 CI_TOP_BUILD := build/amt_top_early

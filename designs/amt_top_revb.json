@@ -1,0 +1,93 @@
+{
+  "top": "amt_top",
+  "files": [
+    "build/revb/rtl/amt_pkg.sv",
+    "build/revb/rtl/amt_sram_256x64.sv",
+    "build/revb/rtl/amt_clock_gate.sv",
+    "build/revb/rtl/amt_sync.sv",
+    "build/revb/rtl/amt_lock.sv",
+    "build/revb/rtl/amt_stamper.sv",
+    "build/revb/rtl/amt_sampler.sv",
+    "build/revb/rtl/amt_hist.sv",
+    "build/revb/rtl/amt_logger.sv",
+    "build/revb/rtl/amt_port_regs.sv",
+    "build/revb/rtl/amt_port.sv",
+    "build/revb/rtl/amt_axi_slave.sv",
+    "build/revb/rtl/amt_chain_head.sv",
+    "build/revb/rtl/amt_run_control.sv",
+    "build/revb/rtl/amt_top.sv"
+  ],
+  "inc": [],
+  "defines": {
+    "AMT_REVISION_B": "1"
+  },
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "amt_tb",
+    "files": [
+      "tb/amt_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/alignment_markers.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1 +revision=b",
+      "+test=lock_standard +seed=2 +revision=b",
+      "+test=lock_errors +seed=3 +revision=b",
+      "+test=skew_lead +seed=4 +revision=b",
+      "+test=runs +seed=5 +revision=b",
+      "+test=core_reset +seed=6 +revision=b",
+      "+test=axi_reset +seed=7 +revision=b",
+      "+test=reset_sweep +seed=8 +revision=b",
+      "+test=hist_access +seed=9 +revision=b",
+      "+test=skew_sweep +seed=10 +revision=b",
+      "+test=edge_bins +seed=11 +revision=b"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/amt_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "amt_port"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/amt_top/config.mk",
+    "sdc": [
+      "flow/amt_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

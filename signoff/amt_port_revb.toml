@@ -1,0 +1,85 @@
+# Revision B of the overflow rule, an ECO on the routed partition
+include = "signoff/amt_port.limits.toml"
+design = "designs/amt_port_revb.json"
+patience = 2
+
+# The ECO's netlist and layout, made from the routed revision A database
+[files]
+synth = "build/revb/amt_port/synth.v"
+odb = "build/revb/amt_port/final.odb"
+gds = "build/revb/amt_port/final.gds"
+
+# Macros, pins, outline and clock tree stay as routed, and no flop is added.
+[frozen]
+start = "build/amt_port/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "revision B is an ECO on the routed partition, which changes only the bin-address logic of the histogram engine"
+
+# ECO size
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved"
+max = 200
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/amt_port/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/amt_port/shift.sdc"]
+
+# Lane buses and lane status: the top's 650 ps at its own pins, plus 40 ps for the top's
+# port buffer and the 3 um south strip between its pins and ours.
+[[timing.port]]
+name = ["lane_*", "status_*"]
+modes = ["func"]
+input_ns = [0.0, 0.69]
+output_ns = [0.0, 0.69]
+
+# Request and response chains and the core reset: one register in each partition, with a
+# channel of at most 150 ps between neighbours, so each side keeps (1000 + 150) / 2 ps outside.
+[[timing.port]]
+name = ["req_*", "rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.575]
+
+# scan ports, in both modes
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# every other port during shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# The response chain shifts its done and alarm vectors one place at each partition, in the
+# register stage that adds the partition's own bit, so the top bit from the east falls off.
+[[allow]]
+what = "unread_input"
+names = ["rsp_in_done[7]", "rsp_in_alarm[7]"]
+reason = "each partition forwards rsp_in_done[6:0] and rsp_in_alarm[6:0] with its own bit below them; bit 7 would be a ninth partition's"
+
+# scan flops and chains come after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
