@@ -259,15 +259,59 @@ Histograms
 
 The first sample of a lane in a run sets its ``BASE``. Each sample then goes
 to bin ``64 + ((s - BASE) >>> BIN_SHIFT)``, where ``>>>`` is an arithmetic
-shift of the 17-bit difference. A bin outside 0 to 127 is not counted in the
-histogram and increments the lane's ``OVERFLOW`` counter. Bins are 32-bit
-saturating counters.
+shift of the 17-bit difference. Bins and ``OVERFLOW`` are 32-bit saturating
+counters.
+
+A sample whose bin lies outside 0 to 127 increments the lane's ``OVERFLOW``
+counter. The overflow rule has two revisions, and the partition is built with
+one of them. Revision A is the design as first built, and revision B is its
+ECO. No register tells them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Bin below 0
+     - Bin above 127
+   * - A
+     - ``OVERFLOW`` only
+     - ``OVERFLOW`` only
+   * - B
+     - ``OVERFLOW`` and bin 0
+     - ``OVERFLOW`` and bin 127
+
+In revision B an out-of-range sample is counted in its edge bin exactly as a
+sample of that bin would be, so bin 0 holds the samples of bin 0 itself
+together with those below the range, and ``OVERFLOW`` is the only count of the
+latter. For example, with a ``BASE`` of 600 and a ``BIN_SHIFT`` of 0, the
+skews 536 and 535 both count in bin 0, and only 535 increments ``OVERFLOW``.
+At a ``BIN_SHIFT`` of 10 or more no sample can leave the range, because the
+difference of two skews lies within plus or minus 65,535.
+
+The two counts saturate apart. A bin 0 or 127 at 0xFFFFFFFF stays there while
+``OVERFLOW`` counts on, and a full ``OVERFLOW`` does not stop the edge bin.
 
 A histogram word is read from its bank, incremented and written back over
 three cycles. A read of that bin by software in those cycles returns the value
 before the increment, and a write by software to that bin in those cycles is
 lost to the increment. A write to the other bin of the same word is kept.
-Samples of one lane are 20 cycles apart, so increments never meet.
+Samples of one lane are 20 cycles apart, so increments never meet. In revision
+B these rules hold for the increments of bins 0 and 127 as for any other. Bins
+0 and 1 share a word, as do bins 126 and 127, so a write of bin 1 while bin 0
+counts is kept, and so is a write of bin 126 while bin 127 counts.
+
+``OVERFLOW`` is incremented two cycles before the sample's word is written
+back, so during a run a read of ``OVERFLOW`` can count a sample that a read of
+bin 0 or 127 does not count yet. A write of ``OVERFLOW`` wins over its
+increment in the same cycle, and in revision B the sample is still counted in
+its edge bin. After a run stops, every count keeps its final value.
+
+The clear at a run start, and the one after a core reset, empties the banks
+and every ``OVERFLOW`` counter. An increment still in flight when the clear
+starts is lost from its bin and from ``OVERFLOW`` alike, and none lands after
+the clear. The first sample of the new run sets a new ``BASE`` and goes to bin
+64, so a lane that counted in an edge bin in the old run starts the new one in
+the middle.
 
 Intervals and drift records
 ---------------------------
@@ -580,6 +624,11 @@ follows:
      - The value before the increment
    * - Write of a bin during its increment
      - The increment wins
+   * - Write of the other bin of a word during an increment (bin 1 or 126
+       while bin 0 or 127 counts in revision B)
+     - Both are kept
+   * - ``OVERFLOW`` write in the cycle of its increment
+     - The write wins, and in revision B the sample still counts in bin 0 or 127
    * - A sample consumed in the cycle its lane's next block arrives
      - The visit takes the older skew, the new one waits
    * - The reference's block and another lane's block with the same index on
