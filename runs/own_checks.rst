@@ -117,3 +117,43 @@ The sign-off command now names its extracted parasitics by corner
 final layouts stopped on the missing ``parasitics/fast.spef``, as the check is
 meant to; ``scripts/flat_timing.tcl`` now reads the corner's name (commit
 ``ec15b78``). The missing-SPEF case above was tried with the old names.
+
+Revision B of the overflow rule
+-------------------------------
+
+Each check added for revision B was seen to fail on a bad input. The model
+faults were planted one at a time in a scratch copy of the reference model,
+and the bench runs used local Verilator builds of the bench on each
+revision's RTL (not sign-off's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and bad input
+     - What failed
+   * - Model tests: bins 0 and 127 swapped for out-of-range samples
+     - 7 tests, among them ``test_edge_bins_at_both_edges``
+   * - Model tests: an increment lands at its visit, not three edges later
+     - ``test_edge_bin_read_during_its_increment`` and
+       ``test_edge_bin_write_during_its_increment_is_lost``
+   * - Model tests: a HIST write during its bin's increment kept
+     - ``test_edge_bin_write_during_its_increment_is_lost``
+   * - Model tests: the clear keeps increments in flight
+     - ``test_run_start_drops_an_edge_increment_in_flight``
+   * - Model tests: revision B leaves ``OVERFLOW`` uncounted
+     - 7 tests
+   * - Model tests: a bin increment without saturation
+     - ``test_histogram_and_overflow_saturate`` and
+       ``test_edge_bins_and_overflow_saturate_apart``
+   * - Model tests: in-range samples of bins 0 and 127 counted as overflow
+     - 5 tests
+   * - Bench ``edge_bins`` on revision B's RTL without ``+revision=b``
+     - ``160 errors in test edge_bins``
+   * - Bench ``edge_bins +revision=b`` on revision A's RTL
+     - ``184 errors in test edge_bins``
+   * - The unchanged revision A bench on revision B's RTL (sign-off run
+       ``--only bench`` of ``signoff/amt_top_revb.toml``)
+     - ``runs``: ``port 1 HIST[12][0] read 0000002f ..., model 00000000``
+   * - ``make revb-rtl`` with a changed line of ``rtl/amt_hist.sv`` in the
+       patch's context
+     - ``Hunk #2 FAILED at 172``, and make stops
