@@ -50,3 +50,41 @@ reason that no test catches them yet.
    * - 113
      - ``amt_port_regs.sv:157``, request address loaded on any hop
      - Not observable with one transfer at a time
+
+Revision B
+----------
+
+``signoff run signoff/amt_top_revb.toml --only mutants`` drew its mutants over
+revision B's RTL (the patched copy under ``build/revb/rtl``) and ran them
+against the eleven revision B runs of the bench, the ten above with
+``+revision=b`` and ``edge_bins``. On commit ``9e51d32`` it took 1,622 s::
+
+    all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+    control: 75 % (at least 70), 15 of 20 caught (3 others proved equivalent, 1 set aside)
+
+The survivors are 10, 90, 92, 107, 110 and 112, the same mutants as in
+revision A's draw above and for the same reasons (112 is now at
+``amt_hist.sv:416``, since the patch adds lines above it). The last control
+mutant, 113, fell on ``amt_stamper.sv:97`` in this draw, a reference-loss
+condition that ``axi_reset`` catches.
+
+No mutant of the draw lies in the logic that revision B adds (the clamp of the
+bank bin and the read stage's valid bit). Two faults were therefore planted
+there by hand in a copy of the patched RTL and run on a local Verilator build
+of the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - ``edge_bins``
+     - ``runs``
+     - ``hist_access``
+   * - Edges swapped (``{7{shifted[16]}}`` in place of its inverse)
+     - 16 errors
+     - 5 errors
+     - passes
+   * - The word half of an out-of-range sample taken from the unclamped bin
+     - 160 errors
+     - passes
+     - passes
