@@ -10,3 +10,4 @@ include flow/timing.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/checks.mk
+include flow/revb.mk
