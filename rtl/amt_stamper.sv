@@ -244,8 +244,10 @@ module amt_stamper
 
     assign read_address = stage2_index[14*bus +: ADDRESS_WIDTH];
 
+    // The entry is read before the reference's write at this edge lands, so an entry that the
+    // write replaces counts as empty and only the bypass can hit.
     always_ff @(posedge clk) begin
-      lookup_valid[bus] <= entry_valid[read_address];
+      lookup_valid[bus] <= entry_valid[read_address] && !(ring_write && ring_write_address == read_address);
       lookup_index[bus] <= entry_index[read_address];
       lookup_stamp[bus] <= entry_stamp[read_address];
     end
