@@ -3763,6 +3763,105 @@ module amt_tb;
     end
   endfunction
 
+  // The reference pauses five times and then sends back to back past the
+  // lanes that led it meanwhile, whose held blocks resolve or pass out of
+  // the span. The other lanes lag it by 0 to 24 blocks, and the lane of the
+  // other bus that shares its phase lags it by exactly REF_DEPTH blocks, so
+  // every lookup of that lane meets the write that replaces its ring entry.
+  task automatic test_skew_burst();
+    int residue [LANES];
+    int lanes [10];
+    int reference [PORTS];
+    int lag;
+    int pick;
+    int keep;
+    longint base;
+    longint start;
+    longint first_visit;
+    longint stop;
+    begin_test();
+    write_all_ports(4 * W_SPACING, 256);
+    base = edge_now + 4;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      random_pcs(port);
+      /*verilator unroll_disable*/
+      for (int bus = 0; bus < 2; bus++) begin
+        /*verilator unroll_disable*/
+        for (int slot = 0; slot < 10; slot++) begin
+          lanes[slot] = slot;
+        end
+        /*verilator unroll_disable*/
+        for (int slot = 9; slot > 0; slot--) begin
+          pick = $urandom_range(0, slot);
+          keep = lanes[slot];
+          lanes[slot] = lanes[pick];
+          lanes[pick] = keep;
+        end
+        /*verilator unroll_disable*/
+        for (int slot = 0; slot < 10; slot++) begin
+          residue[10 * bus + slot] = lanes[slot];
+        end
+      end
+      reference[port] = $urandom_range(0, LANES - 1);
+      /*verilator unroll_disable*/
+      for (int lane = 10 * (reference[port] / 10); lane < 10 * (reference[port] / 10) + 10; lane++) begin
+        if (residue[lane] == 0) begin
+          residue[lane] = residue[reference[port]];
+        end
+      end
+      residue[reference[port]] = 0;
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane == reference[port]) begin
+          lag = 0;
+        end else if (residue[lane] == 0) begin
+          lag = REF_DEPTH;
+        end else begin
+          lag = $urandom_range(0, 24);
+        end
+        due_lane(port, lane, 10, base + 10 * lag + residue[lane]);
+      end
+      tx_priority[port][reference[port]] = 1;
+      hold_lanes(port);
+      axi_write(port_address(port, 4 * W_REF_LANE), tx_pcs[port][reference[port]]);
+      axi_write(port_address(port, 4 * W_INTERVAL), 400);
+    end
+    base = release_lanes(8'hff, base);
+    wait_locked('1, '1, 8000);
+    step(12);
+
+    // The clear starts five cycles after a reference block, because the
+    // design does not yet store a reference block taken at its first edge.
+    start_at(start_edge_for(edge_now + 2, base, 5), start);
+    first_visit = start + 11 + 257;
+
+    // pauses of 100 to 300 cycles, each made up at one block per cycle
+    /*verilator unroll_disable*/
+    for (int pause = 0; pause < 5; pause++) begin
+      step_until(first_visit + 100 + 500 * pause);
+      set_reference_sending(reference, 0);
+      step(100 + 50 * pause);
+      set_reference_sending(reference, 1);
+    end
+    step_until(first_visit + 2600);
+    axi_run_command(2, stop);
+    conclude_run(stop);
+
+    // readback
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      read_port(port, 4 * W_PORT_STATUS);
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane != reference[port]) begin
+          read_lane_words(port, lane, 16'h05e0);
+        end
+      end
+    end
+    judge_everything();
+  endtask
+
   // ---------------------------------------------------------------
   // Test selection
   // ---------------------------------------------------------------
@@ -3829,6 +3928,7 @@ module amt_tb;
       "reset_sweep": watchdog_edge = 60000;
       "hist_access": watchdog_edge = 40000;
       "skew_sweep": watchdog_edge = 40000;
+      "skew_burst": watchdog_edge = 40000;
       default: watchdog_edge = 1000;
     endcase
     case (test_name)
@@ -3842,6 +3942,7 @@ module amt_tb;
       "reset_sweep": test_reset_sweep();
       "hist_access": test_hist_access();
       "skew_sweep": test_skew_sweep();
+      "skew_burst": test_skew_burst();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     step(10);
