@@ -4,8 +4,8 @@ Each call of step() is one rising edge of clk. The lane buses are taken at
 that edge, and commands are given in port-local terms: "start" is the edge C
 at which the clear starts, "stop" is the last visit. The stamper handles a
 block at its capture edge plus three, the edge at which its skew reaches the
-lane's slot, so a visit at edge T sees the ring and slots as left by the
-blocks taken at T-4 or earlier.
+lane's slot, so a visit at edge T sees the slots as left by the blocks taken
+at T-4 or earlier. Its ring lookup also sees the reference's block of T-3.
 """
 
 import argparse
@@ -454,12 +454,12 @@ class PortModel:
             self.slots[lane] = None
         elif slot is not None:
             index, stamp = slot[1], slot[2]
-            entry = self.ring[index % self.ref_depth]
+            entry, following = self.ring_as_visited(index, edge)
             if entry is not None and entry[0] == index:
                 skew = signed16(stamp - entry[1])
                 self.slots[lane] = None
                 self.resolved_lane = lane
-            elif (index - self.reference_next()) % self.spacing >= self.spacing // 2:
+            elif (index - following) % self.spacing >= self.spacing // 2:
                 statistics.out_of_span = sat_increment(statistics.out_of_span, MASK16)
                 self.slots[lane] = None
                 self.resolved_lane = lane
@@ -476,6 +476,19 @@ class PortModel:
                 other.close_pending = True
                 other.close_number = self.interval_number
             self.interval_number = (self.interval_number + 1) & MASK32
+
+    def ring_as_visited(self, index, edge):
+        """Ring entry of index and the reference's next index, with its block of edge - 3."""
+        entry = self.ring[index % self.ref_depth]
+        following = self.reference_next()
+        newest = self.capture_queue[0]
+        if newest.edge == edge - SKEW_PIPELINE:
+            for capture in newest.blocks:
+                if capture.lane == self.reference and capture.locked:
+                    following = (capture.index + 1) % self.spacing
+                    if capture.index % self.ref_depth == index % self.ref_depth:
+                        entry = (capture.index, newest.edge)
+        return entry, following
 
     def take_sample(self, lane, statistics, skew):
         statistics.run_min = min(statistics.run_min, skew)

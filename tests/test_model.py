@@ -269,6 +269,49 @@ def test_same_cycle_blocks_of_the_same_index_are_a_hit():
     assert samples_of(model, 10) == [(FIRST_VISIT + 10 + 20 * visit, 0) for visit in range(10)]
 
 
+def test_back_to_back_reference_overwrites_the_entry_of_a_block_of_the_same_edge():
+    # Lane 10 lags the reference by 19 blocks, beyond the 16 entries. The reference
+    # pauses after block 399 (3,990) and makes up its 30 missed blocks one per cycle
+    # from 4,300, block n at 3,900 + n up to block 433. Lane 10's block 400 (index 144,
+    # taken at 4,190) leads and is held until its visit at 4,307, and block 412 (4,310)
+    # likewise until 4,327. Its next block, 414 at 4,330, is taken with the reference's
+    # block 430, which replaces the ring entry of block 414 at that edge, so the lookup
+    # misses behind the reference.
+    def reference(n):
+        return 10 * n if n < 400 else max(10 * n, 3900 + n)
+
+    model = port(depth=16)
+    traffic = Traffic([LaneSource(0, 0, SHORT, timing=reference),
+                       LaneSource(10, 1, SHORT, delay=190)])
+    run(model, traffic, 4400, {START: "start"})
+
+    lane10 = [entry for entry in lookups_of(model, 10) if 4180 <= entry[0] <= 4340]
+    assert lane10 == [
+        (4180, 10, 143, "hit", 190),
+        (4190, 10, 144, "lead", None),
+    ] + [(4190 + 10 * block, 10, 144 + block, "held", None) for block in range(1, 12)] + [
+        (4310, 10, 156, "lead", None),
+        (4320, 10, 157, "held", None),
+        (4330, 10, 158, "out_of_span", None),
+        (4340, 10, 159, "out_of_span", None),
+    ]
+    assert [sample for sample in samples_of(model, 10) if sample[0] > 4200] == [(4307, -110), (4327, -2)]
+
+
+@pytest.mark.parametrize("depth, delay, first_sample", [(32, 264, (3267, -263)), (16, 104, (3387, -103))])
+def test_visit_sees_the_reference_block_of_t_minus_3(depth, delay, first_sample):
+    # Lane 10's block 300 (index 44), taken at 3,001, leads and waits for the visit at
+    # 3,267. With depth 32 the reference's block 300 comes at 3,264 and gives the hit.
+    # With depth 16 its block 316 comes at 3,264 and replaces block 300's entry, so the
+    # visit counts the block out of span and the next sample comes 120 cycles later.
+    model = port(depth=depth)
+    traffic = Traffic([LaneSource(0, 0, SHORT, delay=delay), LaneSource(10, 1, SHORT, delay=1)])
+    run(model, traffic, FIRST_VISIT + 200, {START: "start"})
+    assert lookups_of(model, 10)[0] == (3001, 10, 44, "lead", None)
+    assert samples_of(model, 10)[0] == first_sample
+    assert model.read("OUT_OF_SPAN", lane=10) == (1 if depth == 16 else 0)
+
+
 def test_visit_takes_blocks_of_t_minus_4_and_the_newer_one_waits():
     # lanes lock at 5,120, so the run starts at 6,000 and lane 10 is first visited at
     # 6,267. The reference's blocks from 310 on come one cycle later, so lane 10's
