@@ -201,6 +201,16 @@ port looks up the ring entry at the block's index:
   or never stored. It counts in ``OUT_OF_SPAN`` if the ring has been written
   ``REF_DEPTH`` times since it was last emptied, and is otherwise ignored.
 
+A reference block taken at the same edge as the looked-up block is stored
+first. It is a hit with skew 0 when it carries the same index, and otherwise
+it replaces the entry that it shares, so a block exactly ``REF_DEPTH``
+indices behind it misses, like any block that far behind. For example, with
+``REF_DEPTH`` 16, a lane's block with index 100 taken at the same edge as the
+reference's block 116 misses and counts in ``OUT_OF_SPAN``, although the
+reference's block 100 was stored 16 reference blocks earlier. A reference
+that makes up a pause back to back meets this case often, because it draws
+one block further ahead of the other lanes at every cycle.
+
 The reference's own blocks give a finished skew of 0. Each lane has one held
 slot, and a finished skew replaces any earlier finished skew in it. A lane
 that holds a leading block takes no other block until that one is resolved.
@@ -585,6 +595,10 @@ follows:
    * - The reference's block and another lane's block with the same index on
        the two buses in one cycle
      - A hit with skew 0
+   * - The reference's block and another lane's block ``REF_DEPTH`` indices
+       behind it on the two buses in one cycle
+     - A miss behind the reference, counted in ``OUT_OF_SPAN`` once the ring
+       has been written ``REF_DEPTH`` times
    * - AXI read and write in one cycle
      - The write first
    * - Run start while a port is clearing

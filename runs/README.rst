@@ -318,6 +318,8 @@ Records
 - ``amt_port_cts.rst``: the partition's first clock tree (C1).
 - ``mutants.rst``: the bench's two mutant runs and the survivors.
 - ``own_checks.rst``: how each of the project's own checks was seen to fail.
+- ``skew_burst.rst``: the back-to-back reference past held leading blocks,
+  its cause in the stamper and the bench run ``skew_burst``.
 
 - ``amt_port_placement.rst``: the square outline, congestion and placement
   time (P2 to P4), with ``amt_port_placed.png``.

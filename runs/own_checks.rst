@@ -53,6 +53,18 @@ leading, the ring emptied at each reference marker, a truncating bin shift and
 an off-position marker that clears the invalid count. Each of the 35 tests
 failed under at least one of them.
 
+The two visit tests added with ``skew_burst`` failed on the model before its
+visit took the reference's block of T-3, and the back-to-back test failed on a
+scratch copy of the model that reads the ring entry before the same edge's
+reference write.
+
+Bench run ``skew_burst``
+------------------------
+
+The run failed in all eight ports on the stamper before commit ``ffd94dd``,
+with 50 reads off the replay at ``+seed=11``, as the run record of the
+back-to-back reference shows.
+
 Scan shift, reset and flat timing checks
 ----------------------------------------
 
