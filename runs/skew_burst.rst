@@ -90,10 +90,14 @@ eight ports, 50 reads off the replay. Port 0 (word ``0x20`` is ``SAMPLES``,
      - Pass, 2.3 s of simulation each
    * - ``signoff run signoff/amt_top.toml --only lock,design,bench``
      - 
-     - Passed, 15 of 15 bench items (eleven runs)
+     - Passed at ``f204fa0``, 15 of 15 bench items, the eleven runs in 21.5 s
    * - The same on ``signoff/amt_port.toml``
      - 
-     - Passed, 14 of 14 bench items
+     - Passed at ``f204fa0``, 14 of 14 bench items
+   * - ``signoff run signoff/amt_top.toml --only coverage,mutants``
+     - 
+     - Passed at ``92c886f``: 99.7% of lines, 98.7% of branches, mutants
+       29 of 30 and 14 of 20, in 1,812 s
    * - ``pytest tests/test_model.py``
      - 35 passed; the two new visit tests fail on the earlier model
      - 38 passed
@@ -101,6 +105,14 @@ eight ports, 50 reads off the replay. Port 0 (word ``0x20`` is ``SAMPLES``,
 The model test of the back-to-back case also fails on a copy of the model
 that reads the entry before the same edge's write, with the design's hit
 ``(4330, 10, 158, 'hit', 16)`` in place of ``out_of_span``.
+
+The mutant scores are those of the run in the mutant record. Its survivors
+are the same but for one: ``amt_port_regs.sv:157`` is no longer drawn, and
+``amt_hist.sv:205`` (``!clearing`` stuck at 1 in the overflow increment)
+survives. The control draw had two mutants proved equivalent where the earlier
+run had three, so the redraw differs. The machine's load average was about 18
+during the run, and a proof still undecided after about a minute leaves a
+survivor, but whether that moved the draw was not checked.
 
 Not checked
 -----------
