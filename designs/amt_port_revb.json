@@ -55,7 +55,8 @@
       "+test=reset_sweep +seed=8 +revision=b",
       "+test=hist_access +seed=9 +revision=b",
       "+test=skew_sweep +seed=10 +revision=b",
-      "+test=edge_bins +seed=11 +revision=b"
+      "+test=edge_bins +seed=11 +revision=b",
+      "+test=skew_burst +seed=12 +revision=b"
     ]
   },
   "spec": "doc/interface.rst",
