@@ -331,13 +331,17 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition's core is sized from the synthesized cell area, taken 1.2 times
-for scan, the clock tree and repair, with taps and the seven SRAMs, at 53%.
-The core is about square, so that eight partitions in one row give the top its
-8:1. Its height is the whole number of rows nearest the square's side that
-puts the SRAM pins on M4 tracks with the north SRAM row flush with the core's
-top edge. From the P4 synthesis this gives a core of 162.8 x 160.9 um and a
-die of 165.0 x 163.1 um.
+The partition's core is sized from the synthesized cell area, taken 1.18
+times for scan, the clock tree and repair (run E4 grew by 1.16 with a smaller
+hold margin after routing), with taps at 1.15% of that area (E4) and the seven
+SRAMs, at 53%. The core is about square, so that eight partitions in one row
+give the top its 8:1. Its height is the whole number of rows nearest the
+square's side that puts the SRAM pins on M4 tracks with the north SRAM row
+flush with the core's top edge. The pins, 0.5 um long, stand in a margin of
+0.54 um around the core. From the synthesis of the closure pass (run P6) this
+gives a core of 161.0 x 161.5 um and a die of 162.1 x 162.5 um (26,349 um2),
+inside the specification's outline of 26,500 um2. The 1.08 um margin of the
+earlier passes would have put the same core at 26,700 um2.
 
 Data flows north. The lane registers of stage 0 and the status registers of
 stage 3 are placed at their south-edge pins before global placement, and
@@ -365,7 +369,13 @@ SRAMs stand in four columns in the northern half, flush with the top edge:
 
 Every pin edge faces a channel of 8.1 um that holds no cell, and the M5 straps
 stop at these channels, so the 139 M4 pins of each SRAM have the channel's M5
-tracks to themselves. The width beside the SRAM columns goes 35% to the logger
+tracks to themselves. Stacked SRAMs stand 4.32 um apart (16 rows, 90 M4
+tracks), and the gap holds no cell and no row. Without it the upper bank's
+lowest pin wire came within M4 spacing of the bank below (three faults in run
+E4), and a net from one pocket between the columns to the next had to go round
+below the SRAM rows, which made the gated clock branches, the ``scan_en``
+repeaters and some registers of the west pocket late. The M5 straps cross the
+gap, so the upper bank's grid joins the rows below. The width beside the SRAM columns goes 35% to the logger
 and readout strip, 35% to the histogram logic and 30% east of bank 3. The
 readout strip gathers every lane's statistics and was the most crowded part of
 the placer's congestion map.
