@@ -2241,26 +2241,39 @@ module amt_tb;
     judge_first_access(rise_edge, axi_result_raccept);
   endtask
 
+  // Reset pins and the edges the status and AXI checks judge them by. A
+  // core reset also restarts the lock model and the replay's logs.
+  function automatic void drive_core_reset(bit asserted);
+    rst_n = !asserted;
+    core_low = asserted;
+    if (asserted) begin
+      core_fall_edge = edge_now;
+      reset_lock_model();
+      log_origin = edge_now + 1;
+    end else begin
+      core_rise_edge = edge_now;
+    end
+  endfunction
+
+  function automatic void drive_axi_reset(bit asserted);
+    axi_rst_n = !asserted;
+    axi_low = asserted;
+    if (asserted) begin
+      axi_fall_edge = edge_now;
+    end
+  endfunction
+
   // both resets from time zero, then the first access
   task automatic begin_test();
     real offset;
     logic [31:0] status;
-    rst_n = 0;
-    axi_rst_n = 0;
-    core_low = 1;
-    core_fall_edge = 0;
-    axi_low = 1;
-    axi_fall_edge = 0;
-    reset_lock_model();
-    log_origin = 0;
+    drive_core_reset(1);
+    drive_axi_reset(1);
     step(30);
     offset = pin_offset();
     #(offset);
-    rst_n = 1;
-    axi_rst_n = 1;
-    core_low = 0;
-    axi_low = 0;
-    core_rise_edge = edge_now;
+    drive_core_reset(0);
+    drive_axi_reset(0);
     step(1);
 
     // the reset tests judge this latency, the others only report it
@@ -2342,18 +2355,12 @@ module amt_tb;
   // core reset pin, driven at an offset after the falling clock edge
   task automatic core_reset_fall(real offset);
     #(offset);
-    rst_n = 0;
-    core_low = 1;
-    core_fall_edge = edge_now;
-    reset_lock_model();
-    log_origin = edge_now + 1;
+    drive_core_reset(1);
   endtask
 
   task automatic core_reset_rise(real offset);
     #(offset);
-    rst_n = 1;
-    core_low = 0;
-    core_rise_edge = edge_now;
+    drive_core_reset(0);
   endtask
 
   // a core reset of the minimum length at a random point in a cycle
@@ -2375,13 +2382,10 @@ module amt_tb;
     real offset;
     offset = pin_offset();
     #(offset);
-    axi_rst_n = 0;
-    axi_low = 1;
-    axi_fall_edge = edge_now;
+    drive_axi_reset(1);
     step(low_cycles);
     #(offset);
-    axi_rst_n = 1;
-    axi_low = 0;
+    drive_axi_reset(0);
   endtask
 
   // the next edge S with (S + 11 - phase) mod 10 equal to the wanted rest
@@ -3500,27 +3504,18 @@ module amt_tb;
       offset = pin_offset();
       #(offset);
       if (core) begin
-        rst_n = 0;
-        core_low = 1;
-        core_fall_edge = edge_now;
+        drive_core_reset(1);
       end
       if (axi) begin
-        axi_rst_n = 0;
-        axi_low = 1;
-        axi_fall_edge = edge_now;
+        drive_axi_reset(1);
       end
       step(16);
       #(offset);
       if (core) begin
-        rst_n = 1;
-        core_low = 0;
-        core_rise_edge = edge_now;
-        reset_lock_model();
-        log_origin = edge_now + 1;
+        drive_core_reset(0);
       end
       if (axi) begin
-        axi_rst_n = 1;
-        axi_low = 0;
+        drive_axi_reset(0);
       end
       transfer_wait(400);
       if (!axi_dropped) begin
