@@ -63,6 +63,11 @@ module amt_port #(
 
   assign scan_out = 8'd0;
 
+  // The ring, its index width and the skew span are laid out for these depths only.
+  if (REF_DEPTH != 16 && REF_DEPTH != 32 && REF_DEPTH != 64) begin : g_ref_depth_check
+    $error("REF_DEPTH must be 16, 32 or 64");
+  end
+
   // Control and configuration
   logic        rst;
   logic [14:0] cfg_spacing;
