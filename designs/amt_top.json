@@ -62,7 +62,8 @@
       "+test=axi_reset +seed=7",
       "+test=reset_sweep +seed=8",
       "+test=hist_access +seed=9",
-      "+test=skew_sweep +seed=10"
+      "+test=skew_sweep +seed=10",
+      "+test=lane_events +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

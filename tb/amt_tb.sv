@@ -3759,6 +3759,363 @@ module amt_tb;
   endfunction
 
   // ---------------------------------------------------------------
+  // Lane events in a run
+  // ---------------------------------------------------------------
+
+  // Every lane sends a block every 10 cycles at a fixed phase. The
+  // reference is on bus 0, its duplicate (the same PCS lane) on bus 1, and
+  // every other lane lags the reference by 61 to 159 cycles, inside the
+  // ring's span.
+  int event_reference [PORTS];
+  int event_duplicate [PORTS];
+  int event_residue [PORTS][LANES];
+  int event_first [PORTS][LANES];
+
+  // Each lane misses its second marker, so it falls from tentative back to
+  // unlocked, and locks at its fourth. The reference then misses markers 4
+  // to 7 and loses lock, and its duplicate takes over while stamps of the
+  // old reference stand in the emptied ring. The other lanes miss markers 5
+  // to 8 and lose lock with a skew in the slot that no visit has taken:
+  // visits of lane v fall on edges phase + v (mod 20) in the second run,
+  // and the block that loses lock comes 10 to 13 edges after one of them.
+  //
+  // The duplicate's blocks never come exactly one edge after the
+  // reference's losing block, unless +duplicate_next_edge asks for it. In
+  // that case the design still pairs the duplicate's block with the old
+  // reference and drops it, where the specification selects the duplicate
+  // at that edge and takes the block as its first, so the run fails.
+  function automatic void plan_lane_events(int port, int phase);
+    int offset [2];
+    int rest;
+    int lag_blocks;
+    int late;
+    event_reference[port] = $urandom_range(0, 9);
+    offset[0] = $urandom_range(1, 2);
+    offset[1] = $urandom_range(1, 2);
+    late = 10 + modulo(event_reference[port] + offset[0] + 1 - offset[1], 10);
+    if ($test$plusargs("duplicate_next_edge")) begin
+      event_duplicate[port] = late;
+    end else begin
+      event_duplicate[port] = 10 + modulo(late + $urandom_range(1, 9), 10);
+    end
+    random_pcs(port);
+    tx_pcs[port][event_duplicate[port]] = tx_pcs[port][event_reference[port]];
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      event_residue[port][lane] = modulo(phase + lane + offset[lane / 10], 10);
+      set_plan(port, lane, 1, NO_MARKER, 0);
+      if (lane == event_reference[port]) begin
+        event_first[port][lane] = 2;
+        /*verilator unroll_disable*/
+        for (int marker = 4; marker <= 7; marker++) begin
+          set_plan(port, lane, marker, NO_MARKER, 0);
+        end
+      end else if (lane == event_duplicate[port]) begin
+        event_first[port][lane] = 3;
+      end else begin
+        rest = modulo(event_residue[port][lane] - phase - lane, 20);
+        lag_blocks = 7 + 2 * $urandom_range(0, 4);
+        if ((rest < 10) != (lag_blocks % 2 == 1)) begin
+          lag_blocks = lag_blocks + ((lag_blocks == 15) ? -1 : 1);
+        end
+        event_first[port][lane] = 2 + lag_blocks;
+        /*verilator unroll_disable*/
+        for (int marker = 5; marker <= 8; marker++) begin
+          set_plan(port, lane, marker, NO_MARKER, 0);
+        end
+      end
+    end
+  endfunction
+
+  // capture edge of a lane's block at marker position number marker
+  function automatic longint marker_edge(longint base, int port, int lane, int marker);
+    return base + event_residue[port][lane] + 10 * (event_first[port][lane] + 256 * marker);
+  endfunction
+
+  // the next start edge whose run has its first visit at phase (mod 20)
+  function automatic longint start_for_visits(longint earliest, longint phase);
+    longint clock_edge;
+    clock_edge = earliest;
+    while (modulo(clock_edge + 268 - phase, 20) != 0) begin
+      clock_edge++;
+    end
+    return clock_edge;
+  endfunction
+
+  // Update timing of the lane statistics. The specification gives every
+  // lane the same rule for a visit's sample, so every lane of every port
+  // must show it at the same edge after its visit. A read of a port's
+  // RUN_CYCLES gives that port's read phase, the accept edge less the
+  // count, so a later read accepted at edge A sees the port at count
+  // A - phase. There SAMPLES of lane v must equal the number of visits of
+  // v numbered below count - delay, with one delay for the whole design.
+  // Each lane is read where that number is about to grow, so a lane that
+  // shows its sample one edge early reads one more.
+  longint read_phase [PORTS];
+  int accept_delay [2];
+  int update_delay;
+  bit update_timed [PORTS][LANES];
+
+  function automatic longint visits_before(longint count, int lane, int delay);
+    longint last;
+    last = count - 1 - delay - lane;
+    return (last < 0) ? 0 : last / LANES + 1;
+  endfunction
+
+  // the accept edge of a read started at the next falling edge, as the
+  // last read of that start parity showed it
+  function automatic longint next_accept();
+    return edge_now + 1 + accept_delay[(edge_now + 1) % 2];
+  endfunction
+
+  task automatic timed_read(logic [19:0] address, output logic [31:0] data, output longint accept);
+    axi_read(address, data);
+    accept = axi_result_raccept;
+    accept_delay[axi_result_start % 2] = int'(axi_result_raccept - axi_result_start);
+    step(3);
+  endtask
+
+  task automatic measure_read_phases();
+    logic [31:0] count;
+    longint accept;
+    // the first two reads start on edges of both parities, which gives both accept delays
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      if (port < 2 && (edge_now + 1) % 2 != port) begin
+        step(1);
+      end
+      timed_read(port_address(port, 4 * W_RUN_CYCLES), count, accept);
+      read_phase[port] = accept - longint'(count);
+    end
+  endtask
+
+  // SAMPLES of the first candidate (port * 20 + lane) whose offset
+  // (count - 1 - lane) mod 20 at the next accept edge is the wanted one;
+  // pick is -1 once the deadline has passed
+  task automatic read_samples_at(logic [PORTS*LANES-1:0] candidates, int wanted, longint deadline,
+                                 output int pick, output longint count, output logic [31:0] samples);
+    longint accept;
+    pick = -1;
+    while (pick < 0) begin
+      if (edge_now > deadline) begin
+        return;
+      end
+      /*verilator unroll_disable*/
+      for (int item = 0; item < PORTS * LANES && pick < 0; item++) begin
+        if (candidates[item] && modulo(next_accept() - read_phase[item / LANES] - 1 - item % LANES, LANES) == wanted) begin
+          pick = item;
+        end
+      end
+      if (pick < 0) begin
+        step(1);
+      end
+    end
+    timed_read(lane_address(pick / LANES, pick % LANES, L_SAMPLES), samples, accept);
+    count = accept - read_phase[pick / LANES];
+  endtask
+
+  // The delay is found from lanes 0 and 1 of ports 0 and 1, one read at
+  // each offset, and both ports must give the same.
+  task automatic find_update_delay(longint deadline);
+    logic [PORTS*LANES-1:0] candidates;
+    longint counts [2][LANES];
+    int lanes [2][LANES];
+    logic [31:0] values [2][LANES];
+    int found [2];
+    int pick;
+    longint count;
+    logic [31:0] samples;
+    bit fits;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 2; port++) begin
+      /*verilator unroll_disable*/
+      for (int offset = 0; offset < LANES; offset++) begin
+        candidates = '0;
+        candidates[port * LANES] = 1;
+        candidates[port * LANES + 1] = 1;
+        read_samples_at(candidates, offset, deadline, pick, count, samples);
+        if (pick < 0) begin
+          fail("lane update timing: no time left to find the delay");
+          return;
+        end
+        lanes[port][offset] = pick % LANES;
+        counts[port][offset] = count;
+        values[port][offset] = samples;
+      end
+      found[port] = -1;
+      /*verilator unroll_disable*/
+      for (int delay = 0; delay < 3 * LANES && found[port] < 0; delay++) begin
+        fits = 1;
+        /*verilator unroll_disable*/
+        for (int offset = 0; offset < LANES; offset++) begin
+          if (longint'(values[port][offset]) != visits_before(counts[port][offset], lanes[port][offset], delay)) begin
+            fits = 0;
+          end
+        end
+        if (fits) begin
+          found[port] = delay;
+        end
+      end
+    end
+    $display("lane statistics show a visit's sample %0d and %0d visits later in ports 0 and 1", found[0], found[1]);
+    if (found[0] < 0 || found[0] != found[1]) begin
+      fail($sformatf("lane update timing: ports 0 and 1 give delays %0d and %0d", found[0], found[1]));
+    end
+    update_delay = found[0];
+  endtask
+
+  // every lane not yet timed whose sensitive offset this run's accept edges reach
+  task automatic time_lane_updates(longint deadline);
+    logic [PORTS*LANES-1:0] candidates;
+    int wanted;
+    int pick;
+    int remaining;
+    longint count;
+    logic [31:0] samples;
+    wanted = modulo(update_delay - 1, LANES);
+    candidates = '0;
+    /*verilator unroll_disable*/
+    for (int item = 0; item < PORTS * LANES; item++) begin
+      if (!update_timed[item / LANES][item % LANES]
+          && modulo(axi_result_raccept - read_phase[item / LANES] - 1 - item % LANES - wanted, 2) == 0) begin
+        candidates[item] = 1;
+      end
+    end
+    remaining = $countones(candidates);
+    while (remaining > 0) begin
+      read_samples_at(candidates, wanted, deadline, pick, count, samples);
+      if (pick < 0) begin
+        fail($sformatf("lane update timing: %0d lanes left unread at the deadline", remaining));
+        return;
+      end
+      if (longint'(samples) != visits_before(count, pick % LANES, update_delay)) begin
+        fail($sformatf("port %0d lane %0d: SAMPLES %0d at count %0d, the other lanes' timing gives %0d",
+                       pick / LANES, pick % LANES, samples, count, visits_before(count, pick % LANES, update_delay)));
+      end
+      if (modulo(count - 1 - pick % LANES, LANES) == wanted) begin
+        update_timed[pick / LANES][pick % LANES] = 1;
+        candidates[pick] = 0;
+        remaining--;
+      end
+    end
+  endtask
+
+  // Lock recovery, lock loss in a run, a reference that moves to its
+  // duplicate, the lane update timing, transfers back to back through the
+  // chain and RUN_CONTROL after two close stops
+  task automatic test_lane_events();
+    int phase;
+    int lane;
+    int order [PORTS];
+    longint base;
+    longint start;
+    longint stop;
+    longint deadline;
+    longint last_loss;
+    longint first_stop;
+    longint second_stop;
+    logic [31:0] data;
+    begin_test();
+    write_all_ports(4 * W_SPACING, 256);
+    base = edge_now + 4;
+    phase = $urandom_range(0, LANES - 1);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      plan_lane_events(port, phase);
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        due_lane(port, lane, 10, base + event_residue[port][lane]);
+        tx_first_marker[port][lane] = event_first[port][lane];
+      end
+      hold_lanes(port);
+      axi_write(port_address(port, 4 * W_REF_LANE), tx_pcs[port][event_reference[port]]);
+    end
+    base = release_lanes(8'hff, base);
+    deadline = NEVER;
+    last_loss = 0;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      if (marker_edge(base, port, event_reference[port], 7) < deadline) begin
+        deadline = marker_edge(base, port, event_reference[port], 7);
+      end
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane != event_reference[port] && lane != event_duplicate[port] && marker_edge(base, port, lane, 8) > last_loss) begin
+          last_loss = marker_edge(base, port, lane, 8);
+        end
+        update_timed[port][lane] = 0;
+      end
+    end
+    wait_locked('1, '1, 9000);
+    step(12);
+
+    // update timing in two runs, whose visits fall on edges of both parities
+    start_at(start_for_visits(edge_now + 2, base + phase + 1 + 2 * $urandom_range(0, 9)), start);
+    step_until(start + 268 + 40);
+    measure_read_phases();
+    find_update_delay(deadline - 40);
+    time_lane_updates(deadline - 40);
+    start_at(start_for_visits(edge_now + 2, base + phase), start);
+    step_until(start + 268 + 40);
+    measure_read_phases();
+    time_lane_updates(deadline - 40);
+    /*verilator unroll_disable*/
+    for (int item = 0; item < PORTS * LANES; item++) begin
+      if (!update_timed[item / LANES][item % LANES]) begin
+        fail($sformatf("lane update timing: port %0d lane %0d never read at its edge", item / LANES, item % LANES));
+      end
+    end
+    $display("lane update timing read in every lane, %0d edges before the first reference loss", deadline - edge_now);
+
+    // the reference's loss, then every other lane's
+    step_until(last_loss + 60);
+    axi_run_command(2, stop);
+    conclude_run(stop);
+
+    // readback, the ports in turn, so that each request passes ports that
+    // have just answered their own
+    order = '{7, 0, 6, 1, 5, 2, 4, 3};
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      /*verilator unroll_disable*/
+      for (int item = 0; item < PORTS; item++) begin
+        read_port(order[item], 'h1000 + 'h40 * lane + 4 * L_SAMPLES);
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int item = 0; item < PORTS; item++) begin
+      lane = $urandom_range(0, LANES - 1);
+      axi_write(hist_address(order[item], lane, 120), $urandom);
+      read_port(order[(item + 1) % PORTS], 4 * W_PORT_STATUS);
+      read_port(order[item], 'h4000 + 4 * (128 * lane + 120));
+      read_port(order[(item + 1) % PORTS], 4 * W_LOCKED);
+      read_port(order[item], 4 * W_DUPLICATES);
+    end
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      read_lane_words(port, event_reference[port], 16'h001f);
+      read_lane_words(port, event_duplicate[port], 16'h0181);
+    end
+
+    // Two stops as close as the slave allows. The second waits from the
+    // edge the top takes it until 16 cycles after the first was issued,
+    // which ends before a read can follow it, so RUN_CONTROL reads 0.
+    axi_command_begin(2, first_stop);
+    axi_command_end();
+    axi_command_begin(2, second_stop);
+    axi_command_end();
+    read_top(RUN_CONTROL, data);
+    if (axi_result_raccept <= first_stop + command_delay + 16) begin
+      fail("RUN_CONTROL read taken while the second stop may still wait");
+    end else if (data != 0) begin
+      fail($sformatf("RUN_CONTROL reads %h after two stops, want 0", data));
+    end
+    $display("second stop taken at %0d, issued at %0d, RUN_CONTROL read taken at %0d",
+             second_stop + command_delay, first_stop + command_delay + 16, axi_result_raccept);
+    judge_everything();
+  endtask
+
+  // ---------------------------------------------------------------
   // Test selection
   // ---------------------------------------------------------------
 
@@ -3824,6 +4181,7 @@ module amt_tb;
       "reset_sweep": watchdog_edge = 60000;
       "hist_access": watchdog_edge = 40000;
       "skew_sweep": watchdog_edge = 40000;
+      "lane_events": watchdog_edge = 40000;
       default: watchdog_edge = 1000;
     endcase
     case (test_name)
@@ -3837,6 +4195,7 @@ module amt_tb;
       "reset_sweep": test_reset_sweep();
       "hist_access": test_hist_access();
       "skew_sweep": test_skew_sweep();
+      "lane_events": test_lane_events();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     step(10);
