@@ -1,13 +1,13 @@
 # Own simulation checks: scan shift through every chain of each level's layout database,
-# the four-state run of the top's RTL through its resets, and the partition's elaboration at
-# each ring depth
+# the four-state run of the top's RTL through its resets, the partition's elaboration at each
+# ring depth, and the saturation of its lock error counters
 
 CHECKS_OUT ?= build/checks
 SCAN_PORT_DB ?= build/amt_port/final.odb
 SCAN_TOP_DB ?= build/amt_top/final.odb
 SCAN_SRAM_MODEL := tb/fakeram_256x64.sv
 
-.PHONY: check-scan-amt_port check-scan-amt_top check-reset-x check-ref-depth
+.PHONY: check-scan-amt_port check-scan-amt_top check-reset-x check-ref-depth check-lock-counters
 
 check-scan-amt_port:
 	python3 scripts/scan_shift/scan_shift.py --level amt_port --db $(SCAN_PORT_DB) \
@@ -24,3 +24,6 @@ check-reset-x:
 
 check-ref-depth:
 	python3 scripts/check_ref_depth.py --out $(CHECKS_OUT)/ref_depth
+
+check-lock-counters:
+	python3 scripts/lock_counters/lock_counters.py --out $(CHECKS_OUT)/lock_counters

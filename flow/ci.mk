@@ -1,17 +1,24 @@
-# Landing checks: the reference model, the bench with its coverage and mutants, the partition through
-# placement with its early sign-off and floorplan check, and the top's early sign-off
+# Landing checks: the reference model and the own RTL checks, the bench with its coverage and mutants,
+# the partition through placement with its early sign-off and floorplan check, and the top's early
+# sign-off
 
 CI_OUT := build/signoff-ci
 CI_JOBS ?= 6
 
-.PHONY: ci ci-model ci-function ci-layout ci-top-function ci-port-function
+.PHONY: ci ci-model ci-function ci-layout ci-top-function ci-port-function ci-checks
 
 ci:
-	$(MAKE) -j3 ci-model ci-function ci-layout
+	$(MAKE) -j3 ci-model ci-checks ci-function ci-layout
 	@echo "ci: every landing check passed"
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
+
+# The RTL checks that sign-off does not make: the ring depth's guard and the lock counters'
+# saturation
+ci-checks:
+	./scripts/own_check.sh check-ref-depth $(MAKE) check-ref-depth
+	./scripts/own_check.sh check-lock-counters $(MAKE) check-lock-counters
 
 ci-function: ci-top-function ci-port-function
 

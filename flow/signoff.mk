@@ -24,6 +24,8 @@ signoff:
 	$(call signoff_step,scan shift amt_port,./scripts/own_check.sh check-scan-amt_port $(MAKE) check-scan-amt_port)
 	$(call signoff_step,scan shift amt_top,./scripts/own_check.sh check-scan-amt_top $(MAKE) check-scan-amt_top)
 	$(call signoff_step,reset without unknowns,./scripts/own_check.sh check-reset-x $(MAKE) check-reset-x)
+	$(call signoff_step,ring depth guard,./scripts/own_check.sh check-ref-depth $(MAKE) check-ref-depth)
+	$(call signoff_step,lock counter saturation,./scripts/own_check.sh check-lock-counters $(MAKE) check-lock-counters)
 	$(call signoff_step,flat timing,./scripts/own_check.sh check-flat-timing $(MAKE) check-flat-timing)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every level and own check passed, or is listed in signoff/pending"
