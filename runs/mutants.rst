@@ -13,40 +13,135 @@ bit, an interval count read bit, leading-slot logic and the tentative lock
 path. The bench then gained two runs, ``hist_access`` and ``skew_sweep``,
 which loop over all eight ports, and stricter checks in ``workload``,
 ``skew_lead`` and ``lock_errors``. The second run, on the ten-run bench of
-commit ``7c47bb5``, caught 29 of 30 and 14 of 20 in 925 s::
+commit ``7c47bb5``, caught 29 of 30 and 14 of 20 in 925 s. Commit ``1744179``
+then made the partition's request registers load on every chain request, so
+survivor 113 became the design itself and left the draw, and the sign-off run
+M1 (commit ``cbca64b``) caught 29 of 30 and 15 of 20.
 
-    all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
-    control: 70 % (at least 70), 14 of 20 caught (3 others proved equivalent, 1 set aside)
+The third run, on the eleven-run bench of commit ``88c7f72``, took 1,617 s
+(``--only mutants -j 4``)::
 
-The control figure is exactly at its bar. The survivors are listed with the
-reason that no test catches them yet.
+    all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+    control: 90 % (at least 70), 18 of 20 caught (3 others proved equivalent, 1 set aside)
+
+The new run ``lane_events`` catches survivors 10, 90, 92 and 107, each of
+which every earlier run passes. The draw is that of M1, and that of the second
+run apart from mutant 113.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - All
+     - Control
+     - Time
+   * - Second
+     - 10 runs, ``7c47bb5``
+     - 29 of 30
+     - 14 of 20
+     - 925 s
+   * - M1
+     - 10 runs, ``cbca64b``
+     - 29 of 30
+     - 15 of 20
+     - 1,647 s
+   * - Third
+     - 11 runs, ``88c7f72``
+     - 30 of 30
+     - 18 of 20
+     - 1,617 s
+
+The partition's own mutant run (86.7% and 75% in M1) was not repeated on the
+eleven-run bench.
+
+Survivors and their answers
+---------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
      - Place
-     - Reason
+     - Answer
+     - Third run
    * - 10
-     - ``amt_clock_gate.sv``, one lane's statistics gate clocked inverted
-     - The registers load the right values half a cycle early, which a read
-       could see only at one exact edge that the specification does not fix
+     - ``amt_clock_gate.sv``, the gate of lane 18's statistics in port 5
+       clocked inverted
+     - The lane's registers load the right values half a cycle early, so a
+       read sees the visit's sample one edge before the other lanes show
+       theirs. ``lane_events`` reads ``SAMPLES`` of every lane of every port
+       at the edge where its count is about to grow, in two runs whose
+       visits fall on edges of both parities
+     - Caught by ``lane_events``
    * - 90
-     - ``amt_lock.sv:225``, tentative path stuck at 0
-     - Not yet understood from the flattened netlist
+     - ``amt_lock.sv:225``, the fall of a tentative lane to unlocked when its
+       expected block is no marker, stuck at 0, in bus 0 lane 0 of port 5
+     - Every lane of ``lane_events`` misses its second marker while
+       tentative. The mutant lane stays tentative and locks a marker early,
+       which the status beats show
+     - Caught by ``lane_events``
    * - 92
-     - ``amt_stamper.sv:370``, one lane's lock stuck at 1 in the slot logic
-     - Needs a lock loss with a full slot during a run, about 12,800 cycles in
+     - ``amt_stamper.sv:370``, the lock of lane 17 in port 1 stuck at 1 where
+       a lock loss empties the lane's slot
+     - Every lane of ``lane_events`` loses lock in a run 10 to 13 edges after
+       a visit, with a skew in its slot that no visit has taken. The mutant
+       lane takes one more sample
+     - Caught by ``lane_events``
    * - 107
-     - ``amt_stamper.sv:193``, a ring entry's clear inverted
-     - Needs a reference loss followed by lookups that would hit the stale
-       entry, with lanes lagging 6 to 15 blocks
+     - ``amt_stamper.sv:193``, ring entry 10 of port 3 taking the inverted
+       write enable, so it holds a stale stamp after the ring is emptied
+     - In ``lane_events`` the reference loses lock in a run and its
+       duplicate takes over, while the other lanes lag by 61 to 159 cycles.
+       They look up blocks that only the old reference wrote, and the mutant
+       finds one of them in the emptied ring
+     - Caught by ``lane_events``
    * - 110
-     - ``amt_lock.sv:377``, ``MARKER_ERRORS`` saturation
-     - Reaching 65,535 marker errors takes about 22 million cycles
+     - ``amt_lock.sv:377``, ``MARKER_ERRORS`` saturation in bus 0 lane 0 of
+       port 5
+     - No short run reaches 65,535 marker errors (about 22 million cycles at
+       the shortest spacing), and sign-off's benches may not reach inside the
+       design. ``make check-lock-counters`` loads every lock error counter of
+       a partition to 65,534 from its own bench and fails on this mutant
+       copied into the RTL (runs/own_checks.rst, "RTL checks"). Sign-off
+       still counts it a survivor
+     - Survived
    * - 112
-     - ``amt_hist.sv:391``, read bypass of a word being written
-     - Not observable at the pins: the SRAM returns the same old word
+     - ``amt_hist.sv:391``, ``!access_write`` inverted in the read bypass of
+       a histogram word that is being written
+     - Equivalent at the pins, given the SRAM's model. The bypass serves a
+       software read granted in the cycle the sample pipeline writes the
+       same word. In that cycle the bank's address is that word, so with the
+       mutant the read takes the bank's read port instead, and the model
+       (a plain write that returns the old word) returns the stored word,
+       which is the bypass register's word: the sample read it two cycles
+       earlier and only a software write to the same word, which the
+       bypass register takes as well, can land in between. The mutant's
+       other change, a bypass flag on a write, reaches nothing, since a
+       write that meets its own word's write cycle is either not granted
+       (the bank is busy) or dropped (its bin is the one incremented). The
+       proof cuts the SRAMs out, so it cannot see the returned word
+     - Survived
    * - 113
-     - ``amt_port_regs.sv:157``, request address loaded on any hop
-     - Not observable with one transfer at a time
+     - ``amt_port_regs.sv:157``, the request registers loaded on any hop
+     - This is the design since ``1744179``, and the draw no longer holds
+       it. No test can tell the two apart, because the chain head sends a
+       request only when no transfer is outstanding (the specification's
+       AXI slave takes one transfer at a time and answers it before the
+       next, and a core reset ends any transfer), so no request passes a
+       port that still serves its own. The readback of ``lane_events``
+       takes turns among the ports, with histogram writes and reads between
+       register reads, so that each request passes ports that have just
+       answered theirs
+     - Not drawn
+
+Weaknesses
+----------
+
+The timing part of ``lane_events`` assumes that every lane shows its visit's
+sample at the same edge, which the specification implies by giving one rule
+for all lanes but does not state. ``RUN_CONTROL`` bit 1 cannot be seen set at
+the pins (runs/own_checks.rst, "Bench run lane_events"). With
+``+duplicate_next_edge`` the run fails on the present design, which selects
+the next reference an edge later than the specification after a loss; the
+listed run leaves that case out, and the README lists it as open.

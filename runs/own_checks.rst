@@ -102,6 +102,83 @@ faulty copy made its make target exit non-zero.
      - ``FAIL floorplan_amt_top_utilization: met, but listed in
        signoff/pending``
 
+RTL checks
+----------
+
+``make check-ref-depth`` elaborates the partition in Yosys (``read_slang``)
+and in Verilator at ``REF_DEPTH`` 16, 32, 64 and 24. The first three must
+elaborate and 24 must stop with the guard's message. On the RTL before the
+guard (commit ``43d40d1``) the check failed, since both tools built a
+24-entry ring behind a 5-bit index::
+
+    FAIL yosys: REF_DEPTH 24 elaborates, see build/checks/ref_depth_unguarded/yosys_24.log
+    FAIL verilator: REF_DEPTH 24 elaborates, see build/checks/ref_depth_unguarded/verilator_24.log
+    FAIL REF_DEPTH check: 2 of 8 elaborations went the wrong way
+
+With the guard (commit ``672266a``) Yosys stops with ``rtl/amt_port.sv:68:5:
+error: $error encountered: REF_DEPTH must be 16, 32 or 64``, and Verilator
+prints it as ``%Warning-USERERROR`` and exits with 1. The check therefore runs
+Verilator without ``-Wno-fatal``. The guard adds no logic: the flattened
+partition at depth 16 has the same Yosys statistics with and without it
+(7,297 cells after ``proc``, ``flatten`` and ``opt``).
+
+``make check-lock-counters`` runs a bench of one partition
+(``scripts/lock_counters/``) on the request and response chains. A 16-bit
+lock counter takes about 22 million cycles to fill from the lane buses, so
+this bench forces every lane's BIP3, BIP7, marker and loss counter and both
+bad tag counters to 65,534 once the lanes have locked, and releases them a
+cycle later. It is the one bench of the project that reaches inside the
+design, and it is not one of sign-off's benches. The lanes then make at least
+two errors of each kind, and every counter must read 65,535. With lane 0's
+marker counter left without its saturation compare in a copy of the RTL (as
+survivor 110 of the mutant runs does), the check printed::
+
+    ERROR cycle 18244: lane 0 MARKER_ERRORS after four errors reads 00000002, want 0000ffff
+    ERROR cycle 33604: lane 0 MARKER_ERRORS after eight errors reads 00000006, want 0000ffff
+    FAIL lock counters: 2 errors
+
+Bench run ``lane_events``
+-------------------------
+
+Each part of the bench's ``lane_events`` run was seen to fail on one fault
+planted in a copy of the RTL, with the run's seed (11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault planted
+     - What the run printed
+   * - A tentative lane that finds no marker at its expected block stays
+       tentative (bus 0, lane 0)
+     - ``port 1 bus 0 beat for clock_edge 5804: saw valid 1 tag 0 marker 1
+       locked 1 pcs 2, want ... locked 0 pcs 0``
+   * - Lane 17's slot is not emptied when the lane loses lock
+     - ``port 0 statistics differ from the model``, and in every other port
+   * - Ring entry 10's valid bit takes the inverted write enable
+     - ``port 0 statistics differ from the model``, and in every other port
+   * - Lane 18's statistics clock gate is clocked by the inverted clock
+     - ``port 1 lane 18: SAMPLES 64 at count 1280, the other lanes' timing
+       gives 63``, and the same in every port
+   * - ``RUN_CONTROL`` bit 1 is also set while the 16-cycle command spacing
+       runs
+     - ``RUN_CONTROL reads 00000002 after two stops, want 0``. The ten other
+       runs pass on this copy.
+
+The timing part rests on one reading of the specification: every lane shows
+the sample of its visit at the same edge after the visit, since one rule
+covers all 20 lanes. The bench finds that edge from lanes 0 and 1 of ports 0
+and 1 (2 visits, in RUN_CYCLES counts) and then reads every lane's
+``SAMPLES`` where its count is about to grow.
+
+``RUN_CONTROL`` bit 1 cannot be seen set at the pins. A start that waits
+holds every transfer, so the only waiting command that a read can meet is a
+stop within 16 cycles of the command before it. Such a stop waits 6 cycles
+at most, because a write to the top takes 10 cycles from its accept to the
+next accept. In the run with seed 11 the first stop is accepted at edge
+27,023, the second at 27,033, which the top takes at 27,034 and issues at
+27,040, and the read is accepted at 27,043. The run checks that the bit
+reads 0 after the wait, so a fault that holds the bit at 0 passes it.
+
 Known limits of these checks: the scan runs are zero-delay, so hold and skew at
 chain junctions are left to timing; the flat two-state run of the top cannot
 see unknowns, which only the four-state run with each partition as a shift

@@ -14,8 +14,11 @@ through an AXI4-Lite slave. The block is eight hardened port partitions
 The figures below are those of the runs that each row names; the run table in
 [runs/README.rst](runs/README.rst) gives each run's commit. This README is
 current as of the commit that adds it; the landing checks passed on a clean
-checkout at `ec15b78`, and the later commits change documents and the wording
-of rows in `signoff/pending`. The design is **not signed off**. Both
+checkout at `ec15b78`. The later commits change documents and the wording of
+rows in `signoff/pending`, add the bench's `lane_events` run, the two RTL
+checks and a guard on `REF_DEPTH` that adds no cell, and for these only the
+top's and the partition's `--only lock,design,bench`, the top's mutants and
+the two RTL checks were run. The design is **not signed off**. Both
 levels have been built to GDS: the partition through its clock tree, global
 and detailed routing, a repair on its extracted routed database and a second
 detailed route (runs C6, G6, R4, E4), and the top from synthesis on the
@@ -33,7 +36,7 @@ estimated wires, and every figure on the typical-only SRAM model.
 | Lane revisit | 20 cycles | 20 cycles | bench `workload` |
 | Dropped blocks | 0 | 0 | bench `workload` |
 | Status latency | within 5 cycles | 3 cycles, every beat checked | bench, all runs |
-| Bench mutants | 85% and 70% | top: 96.7% and 75%; partition: 86.7% and 75% | M1 (each level's sign-off), [runs/mutants.rst](runs/mutants.rst) |
+| Bench mutants | 85% and 70% | top: 100% and 90% on the eleven-run bench; partition: 86.7% and 75% on the ten-run bench | top: third mutant run, [runs/mutants.rst](runs/mutants.rst); partition: M1 |
 | Coverage | 90% of lines and branches | top: 99.7% and 98.7%; partition: 99.7% and 98.4% | M1 |
 | SLVT share | at most 25% | 11.0% of partition cells, none in the top | E4, T4 |
 | Utilization, partition | 53% | 52.1% routed | E4 |
@@ -65,7 +68,7 @@ outlines that 53% utilization gives are in the design plan, "Final outlines at
 | `model/` | Reference model of one port (Python) |
 | `tests/` | Model tests and the test inputs (`tests/cases/`) |
 | `flow/` | ORFS synthesis settings, constraints by mode, and the OpenROAD stages of each level |
-| `scripts/` | The project's own checks: floorplan and SLVT share, scan shift simulation, reset without unknowns, flat timing and port-register arrival |
+| `scripts/` | The project's own checks: floorplan and SLVT share, scan shift simulation, reset without unknowns, flat timing and port-register arrival, the ring depth's guard and the lock counters' saturation |
 | `signoff/` | Sign-off configurations and the specification's limits |
 | `designs/` | Design descriptions for sign-off |
 | `doc/` | The plan, the interface specification, integration notes and the design review |
@@ -85,7 +88,10 @@ The landing checks, which CI runs:
 
     make ci
 
-They run the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
+They run the model's tests, the two RTL checks that sign-off does not make
+(`make check-ref-depth`, which elaborates the partition at each ring depth, and
+`make check-lock-counters`, a partition bench that loads the lock error
+counters near their limit), `signoff run --only lock,design,bench,coverage,mutants`
 on the top and `--only lock,design,bench` on the partition, the partition flow
 through detailed placement with its early sign-off and the floorplan check,
 and the top through placement on the placed partition's views with its early
@@ -100,10 +106,11 @@ runs `signoff run` on it, builds the top to GDS on those views and runs
 `signoff run` on it, then the project's own checks: the floorplan and SLVT
 check of both levels (`scripts/check_floorplan.tcl`), the scan shift
 simulation through every chain of both levels (`make check-scan-amt_port`,
-`check-scan-amt_top`), the four-state reset simulation (`check-reset-x`) and
+`check-scan-amt_top`), the four-state reset simulation (`check-reset-x`),
 flat timing across the hierarchy with the port registers' clock arrival
-(`check-flat-timing`). It fails on any failure that `signoff/pending` does
-not list. Its one run so far (M1, [runs/signoff_m1.rst](runs/signoff_m1.rst))
+(`check-flat-timing`), and the two RTL checks above. It fails on any failure
+that `signoff/pending` does not list. Its one run so far (M1,
+[runs/signoff_m1.rst](runs/signoff_m1.rst))
 found the partition's and the top's stages up to date and took the time given
 there for the two sign-off runs and the own checks; a rebuild from a clean
 checkout adds the partition flow (about 1 hour 45 minutes on this machine, of
@@ -151,12 +158,23 @@ Each sign-off item below stands in `signoff/pending` with its figure.
   run by hand from the same scripts and given their stamps (run M1), not from
   a clean checkout. It failed on the top's checks above, which were not yet
   listed when it ran.
-- Mutants: survivors and their reasons are in
+- Mutants: the top's two survivors (110, the `MARKER_ERRORS` saturation, which
+  `make check-lock-counters` covers outside sign-off, and 112, equivalent
+  given the SRAM's model) and their reasons are in
   [runs/mutants.rst](runs/mutants.rst) and in each sign-off run's notes.
 - When the reference sends back to back past held leading blocks, the design
   gives more samples and fewer `OUT_OF_SPAN` counts than the bench's and the
   reference model's reading of the specification. The case is not yet
   diagnosed and is left out of the bench's `skew_sweep` run.
+- After the reference loses lock, the design makes the next selection one
+  edge later than the specification, which makes it at the next edge. A
+  block taken one edge after the losing block is still paired with the old
+  reference and then dropped, where the bench and the reference model take it
+  as the new reference's first block. When the reference's duplicate sends at
+  that edge, the duplicate or the lanes that look that block up lose one
+  sample (ports 1, 2, 5 and 7 of `+test=lane_events +seed=11
+  +duplicate_next_edge`). The listed `lane_events` run keeps the duplicate
+  off that edge.
 - The partition is 61,866 cells against the estimate of 22,000; the plan
   explains the difference. The locked planned sizes (44,000 and 20,000
   cells) are twice the requirements' estimates; both levels pass the size
