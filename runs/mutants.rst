@@ -18,8 +18,8 @@ then made the partition's request registers load on every chain request, so
 survivor 113 became the design itself and left the draw, and the sign-off run
 M1 (commit ``cbca64b``) caught 29 of 30 and 15 of 20.
 
-The third run, on the eleven-run bench of commit ``88c7f72``, took 1,617 s
-(``--only mutants -j 4``)::
+The run on the eleven-run bench of commit ``88c7f72``, which adds
+``lane_events``, took 1,617 s (``--only mutants -j 4``)::
 
     all: 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
     control: 90 % (at least 70), 18 of 20 caught (3 others proved equivalent, 1 set aside)
@@ -46,7 +46,7 @@ run apart from mutant 113.
      - 29 of 30
      - 15 of 20
      - 1,647 s
-   * - Third
+   * - With ``lane_events``
      - 11 runs, ``88c7f72``
      - 30 of 30
      - 18 of 20
@@ -64,7 +64,7 @@ Survivors and their answers
    * - Survivor
      - Place
      - Answer
-     - Third run
+     - At ``88c7f72``
    * - 10
      - ``amt_clock_gate.sv``, the gate of lane 18's statistics in port 5
        clocked inverted
@@ -103,8 +103,8 @@ Survivors and their answers
        the shortest spacing), and sign-off's benches may not reach inside the
        design. ``make check-lock-counters`` loads every lock error counter of
        a partition to 65,534 from its own bench and fails on this mutant
-       copied into the RTL (runs/own_checks.rst, "RTL checks"). Sign-off
-       still counts it a survivor
+       copied into the RTL ("The project's own checks and their failing
+       inputs", "RTL checks"). Sign-off still counts it a survivor
      - Survived
    * - 112
      - ``amt_hist.sv:391``, ``!access_write`` inverted in the read bypass of
@@ -141,7 +141,8 @@ Weaknesses
 The timing part of ``lane_events`` assumes that every lane shows its visit's
 sample at the same edge, which the specification implies by giving one rule
 for all lanes but does not state. ``RUN_CONTROL`` bit 1 cannot be seen set at
-the pins (runs/own_checks.rst, "Bench run lane_events"). With
-``+duplicate_next_edge`` the run fails on the present design, which selects
-the next reference an edge later than the specification after a loss; the
-listed run leaves that case out, and the README lists it as open.
+the pins ("The project's own checks and their failing inputs", "Bench run
+lane_events"). With ``+duplicate_next_edge`` the run fails on the present
+design, which selects the next reference an edge later than the
+specification after a loss. The listed run leaves that case out, and the
+README lists it as open.

@@ -36,7 +36,7 @@ estimated wires, and every figure on the typical-only SRAM model.
 | Lane revisit | 20 cycles | 20 cycles | bench `workload` |
 | Dropped blocks | 0 | 0 | bench `workload` |
 | Status latency | within 5 cycles | 3 cycles, every beat checked | bench, all runs |
-| Bench mutants | 85% and 70% | top: 100% and 90% on the eleven-run bench; partition: 86.7% and 75% on the ten-run bench | top: third mutant run, [runs/mutants.rst](runs/mutants.rst); partition: M1 |
+| Bench mutants | 85% and 70% | top: 100% and 90% on the eleven-run bench; partition: 86.7% and 75% on the ten-run bench | top: mutant run at `88c7f72`, [runs/mutants.rst](runs/mutants.rst); partition: M1 |
 | Coverage | 90% of lines and branches | top: 99.7% and 98.7%; partition: 99.7% and 98.4% | M1 |
 | SLVT share | at most 25% | 11.0% of partition cells, none in the top | E4, T4 |
 | Utilization, partition | 53% | 52.1% routed | E4 |
