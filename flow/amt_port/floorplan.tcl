@@ -42,10 +42,13 @@ set core_area [expr {($routed_area + $tap_area + $macro_area) / 0.53}]
 # height is the whole number of rows nearest the square's side that puts the SRAM pins, 0.06 um
 # above an SRAM's base, on M4 tracks (0.012 um plus multiples of 0.048) with the north row flush
 # with the core's top; the width then follows from the area, in whole sites. The 0.5 um pins
-# stand in a 0.54 um margin around the core, clear of the rails and straps.
+# stand in a 0.54 um margin around the core, clear of the rails. The south edge keeps 1.08 um:
+# its M5 pins lie between the M5 straps, and with 0.54 um the router took 22 of them up into the
+# core beside a strap's end and left 59 spacing faults there (trial p6).
 set site_width 0.054
 set row_height 0.27
 set margin 0.54
+set south_margin 1.08
 set sram_height 42.0
 set pin_offset 0.06
 
@@ -57,7 +60,7 @@ set side [expr {sqrt($core_area)}]
 set rows 0
 for {set offset 0} {$offset < 8 && !$rows} {incr offset} {
   foreach candidate [list [expr {round($side / $row_height) - $offset}] [expr {round($side / $row_height) + $offset}]] {
-    set pin_y [expr {$margin + $candidate * $row_height - 2 * $sram_height - $sram_gap + $pin_offset - 0.012}]
+    set pin_y [expr {$south_margin + $candidate * $row_height - 2 * $sram_height - $sram_gap + $pin_offset - 0.012}]
     if {abs($pin_y / 0.048 - round($pin_y / 0.048)) < 1e-6} {
       set rows $candidate
       break
@@ -68,12 +71,12 @@ if {!$rows} { error "no row count near [format %.1f $side] um puts the SRAM pins
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_height [expr {$core_height + $south_margin + $margin}]
 puts [format "synthesized cells %d, %.0f um2, routed estimate %.0f um2, SRAMs %.0f um2" $cells $cell_area $routed_area $macro_area]
 puts [format "core %.3f x %.3f um (%d rows), die %.3f x %.3f um" $core_width $core_height $rows $die_width $die_height]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -core_area [list $margin $south_margin [expr {$margin + $core_width}] [expr {$south_margin + $core_height}]] \
   -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 setup_design
@@ -93,7 +96,7 @@ set spare [expr {$core_width - 4 * $sram_span - 4 * $channel}]
 set west_logic [expr {round(0.35 * $spare / $site_width) * $site_width}]
 set hist_logic [expr {round(0.35 * $spare / $site_width) * $site_width}]
 set core_x $margin
-set core_top [expr {$margin + $core_height}]
+set core_top [expr {$south_margin + $core_height}]
 set north_row [expr {$core_top - $sram_height}]
 set south_row [expr {$north_row - $sram_gap - $sram_height}]
 set logger_x [expr {$core_x + $west_logic + $channel}]
@@ -244,8 +247,8 @@ set west_pins [port_bits {scan_in* rsp_out_valid rsp_out_tag* rsp_out_rdata* rsp
 set east_pins [port_bits {scan_out* rsp_in_valid rsp_in_tag* rsp_in_rdata* rsp_in_done* rsp_in_alarm* \
   req_out_rst req_out_valid req_out_hop* req_out_write req_out_addr* req_out_wdata* req_out_tag* req_out_cmd* req_out_wait*}]
 if {[llength $west_pins] != [llength $east_pins]} { error "west and east pin lists differ in length" }
-set side_pitch [expr {floor(($north_row - $margin - 2.0) / [llength $west_pins] / $track) * $track}]
-set side_start [expr {0.012 + ceil(($margin + 1.0) / $track) * $track}]
+set side_pitch [expr {floor(($north_row - $south_margin - 2.0) / [llength $west_pins] / $track) * $track}]
+set side_start [expr {0.012 + ceil(($south_margin + 1.0) / $track) * $track}]
 set index 0
 foreach west $west_pins east $east_pins {
   set y [expr {$side_start + $index * $side_pitch}]
