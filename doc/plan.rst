@@ -338,10 +338,13 @@ SRAMs, at 53%. The core is about square, so that eight partitions in one row
 give the top its 8:1. Its height is the whole number of rows nearest the
 square's side that puts the SRAM pins on M4 tracks with the north SRAM row
 flush with the core's top edge. The pins, 0.5 um long, stand in a margin of
-0.54 um around the core. From the synthesis of the closure pass (run P6) this
-gives a core of 161.0 x 161.5 um and a die of 162.1 x 162.5 um (26,349 um2),
-inside the specification's outline of 26,500 um2. The 1.08 um margin of the
-earlier passes would have put the same core at 26,700 um2.
+0.54 um on the west, north and east and 1.08 um on the south, where the lane
+and status pins on M5 lie between the M5 straps and need room to leave M5
+before the core (with 0.54 um there, trial P6 ended detailed routing with 59
+spacing faults beside the straps' ends). From the synthesis of the closure
+pass (run P7) this gives a core of 161.6 x 160.9 um and a die of 162.6 x
+162.5 um (26,437 um2), inside the specification's outline of 26,500 um2. The
+1.08 um margin on every side would have put the same core at 26,701 um2.
 
 Data flows north. The lane registers of stage 0 and the status registers of
 stage 3 are placed at their south-edge pins before global placement, and
