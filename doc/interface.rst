@@ -182,7 +182,8 @@ until the run stops, whenever there is no valid reference, the port selects
 the lowest-numbered locked virtual lane whose PCS lane number equals the
 ``REF_LANE`` value latched at run start. The reference stays selected until it
 loses lock. Then ``REF_LOST`` is set, the ring and every held slot are
-emptied, and the next selection is made.
+emptied, and the next selection is made. The block with which the reference
+loses lock is not stored, so no lookup or visit finds it.
 
 Every reference block is stored in a ring of ``REF_DEPTH`` entries (16, 32
 or 64, a parameter of ``amt_port``; 16 in this design) at its block index
@@ -219,14 +220,33 @@ Skew is taken only while a reference is valid, and already during the clear,
 so that the slots are full when the run becomes active. A block after which
 its lane is not locked leaves no skew. Blocks taken at the edge where the
 clear starts and later belong to the new run, and a block taken before that
-edge changes no statistic of the new run. The selection uses the lock state
-after the blocks of the same edge, and after a loss it is made at the next
-edge. After a run stops the reference stays selected, but ``OUT_OF_SPAN``
-counts only blocks taken at L-3 or earlier, L being the run's last visit, so
-every lane statistic keeps the run's value until the next run start. A lane's
-slot is emptied when the lane loses lock, and a leading block taken in the
-same cycle as the reference's block of the same index (on the other bus) is a
-hit with skew 0.
+edge changes no statistic of the new run. After a run stops the reference
+stays selected, but ``OUT_OF_SPAN`` counts only blocks taken at L-3 or
+earlier, L being the run's last visit, so every lane statistic keeps the run's
+value until the next run start. A lane's slot is emptied when the lane loses
+lock, and a leading block taken in the same cycle as the reference's block of
+the same index (on the other bus) is a hit with skew 0.
+
+A selection made at edge K uses the lock state after the blocks taken at K,
+and it takes two edges to act. The new reference's blocks are stored, and the
+other lanes' blocks are looked up, from those taken at edge K+2 on. Blocks
+taken at K+1 are handled as though no reference were valid. After a loss at
+edge E the next selection is made at E+1, so it acts from the blocks of E+3.
+
+The clear's first edge empties the ring and the held slots. For the stamper,
+as for the sampler, that edge still closes the old run. The first selection
+of the new run, made with the clear, therefore uses the lock state that the
+old run leaves (after the blocks taken at the edge before the clear's first
+edge) and acts from the clear's second edge, as a selection made at the edge
+before the clear would. A reference block taken at the clear's first edge is
+not stored, and no other lane's block of that edge is looked up. When that
+selection finds no lane, the later ones follow the rule above. We keep the
+first edge out because the clear empties the ring at that edge, and a block
+stored there would be kept or lost depending on which of the two came first.
+For example, with ``REF_DEPTH`` 16 and a clear whose first edge takes the
+reference's block with index 100, a lane's block with index 100 taken ten
+cycles later misses behind the reference, and the ring is full only with the
+reference's block 116.
 
 The span of the ring is ``REF_DEPTH`` reference blocks. At the full rate of
 one block per lane every 10 cycles, 16 entries cover lags up to 150 cycles
@@ -648,6 +668,16 @@ follows:
        behind it on the two buses in one cycle
      - A miss behind the reference, counted in ``OUT_OF_SPAN`` once the ring
        has been written ``REF_DEPTH`` times
+   * - The reference's block and another lane's block exactly ``SPACING``/2
+       indices ahead of it on the two buses in one cycle
+     - A miss behind the reference, as for one ``SPACING``/2 + 1 ahead. One
+       ``SPACING``/2 - 1 ahead leads
+   * - The reference's block and the other lanes' blocks at the clear's first
+       edge
+     - The reference's block is not stored and the others are not looked up
+   * - The reference's block that loses lock, taken at T-3, and a visit at T
+       of a lane that holds a leading block of the same index
+     - No sample. The slot is emptied with the ring
    * - AXI read and write in one cycle
      - The write first
    * - Run start while a port is clearing
