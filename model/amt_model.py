@@ -6,8 +6,10 @@ at which the clear starts, "stop" is the last visit. The stamper handles a
 block at its capture edge plus three, the edge at which its skew reaches the
 lane's slot, so a visit at edge T sees the slots as left by the blocks taken
 at T-4 or earlier, and its ring lookup also sees the reference's block of
-T-3. A sample's histogram increment lands at edge T+3, and a HIST access given
-to the model before that step meets it.
+T-3. A reference selected from the lock state after the blocks of edge K is
+stored and looked up from the blocks of edge K+2 on. A sample's histogram
+increment lands at edge T+3, and a HIST access given to the model before that
+step meets it.
 """
 
 import argparse
@@ -202,6 +204,8 @@ class PortModel:
         self.shadow_index = [0] * LANES
         self.ref_lane_latched = 0
         self.reference = None
+        self.reference_from = 0
+        self.reference_now = None
         self.ref_lost = False
         self.ring = [None] * ref_depth
         self.ring_writes = 0
@@ -381,6 +385,9 @@ class PortModel:
             self.reference = None
             self.ref_lost = False
             self.empty_ring_and_slots()
+            # The clear's first edge closes the old run, so the first selection takes the
+            # lock state before its blocks and applies from the next edge.
+            self.select_reference(capture_edge.edge + 1)
 
         for capture in capture_edge.blocks:
             self.shadow_locked[capture.lane] = capture.locked
@@ -388,21 +395,24 @@ class PortModel:
             self.shadow_index[capture.lane] = capture.index
 
         if capture_edge.in_run and self.reference is None:
-            self.select_reference()
+            self.select_reference(capture_edge.edge + 2)
 
+        self.reference_now = None
         blocks = sorted(capture_edge.blocks, key=lambda capture: capture.lane != self.reference)
         for capture in blocks:
             if capture.lane == self.reference:
                 self.reference_block(capture, capture_edge)
             elif capture.lost_lock:
                 self.slots[capture.lane] = None
-            elif capture.locked and self.reference is not None and capture_edge.in_run:
+            elif (capture.locked and self.reference is not None and capture_edge.in_run
+                  and capture_edge.edge >= self.reference_from):
                 self.lookup(capture, capture_edge.edge)
 
-    def select_reference(self):
+    def select_reference(self, first_edge):
         for lane in range(LANES):
             if self.shadow_locked[lane] and self.shadow_pcs[lane] == self.ref_lane_latched:
                 self.reference = lane
+                self.reference_from = first_edge
                 return
 
     def empty_ring_and_slots(self):
@@ -416,6 +426,9 @@ class PortModel:
             self.ref_lost = True
             self.empty_ring_and_slots()
             return
+        if capture_edge.edge < self.reference_from:
+            return
+        self.reference_now = capture.index
         self.ring[capture.index % self.ref_depth] = (capture.index, capture_edge.edge)
         self.ring_writes = min(self.ring_writes + 1, self.ref_depth)
         if capture_edge.in_run:
@@ -429,6 +442,12 @@ class PortModel:
     def reference_next(self):
         return (self.shadow_index[self.reference] + 1) % self.spacing
 
+    def lookup_next(self):
+        """The next index for a lookup: a reference block of the same edge counts as the next one."""
+        if self.reference_now is not None:
+            return self.reference_now
+        return self.reference_next()
+
     def lookup(self, capture, capture_edge):
         lane = capture.lane
         index = capture.index
@@ -441,7 +460,7 @@ class PortModel:
             skew = signed16(capture_edge - entry[1])
             self.slots[lane] = ("skew", skew)
             self.log_lookup(capture_edge, lane, index, "hit", skew)
-        elif (index - self.reference_next()) % self.spacing < self.spacing // 2:
+        elif (index - self.lookup_next()) % self.spacing < self.spacing // 2:
             self.slots[lane] = ("lead", index, capture_edge)
             self.log_lookup(capture_edge, lane, index, "lead", None)
         elif self.ring_writes == self.ref_depth:
@@ -498,7 +517,7 @@ class PortModel:
         newest = self.capture_queue[0]
         if newest.edge == edge - SKEW_PIPELINE:
             for capture in newest.blocks:
-                if capture.lane == self.reference and capture.locked:
+                if capture.lane == self.reference and capture.locked and newest.edge >= self.reference_from:
                     following = (capture.index + 1) % self.spacing
                     if capture.index % self.ref_depth == index % self.ref_depth:
                         entry = (capture.index, newest.edge)

@@ -248,16 +248,18 @@ def test_leading_lane_negative_skew_at_reduced_rate():
 
 
 def test_lag_beyond_the_ring_counts_only_once_the_ring_is_full():
-    # depth 16 spans 150 cycles; a 200-cycle lag misses behind the reference
+    # Depth 16 spans 150 cycles, and a 200-cycle lag misses behind the reference. Both
+    # lanes send at the clear's first edge, whose blocks are neither stored nor looked
+    # up, so the ring's 16th write is the reference's block taken at 3,160.
     model, traffic = lagging_port(200, depth=16)
-    run(model, traffic, START + 150 + 3, {START: "start"})
+    run(model, traffic, START + 160 + 3, {START: "start"})
     assert model.read("OUT_OF_SPAN", lane=10) == 0
     assert [entry[3] for entry in lookups_of(model, 10)] == ["behind"] * 15
 
-    run(model, traffic, START + 150 + 4)
+    run(model, traffic, START + 160 + 4)
     assert model.read("OUT_OF_SPAN", lane=10) == 1
     run(model, traffic, 4000)
-    assert model.read("OUT_OF_SPAN", lane=10) == 85
+    assert model.read("OUT_OF_SPAN", lane=10) == 84
     assert model.read("SAMPLES", lane=10) == 0
 
 
@@ -350,6 +352,75 @@ def test_first_block_after_start_behind_the_reference_leaves_the_slot_free():
     assert lane10[10] == (start + 109, 10, 1001, "hit", 100)
     assert samples_of(model, 10)[0] == (start + 267, 100)
     assert model.read("OUT_OF_SPAN", lane=10) == 0
+
+
+def test_blocks_of_the_clear_first_edge_are_neither_stored_nor_looked_up():
+    # The reference's block taken at the clear's first edge (3,000) is not stored, so lane
+    # 10's block of the same index, taken 10 cycles later, misses behind the reference.
+    # Its next block hits the reference's block of 3,010.
+    model, traffic = lagging_port(10)
+    run(model, traffic, START + 100, {START: "start"})
+    assert model.ring[44 % 32] is None
+    assert model.ring[45 % 32] == (45, START + 10)
+    assert lookups_of(model, 10)[:2] == [(START + 10, 10, 44, "behind", None),
+                                         (START + 20, 10, 45, "hit", 10)]
+    assert lookups_of(model, 0)[0] == (START + 10, 0, 45, "reference", 0)
+
+
+def test_first_selection_takes_the_lock_state_before_the_clear():
+    # Lane 0 locks with its block 256 at 2,560, the clear's first edge, so the selection
+    # that takes the lock state before that edge finds no reference. The next one, from the
+    # lock state after it, applies from 2,562: lane 10's block of 2,561 is not looked up,
+    # and lane 11's of 2,562 misses the reference's block 256, which was not stored.
+    model = port()
+    traffic = Traffic([LaneSource(0, 0, SHORT, delay=0),
+                       LaneSource(10, 1, SHORT, delay=1),
+                       LaneSource(11, 2, SHORT, delay=2)])
+    run(model, traffic, 2563, {2560: "start"})
+    assert model.read("PORT_STATUS") & 0x4 == 0
+    run(model, traffic, 2564)
+    assert model.read("PORT_STATUS") & 0x4
+    run(model, traffic, 2600)
+    assert lookups_of(model, 10)[0][0] == 2571
+    assert lookups_of(model, 11)[0] == (2562, 11, 0, "behind", None)
+    assert model.ring[0] is None
+    assert model.ring[1] == (1, 2570)
+
+
+@pytest.mark.parametrize("lead, outcome", [(127, "lead"), (128, "behind"), (129, "behind")])
+def test_half_spacing_lead_with_a_reference_block_of_the_same_edge(lead, outcome):
+    # Lane 10 is taken at the same edge as the reference, lead blocks ahead. That reference
+    # block counts as the next one, so a lead of exactly half the spacing is behind.
+    model = port(depth=16)
+    traffic = Traffic([LaneSource(0, 0, SHORT, delay=0),
+                       LaneSource(10, 1, SHORT, delay=-10 * lead, first=lead)])
+    start = 4000
+    run(model, traffic, start + 200, {start: "start"})
+    lane10 = lookups_of(model, 10)
+    assert lane10[0][2] == (lane10[0][0] // 10 + lead) % SHORT
+    if outcome == "lead":
+        assert lane10[0][3] == "lead"
+        assert {entry[3] for entry in lane10[1:]} == {"held"}
+    else:
+        assert {entry[3] for entry in lane10} == {"behind", "out_of_span"}
+        assert model.read("OUT_OF_SPAN", lane=10) == 4
+
+
+def test_visit_ignores_the_reference_block_that_loses_lock():
+    # The reference (period 2) misses its markers from block 768 on, and its block 1,536,
+    # taken at 3,072, is the fourth. Lane 18 leads by 19 cycles, so its block 1,536 is
+    # held from 3,053 and its visit at 3,075 would find the reference's block of 3,072.
+    # That block ends the lock and is not stored, so the visit takes no sample.
+    model = port(depth=16)
+    traffic = Traffic([LaneSource(0, 0, SHORT, delay=0, period=2, schedule=[(0, 0), (768, None)]),
+                       LaneSource(18, 1, SHORT, delay=-19, period=2, first=10)])
+    start = 1000
+    run(model, traffic, 3200, {start: "start"})
+    assert (3053, 18, 0, "lead", None) in lookups_of(model, 18)
+    samples = samples_of(model, 18)
+    assert samples[-1] == (3055, -19)
+    assert all(skew == -19 for _, skew in samples)
+    assert model.read("PORT_STATUS") & 0xC == 0x8
 
 
 def reference_loss_traffic():
