@@ -1391,6 +1391,11 @@ module amt_tb;
   bit reference_valid;
   int reference_lane;
   bit reference_lost;
+  // A selection made from the lock state after the blocks of edge K acts
+  // from the blocks of K+2 on. reference_now is the index of the
+  // reference's block stored at the edge in hand, or -1.
+  longint reference_from;
+  int reference_now;
   bit ring_valid [REF_DEPTH];
   int ring_index [REF_DEPTH];
   longint ring_edge [REF_DEPTH];
@@ -1510,6 +1515,8 @@ module amt_tb;
     reference_valid = 0;
     reference_lane = 0;
     reference_lost = 0;
+    reference_from = 0;
+    reference_now = -1;
     resolved_lane = -1;
     drift_pointer = 0;
     drift_wraps = 0;
@@ -1533,12 +1540,13 @@ module amt_tb;
     empty_slots();
   endfunction
 
-  function automatic void replay_select(int port, int run);
+  function automatic void replay_select(int port, int run, longint first_edge);
     /*verilator unroll_disable*/
     for (int lane = 0; lane < LANES; lane++) begin
       if (stamp_locked[lane] && stamp_pcs[lane] == run_reference[run][port]) begin
         reference_valid = 1;
         reference_lane = lane;
+        reference_from = first_edge;
         return;
       end
     end
@@ -1591,6 +1599,10 @@ module amt_tb;
         empty_slots();
         return;
       end
+      if (entry.clock_edge < reference_from) begin
+        return;
+      end
+      reference_now = entry.index;
       position = entry.index % REF_DEPTH;
       ring_valid[position] = 1;
       ring_index[position] = entry.index;
@@ -1611,7 +1623,7 @@ module amt_tb;
       lead_valid[lane] = 0;
       return;
     end
-    if (!in_run || !reference_valid || entry.state != LOCKED) begin
+    if (!in_run || !reference_valid || entry.state != LOCKED || entry.clock_edge < reference_from) begin
       return;
     end
 
@@ -1625,7 +1637,8 @@ module amt_tb;
       finished_skew[lane] = skew16(entry.clock_edge - ring_edge[position]);
       return;
     end
-    next = (stamp_index[reference_lane] + 1) % spacing;
+    // a reference block of the same edge counts as the next one
+    next = (reference_now >= 0) ? reference_now : (stamp_index[reference_lane] + 1) % spacing;
     if (modulo(entry.index - next, spacing) < spacing / 2) begin
       lead_valid[lane] = 1;
       lead_index[lane] = entry.index;
@@ -1914,7 +1927,8 @@ module amt_tb;
         newest_valid = 0;
         /*verilator unroll_disable*/
         for (int item = next_stamp; item < capture_log[port].size() && capture_log[port][item].clock_edge <= clock_edge - 3; item++) begin
-          if (reference_valid && capture_log[port][item].lane == reference_lane && capture_log[port][item].state == LOCKED) begin
+          if (reference_valid && capture_log[port][item].lane == reference_lane && capture_log[port][item].state == LOCKED
+              && capture_log[port][item].clock_edge >= reference_from) begin
             newest_valid = 1;
             newest_index = capture_log[port][item].index;
             newest_edge = capture_log[port][item].clock_edge;
@@ -1929,6 +1943,9 @@ module amt_tb;
         stamper_clear();
         stamp_run = next_stamp_run;
         next_stamp_run++;
+        // the clear's first edge closes the old run, so the first selection
+        // takes the lock state before its blocks and acts from the next edge
+        replay_select(port, stamp_run, stamp_edge + 1);
       end
       in_run = stamp_run >= 0 && stamp_edge <= run_last[stamp_run];
       // OUT_OF_SPAN counts the lookups up to the run's last visit, which
@@ -1949,8 +1966,9 @@ module amt_tb;
         next_stamp++;
       end
       if (in_run && !reference_valid) begin
-        replay_select(port, stamp_run);
+        replay_select(port, stamp_run, stamp_edge + 2);
       end
+      reference_now = -1;
       reference_entry = -1;
       /*verilator unroll_disable*/
       for (int item = 0; item < pending.size(); item++) begin
