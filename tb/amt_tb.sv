@@ -3794,13 +3794,22 @@ module amt_tb;
   // the span. The other lanes lag it by 0 to 24 blocks, and the lane of the
   // other bus that shares its phase lags it by exactly REF_DEPTH blocks, so
   // every lookup of that lane meets the write that replaces its ring entry.
+  // In ports 5 to 7 that lane instead leads by SPACING/2 - 1, SPACING/2 and
+  // SPACING/2 + 1 blocks, so its blocks meet the reference's of the same
+  // edge at the half-spacing boundary. The clear's first edge takes a
+  // reference block in the even ports, and the odd ports take theirs at the
+  // next edge, unless +clear_phase moves the clear (a number of cycles after
+  // the even ports' reference block, or random).
   task automatic test_skew_burst();
     int residue [LANES];
     int lanes [10];
     int reference [PORTS];
+    int offset [PORTS];
     int lag;
     int pick;
     int keep;
+    int clear_phase;
+    string phase_name;
     longint base;
     longint start;
     longint first_visit;
@@ -3837,16 +3846,18 @@ module amt_tb;
         end
       end
       residue[reference[port]] = 0;
+      // the port's lanes start 130 blocks late where one of them leads
+      offset[port] = (port >= 5) ? 130 : 0;
       /*verilator unroll_disable*/
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane == reference[port]) begin
           lag = 0;
         end else if (residue[lane] == 0) begin
-          lag = REF_DEPTH;
+          lag = (port >= 5) ? -(256 / 2 + port - 6) : REF_DEPTH;
         end else begin
           lag = $urandom_range(0, 24);
         end
-        due_lane(port, lane, 10, base + 10 * lag + residue[lane]);
+        due_lane(port, lane, 10, base + 10 * (lag + offset[port]) + residue[lane] + port % 2);
       end
       tx_priority[port][reference[port]] = 1;
       hold_lanes(port);
@@ -3857,9 +3868,12 @@ module amt_tb;
     wait_locked('1, '1, 8000);
     step(12);
 
-    // The clear starts five cycles after a reference block, because the
-    // design does not yet store a reference block taken at its first edge.
-    start_at(start_edge_for(edge_now + 2, base, 5), start);
+    clear_phase = 0;
+    if ($value$plusargs("clear_phase=%s", phase_name)) begin
+      clear_phase = (phase_name == "random") ? $urandom_range(0, 9) : phase_name.atoi();
+    end
+    $display("clear starts %0d cycles after the even ports' reference block", clear_phase);
+    start_at(start_edge_for(edge_now + 2, base, clear_phase), start);
     first_visit = start + 11 + 257;
 
     // pauses of 100 to 300 cycles, each made up at one block per cycle
