@@ -3591,6 +3591,8 @@ module amt_tb;
     longint clear;
     longint stop;
     longint first_visit;
+    int lane_x;
+    logic [31:0] data;
     begin_test();
     write_all_ports(4 * W_SPACING, 256);
     base = edge_now + 4;
@@ -3688,6 +3690,48 @@ module amt_tb;
         read_hist_range(port, lane, 64, 65);
         read_lane_words(port, lane, 16'h4300);
       end
+    end
+
+    // A start while the lanes count below their range. In a second run the
+    // reference falls 8 frames behind, which brings every other lane 80
+    // cycles below its base, and a third run starts while they count in
+    // OVERFLOW. No increment in flight at the clear's first edge may reach
+    // the new run, whose lanes then count in range from a new base.
+    pin_start(start);
+    first_visit = start + 11 + 257;
+    step_until(first_visit + 100);
+    set_reference_sending(reference, 0);
+    step(80);
+    set_reference_sending(reference, 1);
+    step_until(first_visit + 400);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      lane_x = (reference[port] + 1) % LANES;
+      axi_read(lane_address(port, lane_x, L_OVERFLOW), data);
+      if (data == 0) begin
+        fail($sformatf("port %0d lane %0d counts no OVERFLOW before the restart", port, lane_x));
+      end
+    end
+    step(4);
+    pin_start(start);
+    clear = start + 11;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      /*verilator unroll_disable*/
+      for (int back = 0; back <= 3; back++) begin
+        lane_x = modulo(clear - back - first_visit, LANES);
+        axi_read(lane_address(port, lane_x, L_OVERFLOW), data);
+        if (data != 0) begin
+          fail($sformatf("port %0d lane %0d reads OVERFLOW %0d after the restart", port, lane_x, data));
+        end
+      end
+    end
+    step_until(clear + 257 + 200);
+    axi_run_command(2, stop);
+    conclude_run(stop);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane_words(0, lane, 16'h0b00);
     end
     judge_everything();
   endtask
