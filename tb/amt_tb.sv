@@ -3946,6 +3946,91 @@ module amt_tb;
     judge_everything();
   endtask
 
+  // The reference's loss at a visit. In every port the reference (one block
+  // every 2 cycles) misses its markers 3 to 6 and loses lock with the block
+  // of marker 6, taken at edge E. Lane L of the other bus leads it by 19
+  // cycles, so its block of the same index is held and its visit falls at
+  // E+3. The block that ends the lock is not stored, so that visit takes no
+  // sample. The reference relocks two markers later and is selected again.
+  // Lane B lags on L's bus and lane D on the reference's.
+  task automatic test_ref_loss();
+    int reference [PORTS];
+    int lane_l [PORTS];
+    int lane_b [PORTS];
+    int lane_d [PORTS];
+    longint first_due [PORTS];
+    longint base;
+    longint start;
+    longint first_visit;
+    longint loss_edge;
+    longint stop;
+    begin_test();
+    write_all_ports(4 * W_SPACING, 256);
+    base = edge_now + 4;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      random_pcs(port);
+      reference[port] = $urandom_range(0, LANES - 1);
+      lane_l[port] = (reference[port] < 10) ? $urandom_range(10, 19) : $urandom_range(0, 9);
+      lane_b[port] = 10 * (lane_l[port] / 10) + modulo(lane_l[port] + $urandom_range(1, 9), 10);
+      lane_d[port] = 10 * (reference[port] / 10) + modulo(reference[port] + $urandom_range(1, 9), 10);
+
+      // the reference's phase follows lane L, so one start edge suits every port
+      first_due[port] = base + 20 + lane_l[port];
+      due_lane(port, reference[port], 2, first_due[port]);
+      due_lane(port, lane_l[port], 2, first_due[port] - 19);
+      due_lane(port, lane_b[port], 2, first_due[port] + 2 * $urandom_range(1, 14));
+      due_lane(port, lane_d[port], 2, first_due[port] + 2 * $urandom_range(0, 14) + 1);
+      tx_priority[port][reference[port]] = 1;
+      /*verilator unroll_disable*/
+      for (int marker = 3; marker <= 6; marker++) begin
+        set_plan(port, reference[port], marker, NO_MARKER, 0);
+      end
+      hold_lanes(port);
+      axi_write(port_address(port, 4 * W_REF_LANE), tx_pcs[port][reference[port]]);
+    end
+    base = release_lanes(8'hff, base);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      first_due[port] = base + 20 + lane_l[port];
+      wait_locked(8'(1 << port), 20'(1 << reference[port]) | 20'(1 << lane_l[port]) | 20'(1 << lane_b[port]) | 20'(1 << lane_d[port]), 2000);
+    end
+    step(12);
+
+    // Marker 6 of the reference is its block 3 + 6 x 256, taken at
+    // E = first_due + 2 x 1539, and lane L is visited at first_visit + L + 20k.
+    start = edge_now + 2;
+    while (modulo(base + 20 + 2 * 1539 + 3 - (start + 11 + 257), 20) != 0) begin
+      start++;
+    end
+    start_at(start, start);
+    first_visit = start + 11 + 257;
+    loss_edge = base + 20 + 2 * 1539;
+    if (loss_edge < first_visit + 200) begin
+      fail("the reference's loss falls before the run has sampled");
+    end
+    step_until(loss_edge + 80);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      read_port(port, 4 * W_PORT_STATUS);
+    end
+    step_until(loss_edge + 2 * 512 * 2 + 200);
+    axi_run_command(2, stop);
+    conclude_run(stop);
+
+    // readback
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      read_port(port, 4 * W_PORT_STATUS);
+      read_lane_words(port, reference[port], 16'h01f9);
+      read_lane_words(port, lane_l[port], 16'h45e0);
+      read_lane_words(port, lane_b[port], 16'h05e0);
+      read_lane_words(port, lane_d[port], 16'h05e0);
+      read_hist_range(port, lane_l[port], 64, 64);
+    end
+    judge_everything();
+  endtask
+
   // ---------------------------------------------------------------
   // Edge bins
   // ---------------------------------------------------------------
@@ -4218,6 +4303,7 @@ module amt_tb;
       "skew_sweep": watchdog_edge = 40000;
       "edge_bins": watchdog_edge = 60000;
       "skew_burst": watchdog_edge = 40000;
+      "ref_loss": watchdog_edge = 20000;
       default: watchdog_edge = 1000;
     endcase
     case (test_name)
@@ -4233,6 +4319,7 @@ module amt_tb;
       "skew_sweep": test_skew_sweep();
       "edge_bins": test_edge_bins();
       "skew_burst": test_skew_burst();
+      "ref_loss": test_ref_loss();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     step(10);
