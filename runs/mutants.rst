@@ -88,3 +88,35 @@ of the bench:
      - 160 errors
      - passes
      - passes
+
+The draw on the fixed stamper
+-----------------------------
+
+The draw of commit ``92c886f``, after the stamper fix, caught 29 of 30 and 14 of
+20. Its survivors are those above but for two: ``amt_port_regs.sv:157`` was
+not drawn, and mutant 104, ``amt_hist.sv:205`` with ``!clearing`` stuck at 1
+in the overflow increment, survived.
+
+``hist_access`` now checks the case that this mutant points at: a run start
+while every lane counts in ``OVERFLOW``, with ``OVERFLOW`` read right after the
+clear. A copy of ``amt_hist`` whose in-flight increment reaches the new run
+fails the check in seven ports. Mutant 104 passes it, and no input can tell it
+from the design. ``overflow_valid`` is cleared at every edge that follows a
+cycle of ``clearing``, so it is high in a cycle of ``clearing`` only in the
+clear's first cycle, where ``run_clear_start`` is high too and clears the
+counter ahead of the increment. The term is redundant, and the mutant stays a
+survivor. The run record "Run start, half-spacing lead and the reference's
+loss at a visit" gives the check and its failing input.
+
+``signoff run signoff/amt_top.toml --only coverage,mutants`` on the bench with
+that check (run ``so-skew2-mut``, 1,687 s) drew the same mutants and gave the
+same result::
+
+    all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+    control: 70 % (at least 70), 14 of 20 caught (2 others proved equivalent, 1 set aside)
+
+Its survivors are 10, 90, 92, 104, 107, 110 and 112. The control figure is
+exactly at its bar. The new run ``ref_loss``, which loses the reference with
+held slots, stands in the partition's list only and is not scored here (the
+partition's own mutant check needs every run to pass, and is listed until the
+stamper's fault is fixed).

@@ -65,6 +65,38 @@ The run failed in all eight ports on the stamper before commit ``ffd94dd``,
 with 50 reads off the replay at ``+seed=11``, as the run record of the
 back-to-back reference shows.
 
+Run start, half-spacing and loss cases
+--------------------------------------
+
+The model tests and bench cases added for the stamper's boundaries were each
+run on a bad input, in scratch copies of the model, the bench and the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and bad input
+     - What failed
+   * - Model tests on the model before the selection timing and the
+       half-spacing rule
+     - 5 tests, among them
+       ``test_blocks_of_the_clear_first_edge_are_neither_stored_nor_looked_up``
+   * - Model tests: a lookup's next index without the same-edge reference block
+     - ``test_half_spacing_lead_with_a_reference_block_of_the_same_edge[128-behind]``
+   * - Model tests: a visit that finds the reference block ending the lock
+     - ``test_visit_ignores_the_reference_block_that_loses_lock``
+   * - ``skew_burst`` on the earlier replay
+     - Ports 0, 2, 4, 5 and 6 (``port 6: 5 of 96 reads differ from the model``)
+   * - ``skew_burst`` on a replay that stores the clear edge's block, or that
+       acts from C+2
+     - The even ports, or the odd ports
+   * - ``ref_loss`` on a replay that acts on a selection at once
+     - A second mismatch in port 1, beside the RTL fault
+   * - ``hist_access`` on a copy of ``amt_hist`` whose in-flight overflow
+       increment reaches the new run
+     - ``port 0 lane 3 reads OVERFLOW 1 after the restart``, in seven ports
+   * - ``ref_loss`` on the RTL
+     - Every port (the RTL fault that the run was written for)
+
 Scan shift, reset and flat timing checks
 ----------------------------------------
 

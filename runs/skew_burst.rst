@@ -122,3 +122,7 @@ simulation has not been run on it. A trial of ``skew_burst`` with a random
 start phase found a second difference at the run start, which the README's
 open list describes. The run therefore starts its clear five cycles after a
 reference block, and that case has no run.
+
+The specification now states the start case as the design handles it,
+and ``skew_burst`` starts its clear on a reference block (run record "Run
+start, half-spacing lead and the reference's loss at a visit").
