@@ -230,8 +230,9 @@ the same index (on the other bus) is a hit with skew 0.
 A selection made at edge K uses the lock state after the blocks taken at K,
 and it takes two edges to act. The new reference's blocks are stored, and the
 other lanes' blocks are looked up, from those taken at edge K+2 on. Blocks
-taken at K+1 are handled as though no reference were valid. After a loss at
-edge E the next selection is made at E+1, so it acts from the blocks of E+3.
+taken at K+1 are neither stored nor looked up, but a block of K+1 after which
+the new reference is not locked is a loss. After a loss at edge E the next
+selection is made at E+1, so it acts from the blocks of E+3.
 
 The clear's first edge empties the ring and the held slots. For the stamper,
 as for the sampler, that edge still closes the old run. The first selection
