@@ -53,7 +53,7 @@
       "+test=hist_access +seed=9",
       "+test=skew_sweep +seed=10",
       "+test=skew_burst +seed=11",
-      "+test=lane_events +seed=12"
+      "+test=ref_loss +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

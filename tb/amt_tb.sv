@@ -1391,6 +1391,11 @@ module amt_tb;
   bit reference_valid;
   int reference_lane;
   bit reference_lost;
+  // A selection made from the lock state after the blocks of edge K acts
+  // from the blocks of K+2 on. reference_now is the index of the
+  // reference's block stored at the edge in hand, or -1.
+  longint reference_from;
+  int reference_now;
   bit ring_valid [REF_DEPTH];
   int ring_index [REF_DEPTH];
   longint ring_edge [REF_DEPTH];
@@ -1510,6 +1515,8 @@ module amt_tb;
     reference_valid = 0;
     reference_lane = 0;
     reference_lost = 0;
+    reference_from = 0;
+    reference_now = -1;
     resolved_lane = -1;
     drift_pointer = 0;
     drift_wraps = 0;
@@ -1533,12 +1540,13 @@ module amt_tb;
     empty_slots();
   endfunction
 
-  function automatic void replay_select(int port, int run);
+  function automatic void replay_select(int port, int run, longint first_edge);
     /*verilator unroll_disable*/
     for (int lane = 0; lane < LANES; lane++) begin
       if (stamp_locked[lane] && stamp_pcs[lane] == run_reference[run][port]) begin
         reference_valid = 1;
         reference_lane = lane;
+        reference_from = first_edge;
         return;
       end
     end
@@ -1591,6 +1599,10 @@ module amt_tb;
         empty_slots();
         return;
       end
+      if (entry.clock_edge < reference_from) begin
+        return;
+      end
+      reference_now = entry.index;
       position = entry.index % REF_DEPTH;
       ring_valid[position] = 1;
       ring_index[position] = entry.index;
@@ -1611,7 +1623,7 @@ module amt_tb;
       lead_valid[lane] = 0;
       return;
     end
-    if (!in_run || !reference_valid || entry.state != LOCKED) begin
+    if (!in_run || !reference_valid || entry.state != LOCKED || entry.clock_edge < reference_from) begin
       return;
     end
 
@@ -1625,7 +1637,8 @@ module amt_tb;
       finished_skew[lane] = skew16(entry.clock_edge - ring_edge[position]);
       return;
     end
-    next = (stamp_index[reference_lane] + 1) % spacing;
+    // a reference block of the same edge counts as the next one
+    next = (reference_now >= 0) ? reference_now : (stamp_index[reference_lane] + 1) % spacing;
     if (modulo(entry.index - next, spacing) < spacing / 2) begin
       lead_valid[lane] = 1;
       lead_index[lane] = entry.index;
@@ -1914,7 +1927,8 @@ module amt_tb;
         newest_valid = 0;
         /*verilator unroll_disable*/
         for (int item = next_stamp; item < capture_log[port].size() && capture_log[port][item].clock_edge <= clock_edge - 3; item++) begin
-          if (reference_valid && capture_log[port][item].lane == reference_lane && capture_log[port][item].state == LOCKED) begin
+          if (reference_valid && capture_log[port][item].lane == reference_lane && capture_log[port][item].state == LOCKED
+              && capture_log[port][item].clock_edge >= reference_from) begin
             newest_valid = 1;
             newest_index = capture_log[port][item].index;
             newest_edge = capture_log[port][item].clock_edge;
@@ -1929,6 +1943,9 @@ module amt_tb;
         stamper_clear();
         stamp_run = next_stamp_run;
         next_stamp_run++;
+        // the clear's first edge closes the old run, so the first selection
+        // takes the lock state before its blocks and acts from the next edge
+        replay_select(port, stamp_run, stamp_edge + 1);
       end
       in_run = stamp_run >= 0 && stamp_edge <= run_last[stamp_run];
       // OUT_OF_SPAN counts the lookups up to the run's last visit, which
@@ -1949,8 +1966,9 @@ module amt_tb;
         next_stamp++;
       end
       if (in_run && !reference_valid) begin
-        replay_select(port, stamp_run);
+        replay_select(port, stamp_run, stamp_edge + 2);
       end
+      reference_now = -1;
       reference_entry = -1;
       /*verilator unroll_disable*/
       for (int item = 0; item < pending.size(); item++) begin
@@ -3568,6 +3586,8 @@ module amt_tb;
     longint clear;
     longint stop;
     longint first_visit;
+    int lane_x;
+    logic [31:0] data;
     begin_test();
     write_all_ports(4 * W_SPACING, 256);
     base = edge_now + 4;
@@ -3665,6 +3685,48 @@ module amt_tb;
         read_hist_range(port, lane, 64, 65);
         read_lane_words(port, lane, 16'h4300);
       end
+    end
+
+    // A start while the lanes count below their range. In a second run the
+    // reference falls 8 frames behind, which brings every other lane 80
+    // cycles below its base, and a third run starts while they count in
+    // OVERFLOW. No increment in flight at the clear's first edge may reach
+    // the new run, whose lanes then count in range from a new base.
+    pin_start(start);
+    first_visit = start + 11 + 257;
+    step_until(first_visit + 100);
+    set_reference_sending(reference, 0);
+    step(80);
+    set_reference_sending(reference, 1);
+    step_until(first_visit + 400);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      lane_x = (reference[port] + 1) % LANES;
+      axi_read(lane_address(port, lane_x, L_OVERFLOW), data);
+      if (data == 0) begin
+        fail($sformatf("port %0d lane %0d counts no OVERFLOW before the restart", port, lane_x));
+      end
+    end
+    step(4);
+    pin_start(start);
+    clear = start + 11;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      /*verilator unroll_disable*/
+      for (int back = 0; back <= 3; back++) begin
+        lane_x = modulo(clear - back - first_visit, LANES);
+        axi_read(lane_address(port, lane_x, L_OVERFLOW), data);
+        if (data != 0) begin
+          fail($sformatf("port %0d lane %0d reads OVERFLOW %0d after the restart", port, lane_x, data));
+        end
+      end
+    end
+    step_until(clear + 257 + 200);
+    axi_run_command(2, stop);
+    conclude_run(stop);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane_words(0, lane, 16'h0b00);
     end
     judge_everything();
   endtask
@@ -3771,13 +3833,22 @@ module amt_tb;
   // the span. The other lanes lag it by 0 to 24 blocks, and the lane of the
   // other bus that shares its phase lags it by exactly REF_DEPTH blocks, so
   // every lookup of that lane meets the write that replaces its ring entry.
+  // In ports 5 to 7 that lane instead leads by SPACING/2 - 1, SPACING/2 and
+  // SPACING/2 + 1 blocks, so its blocks meet the reference's of the same
+  // edge at the half-spacing boundary. The clear's first edge takes a
+  // reference block in the even ports, and the odd ports take theirs at the
+  // next edge, unless +clear_phase moves the clear (a number of cycles after
+  // the even ports' reference block, or random).
   task automatic test_skew_burst();
     int residue [LANES];
     int lanes [10];
     int reference [PORTS];
+    int offset [PORTS];
     int lag;
     int pick;
     int keep;
+    int clear_phase;
+    string phase_name;
     longint base;
     longint start;
     longint first_visit;
@@ -3814,16 +3885,18 @@ module amt_tb;
         end
       end
       residue[reference[port]] = 0;
+      // the port's lanes start 130 blocks late where one of them leads
+      offset[port] = (port >= 5) ? 130 : 0;
       /*verilator unroll_disable*/
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane == reference[port]) begin
           lag = 0;
         end else if (residue[lane] == 0) begin
-          lag = REF_DEPTH;
+          lag = (port >= 5) ? -(256 / 2 + port - 6) : REF_DEPTH;
         end else begin
           lag = $urandom_range(0, 24);
         end
-        due_lane(port, lane, 10, base + 10 * lag + residue[lane]);
+        due_lane(port, lane, 10, base + 10 * (lag + offset[port]) + residue[lane] + port % 2);
       end
       tx_priority[port][reference[port]] = 1;
       hold_lanes(port);
@@ -3834,9 +3907,12 @@ module amt_tb;
     wait_locked('1, '1, 8000);
     step(12);
 
-    // The clear starts five cycles after a reference block, because the
-    // design does not yet store a reference block taken at its first edge.
-    start_at(start_edge_for(edge_now + 2, base, 5), start);
+    clear_phase = 0;
+    if ($value$plusargs("clear_phase=%s", phase_name)) begin
+      clear_phase = (phase_name == "random") ? $urandom_range(0, 9) : phase_name.atoi();
+    end
+    $display("clear starts %0d cycles after the even ports' reference block", clear_phase);
+    start_at(start_edge_for(edge_now + 2, base, clear_phase), start);
     first_visit = start + 11 + 257;
 
     // pauses of 100 to 300 cycles, each made up at one block per cycle
@@ -3861,6 +3937,91 @@ module amt_tb;
           read_lane_words(port, lane, 16'h05e0);
         end
       end
+    end
+    judge_everything();
+  endtask
+
+  // The reference's loss at a visit. In every port the reference (one block
+  // every 2 cycles) misses its markers 3 to 6 and loses lock with the block
+  // of marker 6, taken at edge E. Lane L of the other bus leads it by 19
+  // cycles, so its block of the same index is held and its visit falls at
+  // E+3. The block that ends the lock is not stored, so that visit takes no
+  // sample. The reference relocks two markers later and is selected again.
+  // Lane B lags on L's bus and lane D on the reference's.
+  task automatic test_ref_loss();
+    int reference [PORTS];
+    int lane_l [PORTS];
+    int lane_b [PORTS];
+    int lane_d [PORTS];
+    longint first_due [PORTS];
+    longint base;
+    longint start;
+    longint first_visit;
+    longint loss_edge;
+    longint stop;
+    begin_test();
+    write_all_ports(4 * W_SPACING, 256);
+    base = edge_now + 4;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      random_pcs(port);
+      reference[port] = $urandom_range(0, LANES - 1);
+      lane_l[port] = (reference[port] < 10) ? $urandom_range(10, 19) : $urandom_range(0, 9);
+      lane_b[port] = 10 * (lane_l[port] / 10) + modulo(lane_l[port] + $urandom_range(1, 9), 10);
+      lane_d[port] = 10 * (reference[port] / 10) + modulo(reference[port] + $urandom_range(1, 9), 10);
+
+      // the reference's phase follows lane L, so one start edge suits every port
+      first_due[port] = base + 20 + lane_l[port];
+      due_lane(port, reference[port], 2, first_due[port]);
+      due_lane(port, lane_l[port], 2, first_due[port] - 19);
+      due_lane(port, lane_b[port], 2, first_due[port] + 2 * $urandom_range(1, 14));
+      due_lane(port, lane_d[port], 2, first_due[port] + 2 * $urandom_range(0, 14) + 1);
+      tx_priority[port][reference[port]] = 1;
+      /*verilator unroll_disable*/
+      for (int marker = 3; marker <= 6; marker++) begin
+        set_plan(port, reference[port], marker, NO_MARKER, 0);
+      end
+      hold_lanes(port);
+      axi_write(port_address(port, 4 * W_REF_LANE), tx_pcs[port][reference[port]]);
+    end
+    base = release_lanes(8'hff, base);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      first_due[port] = base + 20 + lane_l[port];
+      wait_locked(8'(1 << port), 20'(1 << reference[port]) | 20'(1 << lane_l[port]) | 20'(1 << lane_b[port]) | 20'(1 << lane_d[port]), 2000);
+    end
+    step(12);
+
+    // Marker 6 of the reference is its block 3 + 6 x 256, taken at
+    // E = first_due + 2 x 1539, and lane L is visited at first_visit + L + 20k.
+    start = edge_now + 2;
+    while (modulo(base + 20 + 2 * 1539 + 3 - (start + 11 + 257), 20) != 0) begin
+      start++;
+    end
+    start_at(start, start);
+    first_visit = start + 11 + 257;
+    loss_edge = base + 20 + 2 * 1539;
+    if (loss_edge < first_visit + 200) begin
+      fail("the reference's loss falls before the run has sampled");
+    end
+    step_until(loss_edge + 80);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      read_port(port, 4 * W_PORT_STATUS);
+    end
+    step_until(loss_edge + 2 * 512 * 2 + 200);
+    axi_run_command(2, stop);
+    conclude_run(stop);
+
+    // readback
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      read_port(port, 4 * W_PORT_STATUS);
+      read_lane_words(port, reference[port], 16'h01f9);
+      read_lane_words(port, lane_l[port], 16'h45e0);
+      read_lane_words(port, lane_b[port], 16'h05e0);
+      read_lane_words(port, lane_d[port], 16'h05e0);
+      read_hist_range(port, lane_l[port], 64, 64);
     end
     judge_everything();
   endtask
@@ -4082,10 +4243,9 @@ module amt_tb;
   // and the block that loses lock comes 10 to 13 edges after one of them.
   //
   // The duplicate's blocks never come exactly one edge after the
-  // reference's losing block, unless +duplicate_next_edge asks for it. In
-  // that case the design still pairs the duplicate's block with the old
-  // reference and drops it, where the specification selects the duplicate
-  // at that edge and takes the block as its first, so the run fails.
+  // reference's losing block, unless +duplicate_next_edge asks for it. A
+  // selection takes effect from the blocks two edges after the lock state
+  // it reads, so that block still finds no reference and is dropped.
   function automatic void plan_lane_events(int port, int phase);
     int offset [2];
     int rest;
@@ -4495,6 +4655,7 @@ module amt_tb;
       "edge_bins": watchdog_edge = 60000;
       "skew_burst": watchdog_edge = 40000;
       "lane_events": watchdog_edge = 40000;
+      "ref_loss": watchdog_edge = 20000;
       default: watchdog_edge = 1000;
     endcase
     case (test_name)
@@ -4511,6 +4672,7 @@ module amt_tb;
       "edge_bins": test_edge_bins();
       "skew_burst": test_skew_burst();
       "lane_events": test_lane_events();
+      "ref_loss": test_ref_loss();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     step(10);
