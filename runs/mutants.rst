@@ -145,8 +145,8 @@ the pins ("The project's own checks and their failing inputs", "Bench run
 lane_events"). With ``+duplicate_next_edge`` the duplicate sends exactly one
 edge after the losing block. That first failed, until the specification
 stated when a selection takes effect ("Reference lane and skew") and the
-bench followed it; it now passes at seeds 11 and 12 (a trial on commit
-``095539f`` with the stamper rules merged), but the listed run does not
+bench followed it; it now passes at seeds 11 and 12 (a trial on the bench of
+commit ``1fc49c9``), but the listed run does not
 carry the option.
 
 Revision B
