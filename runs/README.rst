@@ -312,6 +312,114 @@ and scripts the run used.
      - 
      - 
      - 
+   * - G7
+     - ``amt_port``
+     - Floorplan to global route on the netlist before the stamper fix: 4.32 um SRAM gap, 0.54 um pin margins (trial)
+     - ``b3e1a8a``
+     - +5.1
+     - 0
+     - -8.6 (FF)
+     - 0
+     - 
+     - 7,911 (placed)
+     - 61,253
+     - 
+   * - P6
+     - ``amt_port``
+     - Synthesis to detailed placement of the fixed stamper, 0.54 um pin margins
+     - ``b3e1a8a``
+     - +13.6
+     - 0
+     - 
+     - 
+     - 
+     - 7,908
+     - 55,539
+     - 49.7%
+   * - C7
+     - ``amt_port``
+     - Clock tree and repair on P6
+     - ``b3e1a8a``
+     - +10.3
+     - 0
+     - +10.0 (FF)
+     - 
+     - 
+     - 
+     - 61,309
+     - 
+   * - G8
+     - ``amt_port``
+     - Global route and repair on C7
+     - ``b3e1a8a``
+     - +5.5
+     - 0
+     - -46.1 (FF)
+     - 0
+     - 
+     - 
+     - 61,532
+     - 
+   * - R5
+     - ``amt_port``
+     - Detailed route of G8, stopped after 15 iterations
+     - ``b3e1a8a``
+     - 
+     - 
+     - 
+     - 
+     - 59 (M5 spacing at the south pins)
+     - 
+     - 
+     - 
+   * - P7
+     - ``amt_port``
+     - Floorplan to detailed placement, south pin margin back to 1.08 um
+     - ``0f1a727``
+     - +14.3
+     - 0
+     - 
+     - 
+     - 
+     - 7,915
+     - 55,621
+     - 49.7%
+   * - C8
+     - ``amt_port``
+     - Clock tree and repair on P7
+     - ``0f1a727``
+     - +10.9
+     - 0
+     - +10.0 (FF)
+     - 
+     - 
+     - 
+     - 61,775
+     - 
+   * - G9
+     - ``amt_port``
+     - Global route and repair on C8
+     - ``0f1a727``
+     - +5.2
+     - 0
+     - -65.0 (FF)
+     - 0
+     - 
+     - 
+     - 61,949
+     - 
+   * - R6
+     - ``amt_port``
+     - Detailed route of G9 (53 minutes on a loaded machine)
+     - ``0f1a727``
+     - -15.6 (extracted)
+     - -81
+     - -68.7 (FF, extracted)
+     - 
+     - 0
+     - 
+     - 61,949
+     - 
 
 Records
 -------
