@@ -19,6 +19,10 @@ rising edge of ``axi_clk`` coincides with a rising edge of ``clk``.
 Skews and thresholds are 16-bit two's complement numbers of cycles. Counters
 marked *saturating* stop at their largest value.
 
+A skew is the lane's capture edge minus the reference's, taken modulo 65,536,
+so a lag of 40,000 cycles reads as -25,536 and a lead of 40,000 cycles as
+25,536.
+
 Top ports
 ---------
 
@@ -286,25 +290,77 @@ together with those below the range, and ``OVERFLOW`` is the only count of the
 latter. For example, with a ``BASE`` of 600 and a ``BIN_SHIFT`` of 0, the
 skews 536 and 535 both count in bin 0, and only 535 increments ``OVERFLOW``.
 At a ``BIN_SHIFT`` of 10 or more no sample can leave the range, because the
-difference of two skews lies within plus or minus 65,535.
+difference of two skews lies within plus or minus 65,535. At 9, the largest
+shift at which a sample can leave it, the differences 32,767 and -32,768 fall
+in bins 127 and 0, and 32,768 and -32,769 outside.
+
+The revision changes the bins alone. ``SAMPLES`` counts every sample in both
+revisions, ``OVERFLOW`` counts the same samples in both, and the run and
+interval statistics, the alarm flags and the drift records do not depend on
+the revision. While no count has saturated and software has written no bin
+and no ``OVERFLOW``, the 128 bins of a lane add up to its ``SAMPLES`` less its
+``OVERFLOW`` in revision A, and to its ``SAMPLES`` in revision B.
+
+In both revisions ``OVERFLOW`` holds the samples of both sides of the range
+together. In revision B neither the split between the two sides nor the
+in-range counts of bins 0 and 127 can be read back, except where one side had
+no sample. A lane whose ``RUN_MIN`` is at least ``BASE`` - 64 x
+2\ :sup:`BIN_SHIFT` had no sample below the range, so its bin 0 holds
+in-range samples only and its ``OVERFLOW`` lies above the range, and one whose
+``RUN_MAX`` is below ``BASE`` + 64 x 2\ :sup:`BIN_SHIFT` had none above it.
 
 The two counts saturate apart. A bin 0 or 127 at 0xFFFFFFFF stays there while
 ``OVERFLOW`` counts on, and a full ``OVERFLOW`` does not stop the edge bin.
 
 A histogram word is read from its bank, incremented and written back over
-three cycles. A read of that bin by software in those cycles returns the value
-before the increment, and a write by software to that bin in those cycles is
-lost to the increment. A write to the other bin of the same word is kept.
-Samples of one lane are 20 cycles apart, so increments never meet. In revision
-B these rules hold for the increments of bins 0 and 127 as for any other. Bins
-0 and 1 share a word, as do bins 126 and 127, so a write of bin 1 while bin 0
-counts is kept, and so is a write of bin 126 while bin 127 counts.
+three cycles. For a sample visited at edge T, the bank reads the word in cycle
+T+2 and writes it back in cycle T+4, where cycle n runs from edge n to edge
+n+1. The port serves a software access in a cycle that the samples leave free
+in its bank, and the outcome of an access to the sample's word depends on that
+cycle.
+
+.. list-table:: Software access to the word of a sample visited at edge T
+   :header-rows: 1
+
+   * - Access
+     - Served in cycle
+     - Outcome
+   * - Read of either bin of the word
+     - T+4 or earlier (never T+2)
+     - The value before the increment
+   * - 
+     - T+5 or later
+     - The value after it
+   * - Write of the counting bin
+     - T-1 or earlier (never T)
+     - Kept, and the increment counts on from it
+   * - 
+     - T+1 to T+4
+     - Lost to the increment
+   * - 
+     - T+5 or later
+     - Kept
+   * - Write of the other bin of the word
+     - T-1 or earlier, T+1, or T+5 or later (never T or T+2 to T+4)
+     - Kept, and the counting bin keeps its increment
+
+The port serves an access after the top has accepted its transfer and before
+the top answers it. Seen at the AXI port, an access answered before edge T is
+therefore served before the increment, and one accepted after edge T+4 is
+served after it. Samples of one lane are 20 cycles apart, so increments never
+meet. In revision B these rules hold for the increments of bins 0 and 127 as
+for any other, and a full edge bin is still written back. Bins 0 and 1 share a
+word, as do bins 126 and 127, so a write of bin 1 while bin 0 counts is kept,
+and so is a write of bin 126 while bin 127 counts, also when bin 0 or 127
+stays at 0xFFFFFFFF.
 
 ``OVERFLOW`` is incremented two cycles before the sample's word is written
 back, so during a run a read of ``OVERFLOW`` can count a sample that a read of
 bin 0 or 127 does not count yet. A write of ``OVERFLOW`` wins over its
 increment in the same cycle, and in revision B the sample is still counted in
-its edge bin. After a run stops, every count keeps its final value.
+its edge bin. After a run stops, every count keeps its final value. The counts
+of the run's last visit L (see Runs) are in place from edge L+5, so a read
+accepted after edge L+4 returns the final value.
 
 The clear at a run start, and the one after a core reset, empties the banks
 and every ``OVERFLOW`` counter. An increment still in flight when the clear
@@ -312,6 +368,16 @@ starts is lost from its bin and from ``OVERFLOW`` alike, and none lands after
 the clear. The first sample of the new run sets a new ``BASE`` and goes to bin
 64, so a lane that counted in an edge bin in the old run starts the new one in
 the middle.
+
+For a clear that starts at edge C, a sample visited at edge C-1 or earlier
+belongs to the old run, and the visit at C counts in neither run. A word
+written back at edge C or earlier is cleared with the rest, and a later
+write-back or ``OVERFLOW`` increment of the old run is dropped. No count of
+the old run therefore reaches the new one, not even in word 0 of lanes 0 to 4,
+which the clear writes first and which their samples below the range
+increment. No sample is visited during the clear, so each lane's ``BASE`` is
+set by its first sample of the new run, at edge C+257 or later. A core reset
+drops every sample in flight.
 
 Intervals and drift records
 ---------------------------
@@ -357,6 +423,11 @@ when every port reports that it is not clearing. A command asked for earlier
 waits, and a later one replaces a waiting one. A start also waits while a
 port access is outstanding, and from the moment a start waits until the ports
 have finished its clear, the top accepts no transfer.
+
+A write of ``REF_LANE`` or ``BIN_SHIFT`` that is answered before the clear
+starts is therefore taken by it, and any later one waits until the clear has
+ended and applies from the next run start. No transfer is answered while a
+port clears.
 
 When ``run_start`` is low at edge S-1 and high at edge S, and no command is
 waiting or held back, every port starts its clear at edge S+11. The clear
@@ -640,6 +711,9 @@ follows:
      - The command waits for the clear to end
    * - Two run commands less than 16 cycles apart
      - The second waits until 16 cycles after the first was issued
+   * - ``REF_LANE`` or ``BIN_SHIFT`` write and a run start
+     - The run takes the write if it is answered before the clear starts,
+       else the next run does
    * - Register read while the register changes
      - The value before the change
 
