@@ -606,6 +606,49 @@ def test_run_start_drops_an_edge_increment_in_flight():
     assert model.read("HIST", lane=10, index=64) == model.read("SAMPLES", lane=10) >= 1
 
 
+@pytest.mark.parametrize("offset", [1, 2, 3])
+def test_run_start_in_each_cycle_of_an_edge_increment_leaves_the_edge_bin_empty(offset):
+    model, traffic, end = histogram_port([600, 500, 500, 500], revision="B")
+    next_sample(model, traffic)
+    visit = next_sample(model, traffic)
+    run(model, traffic, visit + offset + 1, {visit + offset: "start"})
+    assert model.read("HIST", lane=10, index=0) == 0
+    assert model.read("OVERFLOW", lane=10) == 0
+    run(model, traffic, end)
+    assert model.read("BASE", lane=10) == 500
+    assert model.read("HIST", lane=10, index=0) == 0
+    assert model.read("OVERFLOW", lane=10) == 0
+
+
+@pytest.mark.parametrize("offset", [1, 2, 3])
+@pytest.mark.parametrize("edge, neighbour, skews", [(0, 1, [600, 500, 500]), (127, 126, [600, 700, 700])])
+def test_full_edge_bin_keeps_a_write_of_the_other_bin_of_its_word(edge, neighbour, skews, offset):
+    for revision in ("A", "B"):
+        model, traffic, end = histogram_port(skews, revision=revision)
+        next_sample(model, traffic)
+        model.write("HIST", 0xFFFFFFFF, lane=10, index=edge)
+        visit = next_sample(model, traffic)
+        run(model, traffic, visit + offset)
+        model.write("HIST", 1234, lane=10, index=neighbour)
+        run(model, traffic, end)
+        assert model.read("HIST", lane=10, index=edge) == 0xFFFFFFFF
+        assert model.read("HIST", lane=10, index=neighbour) == 1234
+        assert model.read("OVERFLOW", lane=10) == 2
+
+
+def test_samples_count_every_sample_in_both_revisions():
+    # five of the nine differences from the base of 600 leave the range
+    skews = [600, 664, 535, 663, 536, 700, 500, 720, 601, 599]
+    for revision in ("A", "B"):
+        model, traffic, end = histogram_port(skews, revision=revision)
+        run(model, traffic, end)
+        binned = sum(model.read("HIST", lane=10, index=index) for index in range(128))
+        overflow = model.read("OVERFLOW", lane=10)
+        assert model.read("SAMPLES", lane=10) == len(skews)
+        assert overflow == 5
+        assert binned + (overflow if revision == "A" else 0) == len(skews)
+
+
 def test_bin_shift_of_the_next_run_applies_at_its_start():
     model, traffic, end = histogram_port([600, 700, 800, 800, 800], revision="B")
     next_sample(model, traffic)
