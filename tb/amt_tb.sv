@@ -3827,6 +3827,9 @@ module amt_tb;
     longint stop;
     longint first_visit;
     logic [31:0] data;
+
+    // The planned runs at the end take longer than the test selection allows.
+    watchdog_edge = 140000;
     begin_test();
     write_all_ports(4 * W_SPACING, 256);
     base = edge_now + 4;
@@ -3843,6 +3846,11 @@ module amt_tb;
     for (int port = 0; port < PORTS; port++) begin
       axi_write(port_address(port, 4 * W_REF_LANE), tx_pcs[port][reference[port]]);
     end
+
+    // alarms and drift records, which the overflow rule must leave alone
+    write_all_ports(4 * W_ALARM_LOW, 32'h0000_ffce);
+    write_all_ports(4 * W_ALARM_HIGH, 90);
+    write_all_ports(4 * W_INTERVAL, 2000);
     wait_locked('1, '1, 4000);
     step(12);
     start_at(start_edge_for(edge_now + 2, base, 5), start);
@@ -3855,6 +3863,15 @@ module amt_tb;
       axi_write(hist_address(port, low_lane[port], 0), 32'hffff_fffd);
       axi_write(hist_address(port, high_lane[port], 127), 32'hffff_fffe);
       axi_write(lane_address(port, over_lane[port], L_OVERFLOW), 32'hffff_fffc);
+    end
+
+    // Port 7 counts above the range into full bins 127, so that a write of
+    // bin 126 merges into a saturating increment.
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != reference[7] && lane != high_lane[7]) begin
+        axi_write(hist_address(7, lane, 127), 32'hffff_ffff);
+      end
     end
 
     // below the range, with bin 1 written at every phase
@@ -3904,6 +3921,17 @@ module amt_tb;
       end
       read_hist_range(port, high_lane[port], 126, 127);
     end
+
+    // bin 127 read at every phase of the visits
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != reference[0]) begin
+        while (modulo(edge_now - first_visit - lane, LANES) != lane) begin
+          step(1);
+        end
+        axi_read(hist_address(0, lane, 127), data);
+      end
+    end
     axi_run_command(2, stop);
     conclude_run(stop);
 
@@ -3912,10 +3940,19 @@ module amt_tb;
     for (int port = 0; port < PORTS; port++) begin
       /*verilator unroll_disable*/
       for (int lane = 0; lane < LANES; lane++) begin
-        judge_edge_counts(port, lane, lane == reference[port], lane == low_lane[port] || lane == high_lane[port] || lane == over_lane[port]);
+        judge_edge_counts(port, lane, lane == reference[port],
+                          port == 7 || lane == low_lane[port] || lane == high_lane[port] || lane == over_lane[port]);
         read_hist_range(port, lane, 1, 1);
         read_hist_range(port, lane, 126, 126);
       end
+      read_port(port, 4 * W_ALARMS);
+      read_drift_records(port, 3);
+    end
+
+    // every bin of a lane that counted on both sides of the range
+    read_hist_range(0, low_lane[0], 0, 127);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
       axi_read(hist_address(port, low_lane[port], 0), data);
       if (data != (edge_bins ? 32'hffff_ffff : 32'hffff_fffd)) begin
         fail($sformatf("port %0d lane %0d bin 0 reads %h after its preset", port, low_lane[port], data));
@@ -3963,7 +4000,467 @@ module amt_tb;
       judge_edge_counts(port, low_lane[port], 1, 0);
       judge_edge_counts(port, over_lane[port], 1, 0);
     end
+    edge_extremes(reference);
+    edge_dense(reference);
     judge_everything();
+  endtask
+
+  // Planned blocks. A lane sends only the blocks planned for it, each taken
+  // at its edge, and the test arms each one two edges ahead.
+  longint planned_edge [PORTS][LANES][3];
+  int wanted_index [PORTS][LANES];
+
+  function automatic int next_index(int port, int lane);
+    return (lock_count[port][lane] + 1) % spacing_register[port];
+  endfunction
+
+  function automatic void clear_plan();
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      tx_mode[port] = DUE_MODE;
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        tx_active[port][lane] = 0;
+        tx_period[port][lane] = 1 << 30;
+        tx_priority[port][lane] = 0;
+        wanted_index[port][lane] = -1;
+        /*verilator unroll_disable*/
+        for (int item = 0; item < 3; item++) begin
+          planned_edge[port][lane][item] = -1;
+        end
+      end
+    end
+  endfunction
+
+  // Lanes with a wanted index send back to back until their next block
+  // carries it, and the other lanes stay silent.
+  task automatic align_lanes();
+    bit busy;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 600; round++) begin
+      busy = 0;
+      /*verilator unroll_disable*/
+      for (int port = 0; port < PORTS; port++) begin
+        /*verilator unroll_disable*/
+        for (int lane = 0; lane < LANES; lane++) begin
+          tx_active[port][lane] = wanted_index[port][lane] >= 0 && next_index(port, lane) != wanted_index[port][lane];
+          if (tx_active[port][lane]) begin
+            busy = 1;
+            tx_due[port][lane] = edge_now;
+          end
+        end
+      end
+      if (!busy) begin
+        return;
+      end
+      step(1);
+    end
+    fail("lanes not aligned to their wanted block index");
+  endtask
+
+  task automatic play_plan();
+    longint next;
+    forever begin
+      next = NEVER;
+      /*verilator unroll_disable*/
+      for (int port = 0; port < PORTS; port++) begin
+        /*verilator unroll_disable*/
+        for (int lane = 0; lane < LANES; lane++) begin
+          /*verilator unroll_disable*/
+          for (int item = 0; item < 3; item++) begin
+            if (planned_edge[port][lane][item] >= edge_now + 2 && planned_edge[port][lane][item] < next) begin
+              next = planned_edge[port][lane][item];
+            end
+          end
+        end
+      end
+      if (next == NEVER) begin
+        return;
+      end
+      step_until(next - 2);
+      /*verilator unroll_disable*/
+      for (int port = 0; port < PORTS; port++) begin
+        /*verilator unroll_disable*/
+        for (int lane = 0; lane < LANES; lane++) begin
+          /*verilator unroll_disable*/
+          for (int item = 0; item < 3; item++) begin
+            if (planned_edge[port][lane][item] == next) begin
+              tx_active[port][lane] = 1;
+              tx_due[port][lane] = next;
+            end
+          end
+        end
+      end
+      step(1);
+    end
+  endtask
+
+  // The differences at both edges of the range and the widest that two
+  // skews allow, at one BIN_SHIFT per port. At 9, the largest shift at which
+  // a sample can leave the range, the widest differences are its edges, and
+  // at 0 they differ in bit 16 from bit 15. Each of the eight lanes after the
+  // reference gives exactly two samples, its base and one difference, and the
+  // other lanes are silent. The reference sends its blocks R0, R1 and R2 at
+  // t0, t1 = t0 + 32,800 and t1 + 40. The first two lanes lead R1 by 32,765
+  // and 32,767 and then lag R2 by 2 and 1 (32,767 and 32,768), the next two lag
+  // R0 by 2 and 1 and then lead R1 by 32,766 and 32,768 (-32,768 and
+  // -32,769), and the last four lag R0 by 10 to 16 and then differ from that
+  // on R1 by D - 1, D, -D and -D - 1, where D is 64 << BIN_SHIFT up to a
+  // shift of 3 and 64 above it.
+  task automatic edge_extremes(int reference [PORTS]);
+    int shifts [PORTS];
+    int differences [8];
+    int lane;
+    int ahead;
+    int first;
+    int wanted;
+    int shifted;
+    int bin;
+    int width;
+    longint clear;
+    longint start;
+    longint stop;
+    longint t0;
+    longint t1;
+    logic [31:0] samples;
+    logic [31:0] overflow;
+    logic [31:0] count;
+    bit in_range;
+    shifts = '{0, 9, 4, 10, 15, 1, 2, 3};
+    clear_plan();
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      axi_write(port_address(port, 4 * W_BIN_SHIFT), shifts[port]);
+
+      // every test lane reaches the reference's next index, or one beyond it
+      first = next_index(port, reference[port]);
+      ahead = 0;
+      /*verilator unroll_disable*/
+      for (int item = 0; item < 8; item++) begin
+        lane = (reference[port] + 1 + item) % LANES;
+        wanted = modulo(next_index(port, lane) - first, spacing_register[port]);
+        if (wanted < spacing_register[port] / 2 && wanted > ahead) begin
+          ahead = wanted;
+        end
+      end
+      first = (first + ahead + 1) % spacing_register[port];
+      wanted_index[port][reference[port]] = first;
+      /*verilator unroll_disable*/
+      for (int item = 0; item < 8; item++) begin
+        lane = (reference[port] + 1 + item) % LANES;
+        wanted_index[port][lane] = (item < 2) ? (first + 1) % spacing_register[port] : first;
+      end
+    end
+    align_lanes();
+
+    // the clear, then the planned blocks
+    step(20);
+    start_at(edge_now + 20, start);
+    clear = start + 11;
+    t0 = clear + 300;
+    t1 = t0 + 32800;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      width = 64 << ((shifts[port] <= 3) ? shifts[port] : 0);
+      differences = '{32767, 32768, -32768, -32769, width - 1, width, -width, -width - 1};
+      planned_edge[port][reference[port]] = '{t0, t1, t1 + 40};
+      planned_edge[port][(reference[port] + 1) % LANES][0] = t0 + 35;
+      planned_edge[port][(reference[port] + 1) % LANES][1] = t1 + 42;
+      planned_edge[port][(reference[port] + 2) % LANES][0] = t0 + 33;
+      planned_edge[port][(reference[port] + 2) % LANES][1] = t1 + 41;
+      planned_edge[port][(reference[port] + 3) % LANES][0] = t0 + 2;
+      planned_edge[port][(reference[port] + 3) % LANES][1] = t0 + 34;
+      planned_edge[port][(reference[port] + 4) % LANES][0] = t0 + 1;
+      planned_edge[port][(reference[port] + 4) % LANES][1] = t0 + 32;
+      /*verilator unroll_disable*/
+      for (int item = 4; item < 8; item++) begin
+        lane = (reference[port] + 1 + item) % LANES;
+        planned_edge[port][lane][0] = t0 + 10 + 2 * (item - 4);
+        planned_edge[port][lane][1] = t1 + 10 + 2 * (item - 4) + differences[item];
+      end
+    end
+    play_plan();
+    step_until(t1 + 600);
+    axi_run_command(2, stop);
+    conclude_run(stop);
+
+    // two samples per lane, and the difference counted by the overflow rule
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      width = 64 << ((shifts[port] <= 3) ? shifts[port] : 0);
+      differences = '{32767, 32768, -32768, -32769, width - 1, width, -width, -width - 1};
+      /*verilator unroll_disable*/
+      for (int item = 0; item < 8; item++) begin
+        lane = (reference[port] + 1 + item) % LANES;
+        shifted = differences[item] >>> shifts[port];
+        in_range = shifted >= -64 && shifted <= 63;
+        bin = in_range ? 64 + shifted : (shifted < 0) ? 0 : 127;
+        axi_read(lane_address(port, lane, L_SAMPLES), samples);
+        axi_read(lane_address(port, lane, L_OVERFLOW), overflow);
+        axi_read(hist_address(port, lane, bin), count);
+        if (samples != 2 || overflow != (in_range ? 0 : 1)
+            || count != (in_range || edge_bins ? 1 : 0) + (bin == 64 ? 1 : 0)) begin
+          fail($sformatf("port %0d lane %0d, difference %0d at BIN_SHIFT %0d: SAMPLES %0d, OVERFLOW %0d, bin %0d reads %0d",
+                         port, lane, differences[item], shifts[port], samples, overflow, bin, count));
+        end
+      end
+    end
+  endtask
+
+  // Every lane a block every 20 cycles at a phase of its own, 101 to 119
+  // cycles behind the reference, whose first block is due at edge due
+  task automatic dense_lanes(int reference [PORTS], longint due);
+    int residue;
+    int offset;
+    int spacing;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      tx_mode[port] = DUE_MODE;
+      spacing = spacing_register[port];
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        residue = 2 * (lane % 10) + lane / 10 - 2 * (reference[port] % 10) - reference[port] / 10;
+        offset = modulo(next_index(port, lane) - next_index(port, reference[port]), spacing);
+        if (offset >= spacing / 2) begin
+          offset = offset - spacing;
+        end
+        tx_active[port][lane] = 1;
+        tx_period[port][lane] = 20;
+        tx_priority[port][lane] = 0;
+        tx_due[port][lane] = due + 20 * offset + ((lane == reference[port]) ? 0 : 100 + modulo(residue, 20));
+      end
+    end
+  endtask
+
+  // lanes 0 to 4 of port 0 must be counting below the range
+  task automatic check_counting_below(int reference [PORTS], string moment);
+    logic [31:0] overflow;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 5; lane++) begin
+      if (lane != reference[0]) begin
+        axi_read(lane_address(0, lane, L_OVERFLOW), overflow);
+        if (overflow == 0) begin
+          fail($sformatf("port 0 lane %0d counts no overflow before %s", lane, moment));
+        end
+      end
+    end
+  endtask
+
+  task automatic delay_lanes(int reference [PORTS], bit reference_only, int cycles);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        if ((lane == reference[port]) == reference_only) begin
+          tx_due[port][lane] = tx_due[port][lane] + cycles;
+        end
+      end
+    end
+  endtask
+
+  // Every lane below the range at every visit. In port 0 the bins 0 are
+  // full, and bin 1 is written and bin 0 read at every phase. A start then
+  // comes so that lanes 0 to 4 are visited in the five cycles before the
+  // clear, because their word 0 is the first that the clear writes. BIN_SHIFT
+  // writes next race run starts, and a core reset ends the test while the
+  // lanes again count below the range.
+  task automatic edge_dense(int reference [PORTS]);
+    int offsets [8];
+    int taken_count;
+    int kept_count;
+    int lane;
+    int latency;
+    int register_slowest;
+    int register_fastest;
+    int memory_slowest;
+    longint due;
+    longint start;
+    longint clear;
+    longint stop;
+    longint first_visit;
+    longint pin;
+    logic [31:0] data;
+    logic [31:0] old_shift;
+    logic [31:0] new_shift;
+    longint answered;
+    string verdict;
+    bit taken;
+    offsets = '{-10, -8, -6, -4, -2, 0, 2, 0};
+    write_all_ports(4 * W_BIN_SHIFT, 0);
+    due = edge_now + 60;
+    dense_lanes(reference, due);
+    step_until(due + 200);
+
+    // a run below the range at every visit, the clear five cycles after a reference block
+    start_at(due + 20 * ((edge_now + 40 - due) / 20) + 5 - 11, start);
+    clear = start + 11;
+    first_visit = clear + 257;
+    step_until(first_visit + 40);
+    /*verilator unroll_disable*/
+    for (lane = 0; lane < LANES; lane++) begin
+      if (lane != reference[0]) begin
+        axi_write(hist_address(0, lane, 0), 32'hffff_ffff);
+      end
+    end
+    delay_lanes(reference, 1, 80);
+    step(200);
+    /*verilator unroll_disable*/
+    for (lane = 0; lane < LANES; lane++) begin
+      if (lane != reference[0]) begin
+        while (modulo(edge_now - first_visit - lane, LANES) != lane) begin
+          step(1);
+        end
+        axi_write(hist_address(0, lane, 1), $urandom);
+      end
+    end
+    /*verilator unroll_disable*/
+    for (lane = 0; lane < LANES; lane++) begin
+      if (lane != reference[0]) begin
+        while (modulo(edge_now - first_visit - lane, LANES) != lane) begin
+          step(1);
+        end
+        axi_read(hist_address(0, lane, 0), data);
+      end
+    end
+
+    // a HIST read waits at most five cycles more than a register read
+    register_slowest = 0;
+    register_fastest = 1000;
+    memory_slowest = 0;
+    /*verilator unroll_disable*/
+    for (int item = 0; item < 10; item++) begin
+      step($urandom_range(0, 9));
+      axi_read(port_address(0, 4 * W_BIN_SHIFT), data);
+      latency = axi_result_redge - axi_result_raccept;
+      register_slowest = (latency > register_slowest) ? latency : register_slowest;
+      register_fastest = (latency < register_fastest) ? latency : register_fastest;
+      step($urandom_range(0, 9));
+      axi_read(hist_address(0, $urandom_range(0, LANES - 1), $urandom_range(0, 1)), data);
+      latency = axi_result_redge - axi_result_raccept;
+      memory_slowest = (latency > memory_slowest) ? latency : memory_slowest;
+    end
+    $display("port 0 read latency below the range: registers %0d to %0d cycles, HIST up to %0d",
+             register_fastest, register_slowest, memory_slowest);
+    if (memory_slowest > register_fastest + 6) begin
+      fail($sformatf("HIST read took %0d cycles, registers %0d", memory_slowest, register_fastest));
+    end
+    /*verilator unroll_disable*/
+    for (lane = 0; lane < LANES; lane++) begin
+      read_hist_range(0, lane, 0, 1);
+    end
+    check_counting_below(reference, "the start");
+
+    // the start, with lane 0 visited five cycles before the clear
+    start_at(first_visit + 20 * ((edge_now + 40 - first_visit) / 20) + 5 - 11, start);
+    clear = start + 11;
+    step_until(clear + 257 + 60);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port = port + 7) begin
+      /*verilator unroll_disable*/
+      for (lane = 0; lane < 5; lane++) begin
+        axi_read(hist_address(port, lane, 0), data);
+        axi_read(lane_address(port, lane, L_OVERFLOW), old_shift);
+        if (data != 0 || old_shift != 0) begin
+          fail($sformatf("port %0d lane %0d: bin 0 reads %0d and OVERFLOW %0d after the start", port, lane, data, old_shift));
+        end
+        read_hist_range(port, lane, 1, 1);
+      end
+    end
+    axi_run_command(2, stop);
+    conclude_run(stop);
+
+    // BIN_SHIFT of port 7 written around a run start. The run takes the write
+    // answered before its clear and shows which one by bin 24 or 59 of a lead
+    // of 40. In the last round the start waits for the command spacing after
+    // a stop, and the write sent while it waits must go to the next run.
+    taken_count = 0;
+    kept_count = 0;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 8; round++) begin
+      delay_lanes(reference, 0, 40);
+      step(120);
+      old_shift = register_bin_shift[7];
+      new_shift = (old_shift == 0) ? 3 : 0;
+      pin = due + 20 * ((edge_now + 40 - due) / 20) + 5 - 12;
+      if (round == 7) begin
+        axi_command_begin(2, stop);
+        pin = stop + command_delay + 4;
+        step_until(pin);
+        run_start = 1;
+        axi_command_end();
+        transfer_begin(1, port_address(7, 4 * W_BIN_SHIFT), new_shift);
+      end else begin
+        if (offsets[round] < 0) begin
+          step_until(pin + offsets[round]);
+          transfer_begin(1, port_address(7, 4 * W_BIN_SHIFT), new_shift);
+        end
+        step_until(pin);
+        run_start = 1;
+        if (offsets[round] >= 0) begin
+          step(offsets[round]);
+          transfer_begin(1, port_address(7, 4 * W_BIN_SHIFT), new_shift);
+        end
+      end
+      step_until(pin + 4);
+      run_start = 0;
+      transfer_wait(800);
+      answered = axi_result_bedge;
+      if (axi_result_bresp != OKAY) begin
+        fail("BIN_SHIFT write around a run start not answered OKAY");
+      end
+      register_bin_shift[7] = new_shift;
+      step_until(pin + 12 + 257 + 80);
+      delay_lanes(reference, 1, 40);
+      step(140);
+      axi_run_command(2, stop);
+      conclude_unknown_start(stop, pin + 12, pin + 12 + 80);
+      clear = run_clear[run_count - 1];
+      if (answered >= clear && answered <= clear + 256) begin
+        fail($sformatf("BIN_SHIFT write answered at clock_edge %0d, during the clear from %0d", answered, clear));
+      end
+      taken = answered < clear;
+      run_shift[run_count - 1][7] = taken ? new_shift : old_shift;
+      if (round == 7) begin
+        if (taken) begin
+          fail($sformatf("BIN_SHIFT write sent while a start waited was answered at clock_edge %0d, before its clear at %0d", answered, clear));
+        end
+      end else begin
+        taken_count += taken;
+        kept_count += !taken;
+      end
+      if (taken) begin
+        verdict = "taken by";
+      end else begin
+        verdict = "after";
+      end
+      $display("BIN_SHIFT write %0d cycles from the run pin (round %0d): answered at %0d, %s the clear at %0d (pin at %0d)",
+               offsets[round], round, answered, verdict, clear, pin);
+      lane = (reference[7] + 1 + round) % LANES;
+      read_hist_range(7, lane, 24, 24);
+      read_hist_range(7, lane, 59, 59);
+    end
+    if (taken_count == 0 || kept_count == 0) begin
+      fail($sformatf("BIN_SHIFT writes around the run pin: %0d taken, %0d not, want both", taken_count, kept_count));
+    end
+
+    // a core reset while every lane counts below the range
+    write_all_ports(4 * W_BIN_SHIFT, 0);
+    delay_lanes(reference, 0, 80);
+    step(120);
+    start_at(due + 20 * ((edge_now + 40 - due) / 20) + 5 - 11, start);
+    step_until(start + 11 + 257 + 40);
+    delay_lanes(reference, 1, 80);
+    step(200);
+    check_counting_below(reference, "the core reset");
+    core_reset(16);
+    /*verilator unroll_disable*/
+    for (lane = 0; lane < 5; lane++) begin
+      axi_read(hist_address(0, lane, 0), data);
+      axi_read(lane_address(0, lane, L_OVERFLOW), old_shift);
+      if (data != 0 || old_shift != 0) begin
+        fail($sformatf("lane %0d: bin 0 reads %0d and OVERFLOW %0d after a core reset", lane, data, old_shift));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------
