@@ -21,6 +21,62 @@ figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
 max = 200
 
+# Faults in the logic that revision B adds, which no drawn mutant may reach. Each one patches the
+# revision B patch, and make revb-rtl rebuilds the copy of rtl/ from it.
+[[fault]]
+name = "clamp_sign_inverted"
+patch = "tests/cases/revb_faults/clamp_sign_inverted.patch"
+build = "make revb-rtl"
+fails = "bench"
+
+[[fault]]
+name = "clamp_sign_bit_15"
+patch = "tests/cases/revb_faults/clamp_sign_bit_15.patch"
+build = "make revb-rtl"
+fails = "bench"
+
+[[fault]]
+name = "clamp_never"
+patch = "tests/cases/revb_faults/clamp_never.patch"
+build = "make revb-rtl"
+fails = "bench"
+
+[[fault]]
+name = "clamp_always"
+patch = "tests/cases/revb_faults/clamp_always.patch"
+build = "make revb-rtl"
+fails = "bench"
+
+[[fault]]
+name = "clamp_bit_0_inverted"
+patch = "tests/cases/revb_faults/clamp_bit_0_inverted.patch"
+build = "make revb-rtl"
+fails = "bench"
+
+[[fault]]
+name = "clamp_bit_6_inverted"
+patch = "tests/cases/revb_faults/clamp_bit_6_inverted.patch"
+build = "make revb-rtl"
+fails = "bench"
+
+[[fault]]
+name = "read_valid_revision_a"
+patch = "tests/cases/revb_faults/read_valid_revision_a.patch"
+build = "make revb-rtl"
+fails = "bench"
+
+[[fault]]
+name = "half_unclamped"
+patch = "tests/cases/revb_faults/half_unclamped.patch"
+build = "make revb-rtl"
+fails = "bench"
+
+[[fault]]
+name = "word_unclamped"
+patch = "tests/cases/revb_faults/word_unclamped.patch"
+build = "make revb-rtl"
+fails = "bench"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
