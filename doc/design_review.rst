@@ -172,3 +172,231 @@ either level exists yet. The flow runs named are in the run table.
      - The depth is 16, 32 or 64 and the spacing a multiple of 64
      - Model tests at depths 32 and 64, ``lock_errors`` (``SPACING`` write
        rules)
+
+Revision B of the overflow rule
+-------------------------------
+
+The plan of the change to the overflow rule (an out-of-range sample also
+counted in bin 0 or 127) was reviewed against the requirements in the same
+way, by working cases through it. The nineteen findings and our answers are
+below. The severity gives the decision against the specification and the code
+as they stood: covered (the row says by what), a gap in the specification,
+untested, or open where the finding belongs to the ECO script or to timing on
+the routed partition. No finding was a fault of the RTL. The bench run that
+covers most rows is ``edge_bins``, which runs in the revision B
+configurations and also passes on revision A's RTL with ``+revision=a`` (run
+locally, not in a configuration).
+
+On the bench and RTL of commit ``d97b25f``, which later commits leave as
+they are, ``signoff run signoff/amt_top_revb.toml --only lock,design,bench``
+and the same on ``signoff/amt_top.toml`` pass, with 15 of 15 and 14 of 14
+bench items, and the 55 model tests pass. ``edge_bins`` now takes 98,190
+edges and 15.6 s of the bench's time there, against 43,664 edges before.
+``signoff run signoff/amt_port_revb.toml --only faults`` caught all nine
+faults of B14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A difference beyond plus or minus 32,767 at ``BIN_SHIFT`` 0 (32,768
+       goes to bin 127) would clamp to the wrong edge if the side came from a
+       17-bit 64 + x or from bit 15
+     - Minor, untested
+     - The RTL takes the side from bit 16 of the shifted difference, which
+       the arithmetic shift keeps equal to the sign at every shift, and forms
+       the bin without an adder, so the case cannot arise. The bench now
+       drives differences of plus and minus 32,767 to 32,769. An ``in_range``
+       that ignored bit 16 alone would still pass, because that needs a
+       difference beyond plus or minus 65,471, about 65,000 cycles of lag and
+       lead
+     - ``edge_bins`` (widest differences at eight shifts), fault
+       ``clamp_sign_bit_15``, model test of the widest difference
+   * - B2
+     - The wrap of a skew and the range of the difference were not stated
+     - Minor, gap
+     - The specification now says that a skew is the difference of two capture
+       edges modulo 65,536, with an example. Two 16-bit skews differ by at most
+       65,535 either way, as it already said, so -65,536 cannot occur and an
+       assertion that the difference fits 17 bits could never fail. None was
+       added
+     - Specification, conventions
+   * - B3
+     - The exact edges (63, 64, -64, -65 at shift 0) and several shifts were
+       not driven by the bench, so an ``in_range`` one code off would pass
+     - Moderate, untested
+     - ``edge_bins`` now gives each port its own shift (0, 1, 2, 3, 4, 9, 10
+       and 15). In every port four lanes take the widest differences (32,767,
+       32,768, -32,768 and -32,769), which are the edges at shift 9, the
+       largest that can clamp, lie outside the range at 0 to 4 and inside at
+       10 and 15. Four more take the edges at shifts 0 to 3 (63, 64, -64 and
+       -65 at 0, scaled by the shift) and differences of 63 to -65 at the
+       larger shifts. Each lane gives exactly two samples, and the bench
+       checks ``SAMPLES``, ``OVERFLOW`` and the target bin as well as the
+       replay. ``BIN_SHIFT`` has 4 bits, so no shift of 17 or more exists
+     - ``edge_bins`` on both revisions
+   * - B4
+     - ``SAMPLES`` was not defined for clamped samples
+     - Minor, gap
+     - ``SAMPLES`` counts every sample in both revisions. The specification now
+       says so and gives the sum of the bins for each revision
+     - Model test of ``SAMPLES`` against the bins, ``edge_bins`` (the sums of
+       bins 0, 64 and 127 in every lane that was not preset)
+   * - B5
+     - Alarms or drift records could change with the revision
+     - Minor, gap
+     - Both come from the sampler, which the patch leaves alone, and the
+       specification now says that only the bins depend on the revision.
+       ``edge_bins`` sets alarm thresholds inside its skews and an interval of
+       2,000 visits, and reads ``ALARMS`` and drift records of every port
+     - ``edge_bins`` on both revisions
+   * - B6
+     - A read-stage address loaded only for in-range samples would send a
+       clamped sample to the previous sample's word
+     - Covered
+     - The read stage loads lane, bank, address and half at every edge, with
+       no enable and no clock gate. In ``edge_bins`` every lane after the
+       reference clamps in the visit right after the reference's in-range
+       sample of bin 64. The ECO netlist is held to the patched RTL by the
+       ``equiv`` and ``rtl`` checks of its sign-off
+     - ``edge_bins``, fault ``word_unclamped``
+   * - B7
+     - The readback could not see an increment sent to another word
+     - Minor, untested
+     - Such an increment leaves its own edge bin one short, and ``edge_bins``
+       compares bins 0, 1, 64, 126 and 127, ``SAMPLES`` and ``OVERFLOW`` of all
+       160 lanes with the replay. It now also reads all 128 bins of one lane
+       that counted on both sides. A readback of every bin of every lane
+       (10,240 reads, about 180,000 cycles) was not added
+     - ``edge_bins``, faults ``clamp_bit_0_inverted``,
+       ``clamp_bit_6_inverted``, ``word_unclamped`` and ``half_unclamped``
+   * - B8
+     - A clamped-low sample in flight at a clear could land in word 0 after the
+       clear has passed it, and the specification did not define the clear by
+       cycle
+     - Moderate, gap and untested
+     - The specification now gives the last sample of the old run, the dropped
+       write-back and ``OVERFLOW`` increment, and the sample that sets
+       ``BASE``. The clear has the bank over a write-back, and every valid bit
+       of the pipeline is reset while it clears. ``edge_bins`` starts a run so
+       that lanes 0 to 4 clamp low in the five cycles before the clear (a probe
+       run saw word 0 in the write, hold, read and difference stages at its
+       first edge), and ends with a core reset while every lane clamps low.
+       An AXI reset alone does not reach the histogram engine
+     - ``edge_bins``, model test of a start in each cycle of an increment
+   * - B9
+     - Before, during and after an increment were not defined in cycles or at
+       the AXI port
+     - Moderate, gap
+     - The specification now gives the outcome by the cycle in which the
+       access is served and its bound at the AXI port. ``edge_bins`` writes
+       the other bin and reads the counting bin at every phase of the visits
+       on both edges. A write of the counting bin while it counts is not in
+       the bench, whose replay applies a write at its response, so it rests on
+       the model tests
+     - ``edge_bins``, model tests of a read and a write during an increment
+   * - B10
+     - A full edge bin with a write of its neighbour merged into its increment
+     - Moderate, untested
+     - The write stage writes the word back whether or not the counting half is
+       full, so the merged half is kept. ``edge_bins`` now counts below the
+       range into full bins 0 of port 0 and above it into full bins 127 of
+       port 7, with the neighbour written at every phase, and a probe run saw
+       three such merges in each
+     - ``edge_bins``, model test of a full edge bin beside a write
+   * - B11
+     - The added mux on ``in_range`` and the shorter ``read_valid`` path could
+       miss setup at SS or hold at FF in the routed partition
+     - Open, timing
+     - Not judged here. The question stands for the routed partition: the
+       setup slack of ``read_address`` and ``read_half`` at SS before and after
+       the ECO, and the hold slack of ``read_valid`` at FF. The clamp value is
+       bit 16 of the difference register, a register output, and the D pin of
+       ``read_valid`` still has the reset and clear gate in front of it
+     - Revision B partition sign-off (not run)
+   * - B12
+     - The ECO could move more than 200 cells, and the [frozen] table and
+       targets were not named
+     - Open, ECO script
+     - The revision B configuration holds a [frozen] table (ports, pins, pin
+       order, outline and clock tree of the routed revision A database) and a
+       goal of at most 200 for ``cells_added`` plus ``cells_moved``, which
+       sign-off counts itself. The ECO script must keep the macros and the
+       power grid as they are, since [frozen] has no item for them short of
+       freezing every cell's place, add no flop, and leave the SRAM pin nets
+       and clock nets as routed. ``cells_resized`` is not in the goal, as the
+       requirements count added and moved cells
+     - Revision B partition sign-off (not run)
+   * - B13
+     - The test changes were not a patch in eco/
+     - Minor, gap
+     - Decided against a patch. The bench and the model carry both revisions,
+       selected by ``+revision`` and the model's revision setting, because
+       they are not part of the frozen database and change on other branches,
+       where a patch with no fuzz would stop applying. Revision A's
+       configurations keep their runs, and the setting defaults to A. The
+       revision B build copies rtl/ and patches only the copy. The fault
+       patches of B14 are test inputs in tests/cases
+     - The revision A bench runs, unchanged
+   * - B14
+     - No drawn mutant reaches the lines that revision B adds
+     - Moderate, untested
+     - Nine faults in those lines (the clamp's side inverted or taken from bit
+       15, the clamp never or always taken, bit 0 or bit 6 of the clamp
+       inverted, the read stage's valid bit of revision A, and the word or the
+       half from the unclamped bin) are faults of the revision B partition's
+       configuration, each of which must fail the bench. CI keeps lock, design
+       and bench for revision B, since the top's revision B mutants alone take
+       27 minutes, and the faults run with its full sign-off
+     - ``signoff run signoff/amt_port_revb.toml --only faults``: all nine
+       caught, two of them (the side from bit 15, the half from the unclamped
+       bin) by ``edge_bins`` alone and the rest also by ``runs``
+   * - B15
+     - Bank load under revision B was not measured
+     - Minor, untested
+     - The visit order never skips a lane, so samples of one lane are exactly
+       20 cycles apart. ``edge_bins`` measures port 0's HIST read latency while
+       every lane clamps, 12 cycles against 10 for a register, and fails above
+       the register's latency plus 6 (five cycles and one ``axi_clk`` cycle).
+       Power uses the ``workload`` run, in which every sample is in range and
+       takes its bank cycles in both revisions, so revision B adds no bank
+       activity
+     - ``edge_bins``
+   * - B16
+     - No stop time was given after which the counts agree
+     - Minor, gap
+     - The specification now says that the counts of the last visit L are in
+       place from edge L+5. The bench reads 60 cycles after a stop
+     - Specification, every bench run with a stop
+   * - B17
+     - A ``BIN_SHIFT`` write that meets a run start had no defined order
+     - Moderate, gap
+     - The specification now says that the run takes a ``REF_LANE`` or
+       ``BIN_SHIFT`` write answered before its clear starts, and that no
+       transfer is answered during a clear. ``edge_bins`` writes ``BIN_SHIFT``
+       from 10 cycles before ``run_start`` rises to 2 cycles after it, and once
+       while a start waits for the command spacing, which must go to the next
+       run. The bins show which shift each run took
+     - ``edge_bins``
+   * - B18
+     - A tool run without ``AMT_REVISION_B`` would build revision A
+     - Covered
+     - Every sign-off check takes its defines from the revision B design
+       descriptions. The bench with ``+revision=b`` fails on revision A's RTL,
+       and revision A's bench fails on revision B's. The ECO script's own
+       synthesis must define it too, and the ``rtl`` check compares its
+       netlist with the RTL so defined
+     - The project's own checks record
+   * - B19
+     - Software could not tell in-range counts of the edge bins from clamped
+       ones
+     - Minor, gap
+     - The specification now says what each revision lets software derive, and
+       how ``RUN_MIN`` and ``RUN_MAX`` show a side of the range with no sample
+     - Specification, histograms

@@ -157,3 +157,87 @@ revision's RTL (not sign-off's).
    * - ``make revb-rtl`` with a changed line of ``rtl/amt_hist.sv`` in the
        patch's context
      - ``Hunk #2 FAILED at 172``, and make stops
+
+Checks added in answer to the review of revision B
+--------------------------------------------------
+
+The model faults were planted one at a time in a scratch copy of the model,
+and the RTL faults in copies of revision B's patched RTL, each run through a
+local Verilator build of ``edge_bins +revision=b +seed=11`` from the committed
+bench. Every line quoted is the bench's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and bad input
+     - What failed
+   * - Model test of a start in each cycle of an edge increment: the clear
+       keeps increments in flight
+     - Offsets 1 and 2 (the increment of offset 3 lands before the clear)
+   * - Model test of a full edge bin beside a write of its neighbour: a write
+       of the other bin of a word lost during the increment, and bins that do
+       not saturate
+     - All six cases with the first fault, and the test among 8 failures with
+       the second
+   * - Model test of ``SAMPLES`` against the bins: ``SAMPLES`` counting binned
+       samples only, and revision B leaving ``OVERFLOW`` uncounted
+     - The test, among 4 and 9 failures
+   * - ``edge_bins``, two samples per lane at the range edges and the widest
+       differences: the clamp's side taken from bit 15
+     - ``port 0 lane 17, difference 32768 at BIN_SHIFT 0: SAMPLES 2, OVERFLOW
+       1, bin 127 reads 0`` and the same for -32,769. The bench before this
+       change passes on this fault
+   * - ``edge_bins``, bins 0 and ``OVERFLOW`` of lanes 0 to 4 after a start
+       timed on word 0: the bank takes a sample's write-back over the clear
+     - ``port 0 lane 1: bin 0 reads 4294967295 and OVERFLOW 0 after the
+       start`` and the same in port 7
+   * - ``edge_bins``, the same after a core reset: no memory clear after a
+       reset
+     - ``lane 0: bin 0 reads 7 and OVERFLOW 0 after a core reset``, lanes 0
+       to 4
+   * - ``edge_bins``, HIST read latency: reads wait for a 3-bit count
+     - ``HIST read took 34 cycles, registers 10``
+   * - ``edge_bins``, no write answered during a clear and both outcomes of
+       the race: the start no longer waits for an outstanding access
+     - ``BIN_SHIFT write answered at clock_edge 90787, during the clear from
+       90780`` in four rounds, and ``0 taken, 7 not, want both``
+   * - ``edge_bins``, the write sent while a start waits for the command
+       spacing: transfers no longer held while a start waits
+     - ``BIN_SHIFT write sent while a start waited was answered at clock_edge
+       96239, before its clear at 96245``
+   * - ``edge_bins``, writes of bin 1 into full bins 0 (port 0) and of bin
+       126 into full bins 127 (port 7): no merge into a word whose counting
+       half is full
+     - ``HIST[12][1] read 00000000 ..., model a8ec88e5`` in port 0 and the
+       like in ports 6 and 7. The bench before this change caught it in
+       port 6 only, where a preset lane met the merge by chance
+   * - ``edge_bins`` on revision B's RTL without ``+revision=b``, and with it
+       on revision A's RTL, after this change
+     - ``174 errors in test edge_bins`` and ``213 errors in test edge_bins``
+
+The nine faults of the revision B partition's configuration, run the same way
+through ``edge_bins`` alone, gave 3 errors (the clamp's side from bit 15,
+caught only by the widest differences), 46 (side inverted), 189 (clamp always
+taken), 162 (half from the unclamped bin) and 213 for each of the other five.
+Sign-off's own run of them follows.
+
+A local probe bound into ``amt_hist`` (not part of the project) showed that
+the stimulus reaches its cases. At the first edge of the clear timed on word
+0, the difference, read, hold and write stages held the samples of lanes 4,
+3, 2 and 1, all for word 0, and lane 0 had been written back at that edge.
+Software writes merged into a word with a full counting half 3 times in port
+0 (word 0) and 3 times in port 7 (word 63). The served cycles of the HIST
+accesses agreed with the table in the specification: reads were never served
+in cycle T+2 and were bypassed in T+4, and writes of the other bin were served
+only up to T-1, in T+1 or from T+5. A scratch copy of the bench that also
+wrote the counting bin 0 at every phase found the write lost when served in
+T+1 (overwritten), T+3 and T+4 (dropped), and kept at T-7 to T-2, T+6, T+8 and
+T+11. That copy is not committed, because the replay applies a write at its
+response.
+
+``signoff run signoff/amt_port_revb.toml --only faults`` planted the nine
+faults in copies of the project at commit ``1de0d43`` and ran the whole bench
+on each, in 400 s. All nine were caught. ``edge_bins`` failed on every one,
+``runs`` on seven, and ``workload``, ``skew_lead`` and ``hist_access`` also
+on the clamp always taken. The clamp's side from bit 15 and the half from
+the unclamped bin failed ``edge_bins`` alone.
