@@ -226,7 +226,7 @@ faults of B14.
        65,535 either way, as it already said, so -65,536 cannot occur and an
        assertion that the difference fits 17 bits could never fail. None was
        added
-     - Specification, conventions
+     - Interface, Conventions
    * - B3
      - The exact edges (63, 64, -64, -65 at shift 0) and several shifts were
        not driven by the bench, so an ``in_range`` one code off would pass
@@ -373,7 +373,7 @@ faults of B14.
      - Minor, gap
      - The specification now says that the counts of the last visit L are in
        place from edge L+5. The bench reads 60 cycles after a stop
-     - Specification, every bench run with a stop
+     - Interface, Histograms, and every bench run with a stop
    * - B17
      - A ``BIN_SHIFT`` write that meets a run start had no defined order
      - Moderate, gap
@@ -392,11 +392,11 @@ faults of B14.
        and revision A's bench fails on revision B's. The ECO script's own
        synthesis must define it too, and the ``rtl`` check compares its
        netlist with the RTL so defined
-     - The project's own checks record
+     - The project's own checks and their failing inputs, revision B
    * - B19
      - Software could not tell in-range counts of the edge bins from clamped
        ones
      - Minor, gap
      - The specification now says what each revision lets software derive, and
        how ``RUN_MIN`` and ``RUN_MAX`` show a side of the range with no sample
-     - Specification, histograms
+     - Interface, Histograms
