@@ -4280,6 +4280,7 @@ module amt_tb;
     longint first_visit;
     longint pin;
     logic [31:0] data;
+    logic [31:0] overflow;
     logic [31:0] old_shift;
     logic [31:0] new_shift;
     longint answered;
@@ -4359,9 +4360,9 @@ module amt_tb;
       /*verilator unroll_disable*/
       for (lane = 0; lane < 5; lane++) begin
         axi_read(hist_address(port, lane, 0), data);
-        axi_read(lane_address(port, lane, L_OVERFLOW), old_shift);
-        if (data != 0 || old_shift != 0) begin
-          fail($sformatf("port %0d lane %0d: bin 0 reads %0d and OVERFLOW %0d after the start", port, lane, data, old_shift));
+        axi_read(lane_address(port, lane, L_OVERFLOW), overflow);
+        if (data != 0 || overflow != 0) begin
+          fail($sformatf("port %0d lane %0d: bin 0 reads %0d and OVERFLOW %0d after the start", port, lane, data, overflow));
         end
         read_hist_range(port, lane, 1, 1);
       end
@@ -4456,9 +4457,9 @@ module amt_tb;
     /*verilator unroll_disable*/
     for (lane = 0; lane < 5; lane++) begin
       axi_read(hist_address(0, lane, 0), data);
-      axi_read(lane_address(0, lane, L_OVERFLOW), old_shift);
-      if (data != 0 || old_shift != 0) begin
-        fail($sformatf("lane %0d: bin 0 reads %0d and OVERFLOW %0d after a core reset", lane, data, old_shift));
+      axi_read(lane_address(0, lane, L_OVERFLOW), overflow);
+      if (data != 0 || overflow != 0) begin
+        fail($sformatf("lane %0d: bin 0 reads %0d and OVERFLOW %0d after a core reset", lane, data, overflow));
       end
     end
   endtask
