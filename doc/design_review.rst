@@ -187,13 +187,14 @@ covers most rows is ``edge_bins``, which runs in the revision B
 configurations and also passes on revision A's RTL with ``+revision=a`` (run
 locally, not in a configuration).
 
-On the bench and RTL of commit ``d97b25f``, which later commits leave as
-they are, ``signoff run signoff/amt_top_revb.toml --only lock,design,bench``
-and the same on ``signoff/amt_top.toml`` pass, with 15 of 15 and 14 of 14
+On commit ``ec38ade``, ``signoff run signoff/amt_top_revb.toml --only
+lock,design,bench`` and the same on ``signoff/amt_top.toml`` and
+``signoff/amt_port_revb.toml`` pass, with 15 of 15, 14 of 14 and 14 of 14
 bench items, and the 55 model tests pass. ``edge_bins`` now takes 98,190
-edges and 15.6 s of the bench's time there, against 43,664 edges before.
-``signoff run signoff/amt_port_revb.toml --only faults`` caught all nine
-faults of B14.
+edges and 13.6 s of simulation there, against 43,664 edges and 9.5 s before,
+and is the longest run of the bench. ``signoff run
+signoff/amt_port_revb.toml --only faults`` caught all nine faults of B14 on
+the same bench (commit ``1de0d43``).
 
 .. list-table::
    :header-rows: 1
