@@ -20,14 +20,14 @@ In scan shift both clocks run at 100 MHz and ``scan_en`` is held at 1.
 Scan chains
 -----------
 
-Chain j runs from ``scan_in[j]`` through the top's own ``axi_clk`` flops, one
-``DLLx1`` lockup latch, the top's ``clk`` flops and then 1,180 flops in each of
-ports 0 to 7, to ``scan_out[j]``. In the layout of commit ``b429979`` the top's
-segments hold 32, 32, 32, 33, 32, 32, 32 and 34 flops for chains 0 to 7, so
-the chains are 9,472 to 9,474 flops long. Every scan flop inverts, so a chain
-returns its input inverted when its length is odd (chain 3 here). The
-lengths change with each layout of the top; the scan shift check traces them
-from the netlist.
+Chain j (0 to 7) runs from ``scan_in[j]`` through 1,180 flops in each of
+ports 0 to 7 (run E4), to ``scan_out[j]``, 9,440 flops in all. The top's own flops form
+a ninth chain from ``scan_top_in`` to ``scan_top_out``: its ``axi_clk``
+flops, one ``DLLx1`` lockup latch and its ``clk`` flops, 259 flops in run T5.
+Every scan flop inverts, so a chain returns its input inverted when its
+length is odd (the top's chain here). The top's chain changes with each
+layout of the top and the partitions' chains with each layout of the
+partition; the scan shift check traces them from the netlist.
 
 Resets
 ------

@@ -104,6 +104,14 @@ Port ``p`` runs from 0 to 7 and bus ``b`` from 0 to 1.
      - out
      - 8
      - Scan chain outputs
+   * - ``scan_top_in``
+     - in
+     - 1
+     - Scan input of the top's own chain
+   * - ``scan_top_out``
+     - out
+     - 1
+     - Scan output of the top's own chain
 
 The AXI4-Lite signals are ``axi_awaddr[19:0]``, ``axi_awvalid``,
 ``axi_awready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_wvalid``,
@@ -617,10 +625,11 @@ Scan
 ----
 
 In shift mode (``scan_en`` = 1) eight chains run from ``scan_in[j]`` through
-the top's segment and through ports 0 to 7 to ``scan_out[j]``. Every scan
-flop inverts, so a chain returns its input inverted when its length is odd.
-The chain lengths are stated in the integration notes. In functional mode
-``scan_en`` is 0.
+ports 0 to 7 to ``scan_out[j]``, and a ninth chain, through the top's own
+flops, runs from ``scan_top_in`` to ``scan_top_out``. Every scan flop
+inverts, so a chain returns its input inverted when its length is odd. The
+chain lengths are stated in the integration notes. In functional mode
+``scan_en`` is 0, and the scan outputs carry no defined value.
 
 Partition ports
 ---------------

@@ -486,14 +486,24 @@ Scan
 
 Synthesis maps every flop to ``DFFHQNx1``, and after the floorplan each is
 replaced by an ``SDFHx1`` of the same name on the same nets, so every flop
-in a chain inverts. There are eight chains. Chain j runs from ``scan_in[j]`` through the
-top's segment j and then segment j of ports 0 to 7 in order, to
-``scan_out[j]`` on the east edge. In a partition the chains are stitched by
-location after global placement, west to east in height bands, 1,180 flops
-each in run P5. In the top the ``axi_clk`` flops come first in a chain and a
-``DLLx1`` lockup latch follows them where the chain passes to ``clk``. The two
-synchronizers stay plain flops and out of the chains, so no chain ends on a
-synchronizer's first stage.
+in a chain inverts. There are nine chains. Chain j (0 to 7) runs from
+``scan_in[j]`` through segment j of ports 0 to 7 in order, to ``scan_out[j]``
+on the east edge. In a partition the chains are stitched by location after
+global placement, west to east in height bands, 1,180 flops each in run P5.
+
+The top's own flops form the ninth chain, from ``scan_top_in`` to
+``scan_top_out``, both at the south end of the west edge. It climbs through
+the ``axi_clk`` flops by height, passes a ``DLLx1`` lockup latch on
+``axi_clk`` and comes back down through the ``clk`` flops, 259 flops in run
+T5. The top's flops first joined chains 0 to 7 ahead of port 0, but that
+rewired port 0's eight ``scan_in`` pins away from the ``scan_in`` ports, so
+sign-off's equivalence and RTL checks found 8 of the 2,160 partition inputs
+different from the synthesized netlist and the RTL (run M1). With a chain of
+their own, every partition pin keeps the net that the RTL gives it, and the
+RTL carries the new pair of ports with ``scan_top_out`` tied low until
+stitching, as the partition's ``scan_out`` is. The two synchronizers stay
+plain flops and out of the chains, so no chain ends on a synchronizer's
+first stage.
 
 Budgets
 -------

@@ -165,7 +165,9 @@ module amt_top (
 
   input  logic        scan_en,
   input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out
+  output logic [7:0]  scan_out,
+  input  logic        scan_top_in,
+  output logic        scan_top_out
 );
 
   logic core_reset_n;
@@ -330,9 +332,7 @@ module amt_top (
   );
 
   // Port chain
-  // Scan chain j runs from scan_in[j] through the top's own segment and
-  // ports 0 to 7 to scan_out[j]. Until the chains are stitched after
-  // placement the top's segment is empty.
+  // Scan chain j runs from scan_in[j] through ports 0 to 7 to scan_out[j].
   amt_port u_port0 (
     .clk               (clk),
     .req_in_rst        (request_rst[0]),
@@ -745,5 +745,10 @@ module amt_top (
   );
 
   assign scan_out = scan_chain[7];
+
+  // The top's own flops are stitched after placement into a chain of their
+  // own from scan_top_in to scan_top_out, so that port 0's scan inputs stay
+  // on scan_in. Until then the chain is empty and its output is tied low.
+  assign scan_top_out = 1'b0;
 
 endmodule

@@ -134,14 +134,21 @@ proc check_layers {top supply_top} {
     "routing up to $routing, target $top; pins above it: [lrange $high 0 4]"
 }
 
-# Chains: each scan_in[j] reaches scan_out[j] through SI pins, and every
-# scan flop of the level lies on exactly one chain.
+# Chains: each scan_in[j] reaches scan_out[j] through SI pins, a level's own
+# chain runs from scan_top_in to scan_top_out, and every scan flop of the
+# level lies on exactly one chain.
 proc check_chains {through_blocks} {
   set on_chain [dict create]
   set problems {}
   set lengths {}
+  set chains {}
   foreach index {0 1 2 3 4 5 6 7} {
-    set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+    lappend chains [list $index "scan_in\[$index\]" "scan_out\[$index\]"]
+  }
+  if {[$::block findBTerm scan_top_in] ne "NULL"} { lappend chains {top scan_top_in scan_top_out} }
+  foreach chain $chains {
+    lassign $chain index input output
+    set net [[$::block findBTerm $input] getNet]
     set length 0
     set steps 0
     set reached 0
@@ -176,13 +183,13 @@ proc check_chains {through_blocks} {
                 || $pin eq "scan_in\[$index\]"} { set next $candidate }
             }
             foreach bterm [$beyond getBTerms] {
-              if {[$bterm getName] eq "scan_out\[$index\]"} { set next $candidate }
+              if {[$bterm getName] eq $output} { set next $candidate }
             }
           }
           if {$next ne ""} break
         }
       }
-      if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$index\]"] >= 0} {
+      if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $output] >= 0} {
         set reached 1
         break
       }
@@ -348,12 +355,15 @@ if {$level eq "amt_top"} {
     }
   }
   result partition_layers [expr {![llength $high]}] "partition pins above M5: [lrange $high 0 4]"
+  # Chains 0 to 7 go straight from their scan_in pin through ports 0 to 7, as
+  # the RTL connects them, and the top's own flops form the ninth chain.
   set lengths [check_chains 1]
-  set complete 1
-  foreach length $lengths {
-    if {[lrange $length 1 end] ne {u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7}} { set complete 0 }
+  set complete [expr {[llength $lengths] == 9}]
+  foreach length [lrange $lengths 0 7] {
+    if {$length ne {0 u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7}} { set complete 0 }
   }
-  result chain_order $complete "each chain passes the top's segment, then ports 0 to 7 in order"
+  if {[llength [lindex $lengths 8]] != 1 || [lindex $lengths 8 0] == 0} { set complete 0 }
+  result chain_order $complete "chains 0 to 7 pass ports 0 to 7 in order and no flop of the top, whose flops form a chain of their own"
 
 } elseif {$level eq "amt_port"} {
 

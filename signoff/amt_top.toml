@@ -112,11 +112,14 @@ reason = "every register is a 32-bit word with all four strobes, so the byte add
 # scan
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches on axi_clk where each chain passes from axi_clk flops to clk flops"
+names = ["scan_lockup"]
+reason = "lockup latch on axi_clk where the top's own chain passes from its axi_clk flops to its clk flops"
 
+# The partitions' chains run from scan_in to scan_out through the eight partitions as the RTL
+# connects them, and the top's own flops form a chain of their own between scan_top_in and
+# scan_top_out, so no partition pin is rewired.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "scan_top_in", "scan_top_out"]
 stage = "layout"
-reason = "scan flops replace plain flops after the floorplan and chains are stitched by location after placement"
+reason = "scan flops replace plain flops after the floorplan, the partitions' chains are stitched inside their layout, and the top's own chain is stitched by location after placement"

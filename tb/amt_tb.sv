@@ -109,6 +109,8 @@ module amt_tb;
   logic scan_en;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
+  logic scan_top_in;
+  logic scan_top_out;
 
   amt_top dut (
     .clk(clk),
@@ -264,7 +266,9 @@ module amt_tb;
     .alarm(alarm),
     .scan_en(scan_en),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .scan_top_in(scan_top_in),
+    .scan_top_out(scan_top_out)
   );
 
   // Every rising edge of axi_clk falls on a rising edge of clk. The bench
@@ -3788,6 +3792,7 @@ module amt_tb;
     run_start = 0;
     scan_en = 0;
     scan_in = 0;
+    scan_top_in = 0;
     axi_awaddr = 0;
     axi_awvalid = 0;
     axi_wdata = 0;

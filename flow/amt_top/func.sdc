@@ -59,10 +59,10 @@ set_output_delay {*}$axi -max 900 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # scan ports
-set_input_delay {*}$core -max 400 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max 400 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_input_delay {*}$core -max 400 [get_ports {scan_en scan_in* scan_top_in}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in* scan_top_in}]
+set_output_delay {*}$core -max 400 [get_ports {scan_out* scan_top_out}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out* scan_top_out}]
 
 # resets
 # rst_n and axi_rst_n are asynchronous at the pins and each enters a two-flop

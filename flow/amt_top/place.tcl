@@ -14,10 +14,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 global_placement -density 0.65
 
-# scan chains
-# Chain j enters at scan_in[j], passes the top's band j of axi_clk flops, a
-# lockup latch on axi_clk, the top's band j of clk flops, and then port 0.
-# Bands are cut by height, and the lowest band takes the lowest scan_in pin.
+# scan chain
+# The top's own flops form one chain of their own from scan_top_in to scan_top_out, and every
+# partition pin keeps the net that synthesis gave it, so port 0's scan inputs stay on the
+# scan_in ports. The chain climbs through the axi_clk flops from the south, passes a lockup
+# latch on axi_clk, and comes back down through the clk flops to the south end of the west
+# edge, where both pins stand.
 proc clock_source {net} {
   foreach bterm [$net getBTerms] { return [$bterm getName] }
   foreach iterm [$net getITerms] {
@@ -40,43 +42,41 @@ foreach inst [$block getInsts] {
   dict lappend domains $source [list [centre_y $inst] [$inst getName] $inst]
 }
 
-set chains {}
-foreach index {0 1 2 3 4 5 6 7} {
-  lappend chains [list [centre_y [$block findBTerm "scan_in\[$index\]"]] $index]
-}
-set chains [lsort -integer -index 0 $chains]
-
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
-set rank 0
-foreach chain $chains {
-  set index [lindex $chain 1]
-  set input [$block findBTerm "scan_in\[$index\]"]
-  set previous [$input getNet]
-  set entry [[$block findInst u_port0] findITerm "scan_in\[$index\]"]
-  $entry disconnect
-  foreach source {axi_clk clk} {
-    set flops [lsort -integer -index 0 [lsort -index 1 [dict get $domains $source]]]
-    set count [llength $flops]
-    set band [lrange $flops [expr {$rank * $count / 8}] [expr {($rank + 1) * $count / 8 - 1}]]
-    foreach flop $band {
-      set inst [lindex $flop 2]
-      [$inst findITerm SI] connect $previous
-      set previous [[$inst findITerm QN] getNet]
-      set last $inst
-    }
-    if {$source eq "axi_clk" && [llength $band]} {
-      set latch [odb::dbInst_create $block $latch_master scan_lockup_$index]
-      [$latch findITerm D] connect $previous
-      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-      set previous [odb::dbNet_create $block scan_lockup_${index}_q]
-      [$latch findITerm Q] connect $previous
-      $latch setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
-      $latch setPlacementStatus PLACED
-      $group addInst $latch
-    }
+set previous [[$block findBTerm scan_top_in] getNet]
+foreach source {axi_clk clk} order {-increasing -decreasing} {
+  set flops [lsort -integer -index 0 $order [lsort -index 1 [dict get $domains $source]]]
+  foreach flop $flops {
+    set inst [lindex $flop 2]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    set last $inst
   }
-  $entry connect $previous
-  incr rank
+  if {$source eq "axi_clk" && [llength $flops]} {
+    set latch [odb::dbInst_create $block $latch_master scan_lockup]
+    [$latch findITerm D] connect $previous
+    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+    set previous [odb::dbNet_create $block scan_lockup_q]
+    [$latch findITerm Q] connect $previous
+    $latch setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+    $latch setPlacementStatus PLACED
+    $group addInst $latch
+  }
+}
+
+# The RTL ties scan_top_out low, so synthesis left it on a tie cell, which goes if nothing
+# else uses it.
+set output [$block findBTerm scan_top_out]
+set tie_net [$output getNet]
+$output disconnect
+$output connect $previous
+set loads 0
+foreach iterm [$tie_net getITerms] {
+  if {![$iterm isOutputSignal]} { incr loads }
+}
+if {!$loads && ![llength [$tie_net getBTerms]]} {
+  foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+  odb::dbNet_destroy $tie_net
 }
 global_connect
 

@@ -2,7 +2,8 @@
 """Scan shift simulation through every chain of a level's gate netlist.
 
 The netlist is written from the layout database, and each chain is traced from scan_in to
-scan_out through its flops, buffers, lockup latches and hardened blocks. A pseudo-random
+scan_out, or from scan_top_in to scan_top_out, through its flops, buffers, lockup latches and
+hardened blocks. A pseudo-random
 sequence shifted into every chain must then leave it after exactly the traced number of
 cycles, with the traced inversion and no unknown bit."""
 
@@ -71,21 +72,27 @@ def write_models(modules, model_files, path):
     return cells
 
 
-def write_instance(module, clocks, path):
-    """The bench's instance: clocks on the shift clock, scan_en high, every other input low."""
+def write_instance(module, clocks, chains, path):
+    """The bench's instance: clocks on the shift clock, scan_en high, each chain's input and
+    output on its bit of the bench's vectors, every other input low."""
     missing = [port for port in clocks + ['scan_en', 'scan_in', 'scan_out'] if port not in module.ports]
     if missing:
         raise SystemExit(f'FAIL {module.name} has no port {", ".join(missing)}')
+    bench_bits = {}
+    for chain in chains:
+        bench_bits[chain['input']] = f'scan_in_bits[{chain["bit"]}]'
+        bench_bits[chain['output']] = f'scan_out_bits[{chain["bit"]}]'
     connections = []
     for port in module.ports:
+        bits = module.bits(port)
         if port in clocks:
             signal = 'shift_clock'
         elif port == 'scan_en':
             signal = "1'b1"
-        elif port == 'scan_in':
-            signal = 'scan_in_bits'
-        elif port == 'scan_out':
-            signal = 'scan_out_bits'
+        elif all(bit in bench_bits for bit in bits):
+            signal = '{' + ', '.join(bench_bits[bit] for bit in bits) + '}'
+        elif any(bit in bench_bits for bit in bits):
+            raise SystemExit(f'FAIL {module.name}.{port} carries chains on only some of its bits')
         elif module.directions[port] == 'input':
             signal = "'0"
         else:
@@ -105,16 +112,18 @@ def write_stand_in(module, traced, clock, path):
         width = f' [{span[0]}:{span[1]}]' if span else ''
         lines.append(f'  {module.directions[port]}{width} {port};')
     for chain in traced['chains']:
-        index = chain['index']
+        bit = chain['bit']
+        source = chain['input']
+        sink = chain['output']
         length = chain['flops']
         inversion = f"1'b{chain['parity']}"
         if length == 0:
-            lines.append(f'  assign scan_out[{index}] = scan_in[{index}] ^ {inversion};')
+            lines.append(f'  assign {sink} = {source} ^ {inversion};')
             continue
-        shifted = f'{{chain_{index}[{length - 2}:0], scan_in[{index}]}}' if length > 1 else f'scan_in[{index}]'
-        lines.append(f'  reg [{length - 1}:0] chain_{index};')
-        lines.append(f'  always @(posedge {clock}) if (scan_en) chain_{index} <= {shifted};')
-        lines.append(f'  assign scan_out[{index}] = chain_{index}[{length - 1}] ^ {inversion};')
+        shifted = f'{{chain_{bit}[{length - 2}:0], {source}}}' if length > 1 else source
+        lines.append(f'  reg [{length - 1}:0] chain_{bit};')
+        lines.append(f'  always @(posedge {clock}) if (scan_en) chain_{bit} <= {shifted};')
+        lines.append(f'  assign {sink} = chain_{bit}[{length - 1}] ^ {inversion};')
     lines.append('endmodule')
     with open(path, 'w') as handle:
         handle.write('// Stand-in of a hardened block with its traced scan chains\n\n')
@@ -166,7 +175,7 @@ def judge(chains, record, run_name):
     width = len(lines[0][0])
     failures = 0
     for chain in chains:
-        column = width - 1 - chain['index']
+        column = width - 1 - chain['bit']
         inputs = ''.join(line[0][column] for line in lines)
         outputs = ''.join(line[1][column] for line in lines)
         length = chain['flops']
@@ -177,7 +186,7 @@ def judge(chains, record, run_name):
         if parity:
             expected = expected.translate(str.maketrans('01', '10'))
         wrong = sum(seen != wanted for seen, wanted in zip(window, expected))
-        label = f'{run_name}, chain {chain["index"]}: {length} flops, {"inverting" if parity else "not inverting"}'
+        label = f'{run_name}, chain {chain["name"]}: {length} flops, {"inverting" if parity else "not inverting"}'
         if len(window) < length or unknown or wrong:
             failures += 1
             found = observed_latency(inputs, outputs)
@@ -230,7 +239,7 @@ def main():
     chains = traced['chains']
     for chain in chains:
         route = ' '.join(chain['latches'] + chain['blocks'])
-        log(f'chain {chain["index"]} traced: {chain["flops"]} flops, parity {chain["parity"]}'
+        log(f'chain {chain["name"]} traced: {chain["flops"]} flops, parity {chain["parity"]}'
             + (f', through {route}' if route else ''))
     log(f'{traced["scan_flops"]} scan flops of {arguments.level} on its chains, {time.time() - started:.0f} s')
 
@@ -239,7 +248,7 @@ def main():
     # states, since four-state simulation of every copy takes hours, and in four states
     # with each block replaced by a stand-in of its traced chains.
     clocks = [clock['port'] for clock in design(arguments.level)['clocks']]
-    write_instance(level, clocks, os.path.join(arguments.out, 'scan_instance.svh'))
+    write_instance(level, clocks, chains, os.path.join(arguments.out, 'scan_instance.svh'))
     cycles = 2 * max(chain['flops'] for chain in chains) + 64
     bench = os.path.join(HERE, 'scan_bench.sv')
     records = {}

@@ -1,4 +1,5 @@
-"""Scan chains traced through gate netlists, from each scan_in bit to its scan_out bit"""
+"""Scan chains traced through gate netlists, from each scan_in bit to its scan_out bit, and
+through a level's own chain between scan_top_in and scan_top_out"""
 
 import re
 
@@ -7,6 +8,11 @@ from netlist import Nets
 
 class ChainError(Exception):
     pass
+
+
+# A level's own chain outside the scan_in and scan_out buses, by its input and output port
+OWN_CHAINS = {'scan_top_in': 'scan_top_out'}
+CHAIN_OUTPUTS = set(OWN_CHAINS.values())
 
 
 class Tracer:
@@ -63,9 +69,8 @@ class Tracer:
                 continue
             visited.add(net)
             for port in nets.output_ports.get(net, []):
-                match = re.fullmatch(r'scan_out\[(\d+)\]', port)
-                if match:
-                    found.append(('end', None, port, int(match.group(1)), inversion))
+                if port in CHAIN_OUTPUTS or re.fullmatch(r'scan_out\[\d+\]', port):
+                    found.append(('end', None, port, port, inversion))
             for master, instance, pin in nets.loads.get(net, []):
                 if master in self.modules:
                     match = re.fullmatch(r'scan_in\[(\d+)\]', pin)
@@ -97,7 +102,16 @@ class Tracer:
         chains = []
         on_chain = set()
         for index in sorted(int(re.search(r'\[(\d+)\]', bit).group(1)) for bit in inputs):
-            chains.append(self.walk(name, nets, index, on_chain))
+            chains.append(self.walk(name, nets, str(index), f'scan_in[{index}]', f'scan_out[{index}]', on_chain))
+            chains[-1]['index'] = index
+        for source, sink in OWN_CHAINS.items():
+            if source in module.ports:
+                if sink not in module.ports:
+                    raise ChainError(f'{name} has {source} but no {sink}')
+                chains.append(self.walk(name, nets, 'top', source, sink, on_chain))
+                chains[-1]['index'] = None
+        for bit, chain in enumerate(chains):
+            chain['bit'] = bit
 
         # scan flops on no chain
         scan_flops = []
@@ -114,8 +128,8 @@ class Tracer:
         self.traced[name] = result
         return result
 
-    def walk(self, name, nets, index, on_chain):
-        net = nets.find(f'scan_in[{index}]')
+    def walk(self, name, nets, label, source, sink, on_chain):
+        net = nets.find(source)
         flops = 0
         parity = 0
         latches = []
@@ -123,19 +137,19 @@ class Tracer:
         while True:
             found = self.next_elements(nets, net)
             if not found:
-                raise ChainError(f'{name}: chain {index} stops at net {net} after {flops} flops')
+                raise ChainError(f'{name}: chain {label} stops at net {net} after {flops} flops')
             if len(found) > 1:
                 targets = ', '.join(f'{kind} {instance}' for kind, _, instance, _, _ in found[:4])
-                raise ChainError(f'{name}: chain {index} branches at net {net} into {targets}')
+                raise ChainError(f'{name}: chain {label} branches at net {net} into {targets}')
             kind, master, instance, detail, inversion = found[0]
             parity ^= inversion
             if kind == 'end':
-                if detail != index:
-                    raise ChainError(f'{name}: chain {index} ends at scan_out[{detail}]')
+                if detail != sink:
+                    raise ChainError(f'{name}: chain {label} ends at {detail}')
                 break
             element = f'{instance}/scan_in[{detail}]' if kind == 'block' else instance
             if element in on_chain:
-                raise ChainError(f'{name}: chain {index} meets {element} a second time')
+                raise ChainError(f'{name}: chain {label} meets {element} a second time')
             on_chain.add(element)
 
             if kind == 'block':
@@ -152,7 +166,7 @@ class Tracer:
                 output = self.cells[master].outputs[0]
             net = nets.pin_nets.get((instance, output))
             if net is None:
-                raise ChainError(f'{name}: chain {index} stops at the open {output} of {instance}')
+                raise ChainError(f'{name}: chain {label} stops at the open {output} of {instance}')
 
-        return {'index': index, 'flops': flops, 'parity': parity,
+        return {'name': label, 'input': source, 'output': sink, 'flops': flops, 'parity': parity,
                 'latches': latches, 'blocks': blocks}
