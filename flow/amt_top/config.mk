@@ -8,6 +8,7 @@ export DESIGN_NAME = amt_top
 export DESIGN_NICKNAME = amt_top
 
 # sources
+# The build rules read this list too, one file a line, for the synthesis stage's inputs.
 TOP_RTL ?= $(addprefix $(PROJECT_ROOT)/rtl/, \
   amt_pkg.sv \
   amt_clock_gate.sv \
@@ -15,7 +16,8 @@ TOP_RTL ?= $(addprefix $(PROJECT_ROOT)/rtl/, \
   amt_axi_slave.sv \
   amt_chain_head.sv \
   amt_run_control.sv \
-  amt_top.sv)
+  amt_top.sv \
+  )
 export VERILOG_FILES = $(TOP_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/flow/amt_top/func.sdc
