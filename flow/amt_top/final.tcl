@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source $flow/stage.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set report_dir $build/reports
 file mkdir $report_dir
 

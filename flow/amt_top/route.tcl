@@ -1,4 +1,4 @@
-# amt_top global route, repair on its parasitics, detailed route and filler cells
+# amt_top global route, repair on its parasitics and detailed route
 
 source [file join [file dirname [info script]] load.tcl]
 source $flow/stage.tcl
@@ -131,15 +131,9 @@ if {$setup_slack < -20 || $hold_slack < 0} {
 }
 
 # detailed route
+# Filler cells come in the repair stage after this one, which routes again.
 detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]
-write_db $build/detail_route.odb
-
-# Filler cells in every gap of the rows, after routing so that they take no pin access. Each
-# gap takes fillers of its neighbours' Vt, so that the implant layers stay continuous.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
 
 set summary [open $report_dir/route_summary.txt a]
 puts $summary "router violations $violations"

@@ -33,7 +33,7 @@ $(TOP_BUILD)/sums/%.md5: % top-force
 
 # inputs
 # Synthesis reads the RTL that config.mk lists, one file a line. Every OpenROAD stage reads the
-# libraries through load.tcl, and the tree, route and final stages read the partition's
+# libraries through load.tcl, and the tree, route, repair and final stages read the partition's
 # mean register arrival beside its Liberty views through stage.tcl.
 TOP_SOURCES := $(addprefix rtl/,$(filter %.sv,$(file < $(TOP_FLOW)/config.mk)))
 TOP_LIBERTY = $(TOP_PORT_VIEWS)/amt_port_slow.lib $(TOP_PORT_VIEWS)/amt_port_fast.lib
@@ -50,13 +50,14 @@ endef
 TOP_FINAL = $(addprefix $(TOP_BUILD)/final.,odb def gds spef)
 
 .PHONY: amt_top-synth amt_top-floorplan amt_top-place amt_top-early amt_top-check amt_port-check amt_top-image
-.PHONY: amt_top-cts amt_top-route amt_top-final
+.PHONY: amt_top-cts amt_top-route amt_top-eco amt_top-final
 
 amt_top-synth: $(TOP_BUILD)/synth.v
 amt_top-floorplan: $(TOP_BUILD)/floorplan.odb
 amt_top-place: $(TOP_BUILD)/placed.odb
 amt_top-cts: $(TOP_BUILD)/cts.odb
 amt_top-route: $(TOP_BUILD)/route.odb
+amt_top-eco: $(TOP_BUILD)/eco.odb
 amt_top-final: $(TOP_FINAL)
 
 # ORFS tracks its own inputs by date only, so its work folder starts afresh.
@@ -93,9 +94,13 @@ $(TOP_BUILD)/cts.odb: $(call TOP_SUM,$(TOP_BUILD)/placed.odb $(TOP_FLOW)/cts.tcl
 $(TOP_BUILD)/route.odb: $(call TOP_SUM,$(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl $(TOP_STAGE))
 	$(call top_stage,route)
 
+# setup, hold and slew repair on the extracted routed top, detailed route again, filler cells
+$(TOP_BUILD)/eco.odb: $(call TOP_SUM,$(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_STAGE))
+	$(call top_stage,eco)
+
 # Final database, DEF, GDS with the partition's layout merged in, and SPEF, written together. A
 # failed run removes all four, since the stream and the extraction come after the database.
-$(TOP_FINAL) &: $(call TOP_SUM,$(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl $(TOP_STAGE) \
+$(TOP_FINAL) &: $(call TOP_SUM,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl $(TOP_STAGE) \
   $(TOP_PORT_VIEWS)/amt_port.lef $(TOP_PORT_VIEWS)/final.gds)
 	rm -f $(TOP_FINAL)
 	$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/final.log 2>&1 || { rm -f $(TOP_FINAL); tail -40 $(TOP_BUILD)/final.log; exit 1; }

@@ -1,0 +1,104 @@
+# amt_top repair on the extracted routed database, detailed route again and filler cells
+
+source [file join [file dirname [info script]] load.tcl]
+source $flow/stage.tcl
+read_db $build/route.odb
+source $platform/setRC.tcl
+upper_layer_rc
+set start [clock seconds]
+
+# Pin access and the detailed router give results that depend on the thread count, so the
+# count is fixed here rather than taken from the command line.
+set_thread_count 4
+
+set block [ord::get_db_block]
+set report_dir $build/reports
+file mkdir $report_dir
+bar_cells
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# extracted wires at both corners
+# Nets that the repair changes are estimated from placement. The SDC's port loads count only
+# once the SPEF is read after them, so it is read again after the constraints.
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/routed.spef
+foreach pass {parasitics loads} {
+  read_spef -corner slow $build/routed.spef
+  read_spef -corner fast $build/routed.spef
+  if {$pass eq "parasitics"} {
+    set ::clock_tree_built 1
+    read_sdc $flow/func.sdc
+  }
+}
+set summary [open $report_dir/eco_summary.txt w]
+puts $summary [timing_line "routed, extracted"]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap input_pins} -digits 1 \
+  > $report_dir/eco_hold_paths_before.txt
+
+# slew, setup and hold repair
+# Hold keeps 15 ps of margin at FF, because flat timing across the hierarchy read hold inside a
+# partition 4 to 6 ps worse than the partition's views do, and the lane inputs of ports 2 and 3
+# were within 1 ps of a miss there in run M1. Pin swaps, gate cloning and buffer removal are left
+# out, so that every change is a new or resized cell.
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+set old_cells [llength [$block getInsts]]
+set limits {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$limits
+repair_timing -hold -hold_margin 15 -max_buffer_percent 60 {*}$limits
+set added [expr {[llength [$block getInsts]] - $old_cells}]
+
+# Only new and resized cells move: every other placed cell is locked while they are legalized.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+join_column
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+puts $summary "[timing_line "repaired, with the changed nets estimated"], $added cells added, [llength $changed] new or resized"
+
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap input_pins} -digits 1 \
+  > $report_dir/eco_hold_paths_after.txt
+
+# reroute
+# With only the changed nets' wires removed, the detailed router's track assignment took every
+# net again and its first iteration stood at 53,000 violations when 70% through. After an
+# incremental global route, which printed nothing, and a detailed route of every net, one
+# north-strip net of 172 um came out with 33.4 fF of wire instead of 20.8 fF, and its load's
+# slew at 323 ps at SS. Both were seen in run T5. So every signal wire is removed and the whole
+# top is routed again, globally with the route stage's settings and then in detail.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 50 -verbose -congestion_report_file $report_dir/eco_congestion.rpt
+detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+set violations [detailed_route_num_drvs]
+
+# Filler cells in every gap of the rows, after routing so that they take no pin access. Each
+# gap takes fillers of its neighbours' Vt, so that the implant layers stay continuous.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+puts $summary "every signal net routed again, router violations $violations"
+puts $summary [format "runtime %d s" [expr {[clock seconds] - $start}]]
+close $summary
+puts [exec cat $report_dir/eco_summary.txt]
+if {$violations} { error "detailed routing after the repair left $violations violations" }
+write_db $build/eco.odb
