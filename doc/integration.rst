@@ -22,8 +22,8 @@ Scan chains
 
 Chain j (0 to 7) runs from ``scan_in[j]`` through 1,180 flops in each of
 ports 0 to 7 (run E4), to ``scan_out[j]``, 9,440 flops in all. The top's own flops form
-a ninth chain from ``scan_top_in`` to ``scan_top_out``: its ``axi_clk``
-flops, one ``DLLx1`` lockup latch and its ``clk`` flops, 259 flops in run T5.
+a ninth chain from ``scan_top_in`` to ``scan_top_out``: its ``clk`` flops,
+one ``DLLx1`` lockup latch and its ``axi_clk`` flops, 259 flops in run T6.
 Every scan flop inverts, so a chain returns its input inverted when its
 length is odd (the top's chain here). The top's chain changes with each
 layout of the top and the partitions' chains with each layout of the

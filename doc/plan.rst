@@ -493,9 +493,11 @@ global placement, west to east in height bands, 1,180 flops each in run P5.
 
 The top's own flops form the ninth chain, from ``scan_top_in`` to
 ``scan_top_out``, both at the south end of the west edge. It climbs through
-the ``axi_clk`` flops by height, passes a ``DLLx1`` lockup latch on
-``axi_clk`` and comes back down through the ``clk`` flops, 259 flops in run
-T5. The top's flops first joined chains 0 to 7 ahead of port 0, but that
+the ``clk`` flops by height, passes a ``DLLx1`` lockup latch on ``clk`` and
+comes back down through the ``axi_clk`` flops, 259 flops in run T6. The scan
+ports are timed on ``clk``, so the chain starts and ends on ``clk`` flops'
+side. With an ``axi_clk`` flop first (run T5), the hop from ``scan_top_in``
+needed more hold padding at FF than its setup at SS left room for. The top's flops first joined chains 0 to 7 ahead of port 0, but that
 rewired port 0's eight ``scan_in`` pins away from the ``scan_in`` ports, so
 sign-off's equivalence and RTL checks found 8 of the 2,160 partition inputs
 different from the synthesized netlist and the RTL (run M1). With a chain of

@@ -113,7 +113,7 @@ reason = "every register is a 32-bit word with all four strobes, so the byte add
 [[allow]]
 what = "latch"
 names = ["scan_lockup"]
-reason = "lockup latch on axi_clk where the top's own chain passes from its axi_clk flops to its clk flops"
+reason = "lockup latch on clk where the top's own chain passes from its clk flops to its axi_clk flops"
 
 # The partitions' chains run from scan_in to scan_out through the eight partitions as the RTL
 # connects them, and the top's own flops form a chain of their own between scan_top_in and

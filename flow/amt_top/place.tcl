@@ -17,9 +17,11 @@ global_placement -density 0.65
 # scan chain
 # The top's own flops form one chain of their own from scan_top_in to scan_top_out, and every
 # partition pin keeps the net that synthesis gave it, so port 0's scan inputs stay on the
-# scan_in ports. The chain climbs through the axi_clk flops from the south, passes a lockup
-# latch on axi_clk, and comes back down through the clk flops to the south end of the west
-# edge, where both pins stand.
+# scan_in ports. The chain climbs through the clk flops from the south, passes a lockup latch
+# on clk, and comes back down through the axi_clk flops to the south end of the west edge,
+# where both pins stand. The scan ports are timed on clk, and an axi_clk flop behind scan_top_in
+# needed more hold padding at FF than its setup at SS left room for (run T5), so the chain
+# starts and ends on clk's side of its pins.
 proc clock_source {net} {
   foreach bterm [$net getBTerms] { return [$bterm getName] }
   foreach iterm [$net getITerms] {
@@ -44,7 +46,7 @@ foreach inst [$block getInsts] {
 
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set previous [[$block findBTerm scan_top_in] getNet]
-foreach source {axi_clk clk} order {-increasing -decreasing} {
+foreach source {clk axi_clk} order {-increasing -decreasing} {
   set flops [lsort -integer -index 0 $order [lsort -index 1 [dict get $domains $source]]]
   foreach flop $flops {
     set inst [lindex $flop 2]
@@ -52,7 +54,7 @@ foreach source {axi_clk clk} order {-increasing -decreasing} {
     set previous [[$inst findITerm QN] getNet]
     set last $inst
   }
-  if {$source eq "axi_clk" && [llength $flops]} {
+  if {$source eq "clk" && [llength $flops]} {
     set latch [odb::dbInst_create $block $latch_master scan_lockup]
     [$latch findITerm D] connect $previous
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
