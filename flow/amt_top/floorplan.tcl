@@ -28,7 +28,6 @@ set south_strip_rows 3
 set north_keepout 0.54
 set east_margin 2.88
 set target_utilization 0.53
-set growth 1.2
 
 set port_master [[ord::get_db] findMaster amt_port]
 set port_width [expr {[$port_master getWidth] / double($dbu)}]
@@ -39,13 +38,12 @@ foreach index {0 1 2 3 4 5 6 7} {
 }
 
 # column
-# At 53% over the partitions' height, the top's logic of about 1,000 cells
-# would fill a column 2.4 um wide, with one flop to a row and every net
-# running vertically between the 135 west pins and port 0's 122 west pins.
-# At 2.4 and 4.9 um the first global route overflowed in the column, and at
-# 7.3 um it did not, so the column is at least min_column_width wide and its
-# utilization stays below the specification's 53%.
-set min_column_width 7.29
+# The column is as wide as the specification's 53% gives for the top's own cells over the
+# partitions' height, with two tap cells to a row. Its cells grow after synthesis by the scan
+# swap, the west ports' buffers, the hold buffers of the AXI inputs and the clock tree: the
+# routed columns of runs T4 and T5 held 242.6 and 240.2 um2 of cells without taps for 144 um2
+# synthesized, hence the growth of 1.7.
+set growth 1.7
 set logic_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -59,8 +57,7 @@ set die_height [expr {$north_y + ($north_strip_rows + 1) * $row_height}]
 set column_bottom [expr {$south_strip_rows * $row_height}]
 set column_height [expr {$north_y - $column_bottom}]
 set dense_width [expr {($logic_area * $growth / $column_height + 2 * $tap_width) / $target_utilization}]
-set column_width [expr {max($dense_width, $min_column_width)}]
-set column_width [expr {ceil($column_width / $site_width) * $site_width}]
+set column_width [expr {ceil($dense_width / $site_width) * $site_width}]
 set first_x [expr {ceil(($column_width + $channel) / $grid) * $grid}]
 set pitch [expr {ceil(($port_width + $channel) / $grid) * $grid}]
 set die_width [expr {$first_x + 7 * $pitch + $port_width + $east_margin}]
