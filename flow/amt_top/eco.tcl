@@ -46,6 +46,9 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew ca
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 set old_cells [llength [$block getInsts]]
+# The global router keeps its nets up to date while cells change, and a cell swap crashed in its
+# callback (Signal 11 in GlobalRouter::addDirtyNet, run T7) when no incremental route was open.
+global_route -start_incremental
 set limits {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$limits
@@ -68,6 +71,7 @@ join_column
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+global_route -end_incremental
 puts $summary "[timing_line "repaired, with the changed nets estimated"], $added cells added, [llength $changed] new or resized"
 
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap input_pins} -digits 1 \
