@@ -21,19 +21,17 @@ write_def $build/final.def
 # KLayout reads the DEF with the platform's layer map and the LEF files, whose paths the
 # technology file gives relative to the DEF's folder, then puts in the kit's cell layouts and the
 # partition's, so that every cell and each partition stays an instance. A cell without a layout
-# fails the stream, but for the SRAM.
-set utils_dir $::env(FLOW_HOME)/util
-exec python3 $utils_dir/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
+# fails the stream, but for the SRAM, which has no layout in the kit. The partition's file holds
+# its own copies of the kit cells that it uses, and stream.py keeps one copy of each.
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
   --output $build/final.lyt --reference-dir $build \
   --lef-files $platform/lef/asap7_tech_1x_201209.lef \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $port_views/amt_port.lef
-set layouts [list $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds $port_layout]
-# The partition's layout holds the SRAM as an empty cell, since the kit's SRAM has no layout.
-set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
-exec klayout -zz -rd design_name=amt_top -rd in_def=$build/final.def -rd in_files=[join $layouts] \
-  -rd seal_file= -rd out_file=$build/final.gds -rd tech_file=$build/final.lyt -rd layer_map= \
-  -r $utils_dir/def2stream.py > $report_dir/final_stream.txt 2>@1
+set kit_layouts [list $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds]
+exec klayout -zz -rd design_name=amt_top -rd in_def=$build/final.def -rd tech_file=$build/final.lyt \
+  -rd kit_files=[join $kit_layouts] -rd block_files=$port_layout -rd allow_empty=fakeram.* \
+  -rd out_file=$build/final.gds -r $flow/stream.py > $report_dir/final_stream.txt 2>@1
 
 # Timing on extracted wires, each corner with its own SPEF reading. The port budgets are measured
 # on the extracted clock wires, and the SDC's port loads count only once the SPEF is read after them.

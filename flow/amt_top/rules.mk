@@ -58,7 +58,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/s
 
 # Final database, DEF, GDS with the partition's layout merged in, and SPEF, written together. A
 # failed run removes all four, since the stream and the extraction come after the database.
-$(TOP_FINAL) &: $(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/func.sdc $(TOP_VIEWS) \
+$(TOP_FINAL) &: $(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/stream.py $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/func.sdc $(TOP_VIEWS) \
   $(TOP_PORT_VIEWS)/final.gds
 	rm -f $(TOP_FINAL)
 	$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/final.log 2>&1 || { rm -f $(TOP_FINAL); tail -40 $(TOP_BUILD)/final.log; exit 1; }
