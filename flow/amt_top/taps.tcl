@@ -7,7 +7,11 @@ read_db $build/scan.odb
 # margin in the full-length rows of the strips. The halo is narrower than the
 # stock 2 um, since the north strip starts 0.75 um above the partitions and
 # would otherwise lose its lowest rows to short end-capped pieces.
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+#
+# The taps are the partition's own tap cell. With the RVT tap here, sign-off's wells item
+# reported every n-well of a partition that holds an RVT cell as untied, although each holds one
+# of the partition's LVT taps (runs W0 to W2).
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 0.54 -halo_width_y 0.54
 
 write_db $build/taps.odb
