@@ -332,9 +332,9 @@ Scan
 The scan plan has nine chains. Chain j (0 to 7) runs from ``scan_in[j]``
 through segment j of ports 0 to 7 in order to ``scan_out[j]`` on the east
 edge, so every partition's ``scan_in`` pins are driven as the RTL connects
-them. The top's own flops form a chain of their own between a scan input and
-a scan output of its own on the west edge, with the ``axi_clk`` flops first
-and a ``DLLx1`` lockup latch where the chain passes to ``clk``. The
+them. The top's own flops form a ninth chain from ``scan_top_in`` to
+``scan_top_out`` on the west edge: its ``clk`` flops first, then a ``DLLx1``
+lockup latch clocked by ``clk``, then its ``axi_clk`` flops. The
 synchronizers stay out of every chain. In shift mode ``scan_en`` is held at 1
 and both clocks run at 100 MHz.
 
