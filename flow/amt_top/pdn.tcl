@@ -1,5 +1,5 @@
-# amt_top power grid: rails in the column and north strip, a mesh on M6 and M7
-# over everything, M8 and M9 straps along the row, joined to the partitions' M5
+# amt_top power grid: rails in the column and strips, a mesh on M6 and M7 over everything, and
+# M8 and M9 planes of narrow-spaced straps under the bumps
 
 source [file join [file dirname [info script]] load.tcl]
 read_db $build/taps.odb
@@ -9,62 +9,175 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# standard cell rows and mesh
+# rails and M5 straps
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 54.0 -offset 10.0
+
+# M6 and M7 mesh
+# M6 runs at half the M7 pitch, so that no point of a partition's M5 strap is more than
+# 1.35 um from a join of its rail. The offset puts the lowest VSS strap on the south strip's
+# VSS rail and the lowest VDD strap just above the strip's rows.
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.54
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
+
+# M8 and M9 planes
+# Both carry no signals, so each is two thirds supply metal: 2 um straps, the layers' widest,
+# at the 1 um spacing that wide straps need. The M9 offset puts three straps of a bump's rail
+# under its 16 um pad.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.25
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M6}
-# The deck wants V6 cuts further apart than pdngen's default array, and V8
-# likewise.
+# Square V5 cuts at their closest pitch give 16 cuts a join, where the kit's bar rule for
+# 0.288 um straps gives two bars.
+add_pdn_connect -grid top -layers {M5 M6} -cut_pitch {0.058 0.066}
+# The deck wants V6 cuts further apart than pdngen's default array, and V8 likewise.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells amt_port
-add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid partitions -layers {M5 M6} -cut_pitch {0.058 0.066}
 
 pdngen
 
 # south strip
-# Below the partitions the M5 straps are cut to short stubs that join the
-# rails to the M6 straps. The lane and status wires rise on M5 from the south
-# pins to the partitions, so every stub or via stack within 0.3 um of a pin's
-# track is removed, and the rest still feed the rails.
+# The lane and status wires rise on M5 from the south pins to the partitions, one every
+# 0.912 um under each partition. pdngen's M5 stubs fall on those tracks at random, so every
+# stub and its via stack east of the column is replaced by copies of one of pdngen's own
+# stubs, placed midway between tracks and at least 0.3 um from each, VDD and VSS in turn
+# every 2.7 um. The strip's M6 straps and their vias to M7 stay as pdngen drew them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip_top [[[$block findInst u_port0] getBBox] yMin]
-set clearance [expr {round(0.3 * $dbu)}]
-set tracks {}
-foreach bterm [$block getBTerms] {
-  set box [$bterm getBBox]
-  if {[$box yMin] == 0 && [$bterm getSigType] eq "SIGNAL"} {
-    lappend tracks [expr {([$box xMin] + [$box xMax]) / 2}]
+set column [lindex [[[$block findGroup top_column] getRegion] getBoundaries] 0]
+set strip_west [$column xMax]
+set strip_east [[$block getDieArea] xMax]
+set clearance [expr {round(0.36 * $dbu)}]
+set stub_pitch [expr {round(2.7 * $dbu)}]
+
+proc box_layer {box} {
+  if {![$box isVia]} {
+    return [[$box getTechLayer] getName]
   }
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  return [[$via getBottomLayer] getName]
 }
+
+proc box_centre {box} {
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# stubs that pdngen drew
+set stub_layers {M2 M3 M4 M5}
+set pattern [dict create]
+set obstacles {}
 set removed 0
-foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-  foreach swire [$net getSWires] {
+foreach name {VDD VSS} {
+  set stubs [dict create]
+  set shapes {}
+  foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box yMax] > $strip_top || [$box getDX] > $dbu} continue
-      foreach x $tracks {
-        if {[$box xMin] < $x + $clearance && [$box xMax] > $x - $clearance} {
-          odb::dbSBox_destroy $box
-          incr removed
-          break
+      if {[$box yMin] >= $strip_top || [box_layer $box] ni $stub_layers} continue
+      if {[$box yMax] <= $strip_top && [$box xMin] >= $strip_west} {
+        lappend shapes $box
+        if {![$box isVia] && [box_layer $box] eq "M5"} {
+          dict set stubs [box_centre $box] 1
         }
+      } elseif {![$box isVia] && [box_layer $box] eq "M5"} {
+        lappend obstacles [box_centre $box]
       }
     }
   }
+  if {[dict size $stubs] == 0} {
+    error "south strip: pdngen drew no M5 stub for $name"
+  }
+  # The stub with the most shapes is the pattern, in case pdngen left one short of a via.
+  set counts [dict create]
+  foreach box $shapes {
+    set x [box_centre $box]
+    if {[dict exists $stubs $x]} {
+      dict incr counts $x
+    }
+  }
+  set centre [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set copies {}
+  set doomed {}
+  foreach box $shapes {
+    set x [box_centre $box]
+    if {![dict exists $stubs $x]} continue
+    lappend doomed $box
+    if {$x != $centre} continue
+    if {[$box isVia]} {
+      lassign [$box getViaXY] via_x via_y
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      lappend copies [list via $via [expr {$via_x - $centre}] $via_y [$box getWireShapeType]]
+    } else {
+      lappend copies [list rect [$box getTechLayer] [expr {[$box xMin] - $centre}] [$box yMin] \
+        [expr {[$box xMax] - $centre}] [$box yMax] [$box getWireShapeType]]
+    }
+  }
+  dict set pattern $name $copies
+  foreach box $doomed {
+    odb::dbSBox_destroy $box
+    incr removed
+  }
 }
-puts "south strip: $removed supply shapes removed from [llength $tracks] pin tracks"
+
+# M5 positions to keep clear of: the pin tracks, and supply straps that cross the strip
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$box yMin] == 0 && [$bterm getSigType] eq "SIGNAL"} {
+    lappend obstacles [box_centre $box]
+  }
+}
+set obstacles [lsort -integer $obstacles]
+
+# new stubs
+set placed [dict create VDD 0 VSS 0]
+set wires [dict create]
+foreach name {VDD VSS} {
+  dict set wires $name [odb::dbSWire_create [$block findNet $name] ROUTED]
+}
+set rail VDD
+set step [expr {round(0.024 * $dbu)}]
+set x [expr {$strip_west + $clearance}]
+set last [expr {$x - $stub_pitch}]
+set next 0
+while {$x < $strip_east - $clearance} {
+  while {$next < [llength $obstacles] && [lindex $obstacles $next] <= $x - $clearance} {
+    incr next
+  }
+  set nearest [lindex $obstacles $next]
+  if {$x - $last >= $stub_pitch && ($nearest eq "" || $nearest - $x >= $clearance)} {
+    set swire [dict get $wires $rail]
+    foreach shape [dict get $pattern $rail] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via dx y type
+        odb::dbSBox_create $swire $via [expr {$x + $dx}] $y $type
+      } else {
+        lassign $shape kind layer x1 y1 x2 y2 type
+        odb::dbSBox_create $swire $layer [expr {$x + $x1}] $y1 [expr {$x + $x2}] $y2 $type
+      }
+    }
+    dict incr placed $rail
+    set last $x
+    set rail [expr {$rail eq "VDD" ? "VSS" : "VDD"}]
+  }
+  incr x $step
+}
+puts "south strip: $removed shapes of pdngen's stubs removed, [dict get $placed VDD] VDD and\
+  [dict get $placed VSS] VSS stubs placed clear of [llength $obstacles] pin tracks and straps"
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -19,7 +19,7 @@ TOP_VIEWS = $(TOP_PORT_VIEWS)/amt_port.lef $(TOP_PORT_VIEWS)/amt_port_slow.lib $
 TOP_FINAL = $(addprefix $(TOP_BUILD)/final.,odb def gds spef)
 
 .PHONY: amt_top-synth amt_top-floorplan amt_top-place amt_top-early amt_top-check amt_port-check amt_top-image
-.PHONY: amt_top-cts amt_top-route amt_top-final
+.PHONY: amt_top-cts amt_top-route amt_top-final amt_top-bumps
 
 amt_top-synth: $(TOP_BUILD)/synth.v
 amt_top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -62,6 +62,10 @@ $(TOP_FINAL) &: $(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/stream.
   $(TOP_PORT_VIEWS)/final.gds
 	rm -f $(TOP_FINAL)
 	$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/final.log 2>&1 || { rm -f $(TOP_FINAL); tail -40 $(TOP_BUILD)/final.log; exit 1; }
+
+# bump feed points of the top's sign-off configuration, from the grid
+amt_top-bumps: $(TOP_BUILD)/grid.odb $(TOP_FLOW)/bumps.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/bumps.tcl
 
 amt_top-early: $(TOP_BUILD)/placed.odb
 	signoff run signoff/amt_top.toml --early $<
