@@ -467,19 +467,96 @@ Power grid
 
 Each partition has M1 and M2 rails and M5 straps, 0.12 um wide in VDD and VSS
 pairs every 2.976 um, which are also its supply pins. The SRAMs' M4 supply pins
-are joined from the M5 straps that cross them. The top's mesh runs on M6 and
-M7 over everything, with M8 and M9 straps along the row, and connects to the
-partitions' M5 straps. The 3% static drop is shared as 1.0% inside a
-partition and 2.0% in the top.
+are joined from the M5 straps that cross them. The 3% static drop is shared as
+1.0% inside a partition and 2.0% in the top. The top's share is 14 mV at the
+typical corner's 0.7 V, and covers everything from the bumps down to the
+partitions' M5 pins and to the rails of the top's own cells.
 
 Power enters at bumps in an area array over the row, 54 um apart along it and
 43 um apart across it, with VDD and VSS alternating in both directions. VDD
 bumps stand at x = 12 + 108k um on the rows at y = 21.5 and 107.5 um, and at
-x = 66 + 108k um on the rows at y = 64.5 and 150.5 um; VSS bumps stand at x =
+x = 66 + 108k um on the rows at y = 64.5 and 150.5 um. VSS bumps stand at x =
 64 + 108k um on the first two rows and at x = 10 + 108k um on the other two.
-Each bump sits on one M9 strap of its rail and feeds it at three points 6 um
-apart under its 16 um pad, which are the sign-off configuration's power
-sources.
+Each rail has 52 bumps. At sign-off's 314 mW (eight partitions at 39.1 mW and
+the top's own cells) a rail carries 449 mA, so a bump carries about 8.6 mA.
+
+The top's grid is built from the bumps down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Joins to the layer below
+   * - M9, vertical
+     - 2.0 um, a VDD and VSS pair every 6 um at 1.0 um spacing
+     - V8 arrays of 17 x 18 cuts at every crossing of its rail's M8 strap
+   * - M8, horizontal
+     - 2.0 um, a pair every 6 um at 1.0 um spacing
+     - V7 arrays of 26 x 7 cuts at every M7 crossing
+   * - M7, vertical
+     - 0.544 um, a pair every 5.4 um
+     - V6 arrays of 7 x 7 cuts at every M6 crossing
+   * - M6, horizontal
+     - 0.544 um, a pair every 2.7 um
+     - 16 square V5 cuts on every partition M5 strap and every top M5 strap
+       that it crosses
+   * - M5, vertical, in the column and the north strip
+     - 0.12 um, a pair every 5.4 um
+     - stacked vias to the M1 and M2 rails
+
+M8 and M9 carry no signals, so each is two thirds supply metal, at the
+layers' widest strap and the 1 um spacing that wide straps need. Each bump's
+16 um pad covers three M9 straps of its rail, and feeds each of them at three
+points 6 um apart, which are the sign-off configuration's power sources. A
+script writes them from the grid database, so they follow the straps. M6 runs
+at half the M7 pitch because sign-off draws a partition's current at the
+middle of each of its M5 pin shapes, and the current must then run along the
+0.12 um strap (3.9 ohm/um) to the nearest join of its rail. At 2.7 um that is
+1.35 um at most. A join of square V5 cuts has 16 of them, where the kit's
+rule for 0.288 um straps gives two bar cuts.
+
+The south strip is 3 um high and holds the lane and status port buffers in
+its two lowest rows, whose rails are at y = 0.27 um (VDD), 0.54 um (VSS) and
+0.81 um (VDD). The lane and status wires rise through it on M5, one every
+0.912 um under each partition, so no M5 strap can cross it. The lowest VSS M6
+strap lies on the VSS rail and the lowest VDD M6 strap just above the rows.
+Short M5 stubs with their via stacks join the rails to these straps, placed
+midway between two wire tracks and at least 0.3 um from each, VDD and VSS in
+turn every 2.7 um, so each rail is fed every 5.4 um.
+
+The top's 2.0% is spent as below, along the path into a partition, whose
+feed points are the worst points of the top. Each measured figure is the
+difference, at the partitions' worst feed point, between two runs of
+sign-off's drop check on run T5 (I5 to I8), first fed at the bumps and then on
+every strap of one layer after another. The top's own cells lie at the ends of
+shorter paths, with at most 3.8 mV in the column and 1.5 mV in the south strip
+(I5).
+
+.. list-table:: The top's share of the static drop
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Measured, VDD / VSS
+   * - Bump, M9 and V8 into M8
+     - 0.6% (4.2 mV)
+     - 2.4 / 3.0 mV
+   * - M8 and V7 into M7
+     - 0.1% (0.7 mV)
+     - 0.1 / 0.0 mV
+   * - M7 and V6 into M6
+     - 0.3% (2.1 mV)
+     - 1.0 / 0.7 mV
+   * - M6, V5 and a partition's M5 strap to its feed point
+     - 0.5% (3.5 mV)
+     - 1.7 / 1.6 mV
+   * - Margin
+     - 0.5% (3.5 mV)
+     -
+   * - The top
+     - 2.0% (14 mV)
+     - 5.3 / 5.2 mV, 0.75% / 0.74%
 
 Scan
 ----

@@ -300,6 +300,31 @@ and scripts the run used.
      - 
      - 
      - 
+   * - T5
+     - ``amt_top``
+     - T4's floorplan to GDS with the new grid and LVT taps; static drop
+       0.75% and 0.74%, ``lvs`` passes
+     - ``0bdbcc0``
+     - +32.0 (extracted)
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - 
+     - 
+     - 
+   * - T6
+     - ``amt_top``
+     - As T5 with M6 at 5.4 um, trial only; static drop 1.23% and 1.27%
+     - ``0bdbcc0`` and a changed ``pdn.tcl``
+     - -6.6 (extracted)
+     - -412.0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -309,6 +334,8 @@ Records
   detailed routing (P5, C2, G2, R1, R2).
 - ``amt_top_route.rst``: the top's clock trees, routing and final views
   (T2), and the runs on routed partition views (T3, T4).
+- ``amt_top_grid.rst``: the top's wells item and static drop, their causes
+  and the new grid (W0 to W2, I0 to I9, T5, T6).
 - ``amt_port_pass3.rst``: the partition's third pass, from its clock tree to
   the final database (C6, G3 to G6, R3, R4, E4).
 - ``signoff_amt_port_s1.rst``: the partition's first complete sign-off run.

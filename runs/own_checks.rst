@@ -117,3 +117,33 @@ The sign-off command now names its extracted parasitics by corner
 final layouts stopped on the missing ``parasitics/fast.spef``, as the check is
 meant to; ``scripts/flat_timing.tcl`` now reads the corner's name (commit
 ``ec15b78``). The missing-SPEF case above was tried with the old names.
+
+Top GDS merge and bump feed points
+----------------------------------
+
+The top's final stage streams its GDS with ``flow/amt_top/stream.py``, which
+keeps the first copy of each cell and stops when the partition's copy of a
+cell already merged has other geometry. ``flow/amt_top/bumps.tcl`` stops when
+a bump finds no M9 strap of its rail under its pad, and only then writes the
+feed points. Both were run on T4's and T5's files and on bad copies of them
+(runs W3 and W4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and fault planted
+     - What it printed
+   * - ``stream.py``: one box added to the n-well of ``TAPCELL_ASAP7_75t_L``
+       in a copy of the partition's GDS
+     - ``[ERROR] cell TAPCELL_ASAP7_75t_L of port_bad.gds differs from the
+       one already merged``, ``[ERROR] 1 errors, no GDS written``, exit 1
+   * - ``stream.py``: the kit's LVT layouts left out
+     - ``[ERROR] cell INVx2_ASAP7_75t_L has no layout`` and 10 more, exit 1
+   * - ``bumps.tcl``: the VDD M9 straps under the first bump removed from a
+       copy of T5's grid
+     - ``bumps: no M9 strap of VDD under the bump at 12.0 21.5``, exit 1, and
+       the committed feed points untouched
+
+Its first version compared shapes as written, and stopped on T4 because the
+top's DEF draws its vias as polygons where the partition's GDS has boxes of
+the same geometry. It now compares merged geometry layer by layer.

@@ -14,15 +14,20 @@ through an AXI4-Lite slave. The block is eight hardened port partitions
 The figures below are those of the runs that each row names; the run table in
 [runs/README.rst](runs/README.rst) gives each run's commit. This README is
 current as of the commit that adds it; the landing checks passed on a clean
-checkout at `ec15b78`, and the later commits change documents and the wording
-of rows in `signoff/pending`. The design is **not signed off**. Both
+checkout at `ec15b78`. The later commits change documents, rows in
+`signoff/pending`, and the top's grid, taps and GDS merge, which have passed
+the top's early sign-off and floorplan check on T5's placed database but not
+a full `make ci`. The design is **not signed off**. Both
 levels have been built to GDS: the partition through its clock tree, global
 and detailed routing, a repair on its extracted routed database and a second
 detailed route (runs C6, G6, R4, E4), and the top from synthesis on the
-partition's final views (T4). Each level has had a complete `signoff run`,
-and `make signoff` has run once (run M1, below); the open checks are listed
-under Open and in `signoff/pending`. Figures before extraction rest on
-estimated wires, and every figure on the typical-only SRAM model.
+partition's final views (T4). The top was built once more with a new power
+grid and the partition's tap cell (T5), on which `ir`, `lvs`, `drc`,
+`routing` and `grid` pass; its other checks were not run on it. Each level
+has had a complete `signoff run`, and `make signoff` has run once (run M1,
+below); the open checks are listed under Open and in `signoff/pending`.
+Figures before extraction rest on estimated wires, and every figure on the
+typical-only SRAM model.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -41,7 +46,7 @@ estimated wires, and every figure on the typical-only SRAM model.
 | Plain channels | at most 12 um | 5.06 um | T4 |
 | Outline | about 8:1 | 1,369.5 x 172.0 um, 7.96:1 | T4 |
 | Partition layers | M1 to M5 | M1 to M5 | E4 |
-| Static IR drop | 3% per rail, shared as 1% partition and 2% top | partition: passed its 1%; top: 3.45% VDD and 4.68% VSS (open) | S1, M1 |
+| Static IR drop | 3% per rail, shared as 1% partition and 2% top | partition: passed its 1%; top: 0.75% VDD and 0.74% VSS | S1, T5 (I5) |
 | Partition cells | about 22,000 | 61,866 routed (REF_DEPTH 16) | E4 |
 
 RTL freeze: the RTL is frozen at commit `1744179`. After the freeze an RTL
@@ -54,7 +59,7 @@ outlines that 53% utilization gives are in the design plan, "Final outlines at
 | Level | Picture | Record |
 | --- | --- | --- |
 | `amt_port` | [runs/amt_port_placed.png](runs/amt_port_placed.png), routed E4: [runs/amt_port_routed.png](runs/amt_port_routed.png) | [runs/amt_port_placement.rst](runs/amt_port_placement.rst), [runs/amt_port_cts.rst](runs/amt_port_cts.rst), [runs/amt_port_route.rst](runs/amt_port_route.rst), [runs/amt_port_pass2.rst](runs/amt_port_pass2.rst), [runs/amt_port_pass3.rst](runs/amt_port_pass3.rst), [runs/signoff_amt_port_s1.rst](runs/signoff_amt_port_s1.rst) |
-| `amt_top` | [runs/amt_top_placed.png](runs/amt_top_placed.png), routed T2: [runs/amt_top_routed.png](runs/amt_top_routed.png), [its south-west corner](runs/amt_top_routed_west.png) | [runs/amt_top_placement.rst](runs/amt_top_placement.rst), [runs/amt_top_route.rst](runs/amt_top_route.rst) |
+| `amt_top` | [runs/amt_top_placed.png](runs/amt_top_placed.png), routed T2: [runs/amt_top_routed.png](runs/amt_top_routed.png), [its south-west corner](runs/amt_top_routed_west.png) | [runs/amt_top_placement.rst](runs/amt_top_placement.rst), [runs/amt_top_route.rst](runs/amt_top_route.rst), [runs/amt_top_grid.rst](runs/amt_top_grid.rst) |
 
 ## Repository
 
@@ -134,11 +139,15 @@ Each sign-off item below stands in `signoff/pending` with its figure.
   scan_en with its case analysis lifted), and `scan_out[0]` to `scan_out[4]`
   have no port buffer.
 - Top: hold misses by 2.3 ps at FF on 2 of 2,589 endpoints (scan inputs to
-  `u_axi_slave` registers); one pin's slew is 0.324 ns against 0.32 ns; the
-  static drop is 3.45% on VDD and 4.68% on VSS against the top's 2% share of
-  the 3% per rail; the wells item of `lvs` finds 4,392 n-wells that reach no
-  tap inside the partitions' area, though the partition's own run passes the
-  item on the same layout (not yet diagnosed).
+  `u_axi_slave` registers); one pin's slew is 0.324 ns against 0.32 ns (T4).
+  T5's new grid moved the top's timing (+32.0 ps setup and +14.8 ps hold in
+  the flow's extracted report, the partitions' clock pins 27 ps later), and
+  the top's full sign-off and flat timing have not been run on it
+  ([runs/amt_top_grid.rst](runs/amt_top_grid.rst)).
+- Top `lvs`: the wells item passes only because the top uses the partition's
+  LVT tap cell. With RVT taps in the top it reported every partition n-well
+  that holds an RVT cell as untied (4,392), though each holds one of the
+  partition's own taps; why is not known.
 - Top `equiv` and `rtl`: the 8 partition `scan_in` pins of port 0 differ from
   the synthesized netlist, because stitching feeds them from the top's own
   chain segment. `[[inserted]]` names top-level ports only, so the pending
