@@ -522,8 +522,8 @@ its two lowest rows, whose rails are at y = 0.27 um (VDD), 0.54 um (VSS) and
 0.912 um under each partition, so no M5 strap can cross it. The lowest VSS M6
 strap lies on the VSS rail and the lowest VDD M6 strap just above the rows.
 Short M5 stubs with their via stacks join the rails to these straps, placed
-midway between two wire tracks and at least 0.3 um from each, VDD and VSS in
-turn every 2.7 um, so each rail is fed every 5.4 um.
+between two wire tracks at least 0.3 um from each, VDD and VSS in turn every
+2.7 um, so each rail is fed every 5.4 um.
 
 The top's 2.0% is spent as below, along the path into a partition, whose
 feed points are the worst points of the top. Each measured figure is the

@@ -152,8 +152,8 @@ All in ``flow/amt_top/pdn.tcl``, with the bumps where the plan puts them:
   most 1.35 um from a join of its rail, and each join has 16 square V5 cuts.
   M7 is 0.544 um at 5.4 um.
 - The south strip's stubs are copies of one of pdngen's own stubs, placed
-  midway between pin tracks every 2.7 um, VDD and VSS in turn: 249 VDD and 248
-  VSS. The strip's M6 straps and their M6 to M7 vias are kept.
+  between pin tracks at least 0.3 um from each, VDD and VSS in turn every
+  2.7 um: 249 VDD and 248 VSS. The strip's M6 straps and their M6 to M7 vias are kept.
 
 The top's taps and the GDS merge changed as above.
 

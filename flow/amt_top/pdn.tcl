@@ -49,8 +49,7 @@ pdngen
 # The lane and status wires rise on M5 from the south pins to the partitions, one every
 # 0.912 um under each partition. pdngen's M5 stubs fall on those tracks at random, so every
 # stub and its via stack east of the column is replaced by copies of one of pdngen's own
-# stubs, placed midway between tracks and at least 0.3 um from each, VDD and VSS in turn
-# every 2.7 um. The strip's M6 straps and their vias to M7 stay as pdngen drew them.
+# stubs, placed between tracks at least 0.3 um from each, VDD and VSS in turn every 2.7 um. The strip's M6 straps and their vias to M7 stay as pdngen drew them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip_top [[[$block findInst u_port0] getBBox] yMin]

@@ -1,8 +1,5 @@
 # amt_top GDS: the routed DEF with the kit's cell layouts and the partition's layout merged in
 #
-# Run as: klayout -zz -rd tech_file=... -rd in_def=... -rd kit_files="A.gds B.gds"
-#   -rd block_files=PORT.gds -rd allow_empty=REGEX -rd out_file=... -r stream.py
-#
 # The partition's GDS carries its own copy of every kit cell that it uses. KLayout's default
 # merge adds those shapes to the kit's cell of the same name, so each such cell (the partition's
 # tap cell among them) ends up with every shape twice. The partition's layout is therefore read
