@@ -335,7 +335,7 @@ Records
 - ``amt_top_route.rst``: the top's clock trees, routing and final views
   (T2), and the runs on routed partition views (T3, T4).
 - ``amt_top_grid.rst``: the top's wells item and static drop, their causes
-  and the new grid (W0 to W2, I0 to I9, T5, T6).
+  and the new grid (W0 to W2, I0 to I10, L1, L2, D1, T5, T6).
 - ``amt_port_pass3.rst``: the partition's third pass, from its clock tree to
   the final database (C6, G3 to G6, R3, R4, E4).
 - ``signoff_amt_port_s1.rst``: the partition's first complete sign-off run.

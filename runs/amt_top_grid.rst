@@ -203,6 +203,12 @@ many more via arrays, and the 34 ``M8.S.8`` and ``M9.S.8`` markers of T4's
 0.4 um strap spacing are gone. T5's detailed route ended clean after six
 iterations (T4 took five).
 
+With the two rows gone from ``signoff/pending``, the same checks on T5 at the
+committed configuration print (runs L2 and I10)::
+
+   PASS  lvs          7 of 7 items passed, 529 s
+   PASS  ir           2 of 2 items passed, 644 s
+
 Side effects and what was not checked
 -------------------------------------
 
