@@ -420,6 +420,31 @@ and scripts the run used.
      - 
      - 61,949
      - 
+   * - V1
+     - ``amt_top``
+     - T4's floorplan to GDS with the new grid and LVT taps; static drop
+       0.75% and 0.74%, ``lvs`` passes
+     - ``0bdbcc0``
+     - +32.0 (extracted)
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - 
+     - 
+     - 
+   * - V2
+     - ``amt_top``
+     - As V1 with M6 at 5.4 um, trial only; static drop 1.23% and 1.27%
+     - ``0bdbcc0`` and a changed ``pdn.tcl``
+     - -6.6 (extracted)
+     - -412.0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -450,5 +475,7 @@ Records
   with ``amt_top_placed.png``.
 
 - ``ref_depth_sizing.rst``: the ring depth chosen from the cell counts.
+- ``amt_top_grid.rst``: the top's wells item and static drop, their causes
+  and the new grid (W0 to W2, I0 to I10, L1, L2, D1, V1, V2).
 - ``handoff_h1.rst``: the hand-off views of both levels (H1) and their
   reading back.

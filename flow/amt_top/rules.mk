@@ -50,7 +50,7 @@ endef
 TOP_FINAL = $(addprefix $(TOP_BUILD)/final.,odb def gds spef)
 
 .PHONY: amt_top-synth amt_top-floorplan amt_top-place amt_top-early amt_top-check amt_port-check amt_top-image
-.PHONY: amt_top-cts amt_top-route amt_top-eco amt_top-final
+.PHONY: amt_top-cts amt_top-route amt_top-eco amt_top-final amt_top-bumps
 
 amt_top-synth: $(TOP_BUILD)/synth.v
 amt_top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -144,6 +144,10 @@ $(TOP_HANDOFF)/amt_top.spef: $(call TOP_SUM,$(TOP_BUILD)/final.spef)
 .PHONY: amt_top-views
 amt_top-views: $(addprefix $(TOP_HANDOFF)/,amt_top.lef final.gds amt_top.spef amt_top_func.sdc amt_top_shift.sdc \
   amt_top_slow.lib amt_top_typ.lib amt_top_fast.lib)
+
+# bump feed points of the top's sign-off configuration, from the grid
+amt_top-bumps: $(TOP_BUILD)/grid.odb $(TOP_FLOW)/bumps.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/bumps.tcl
 
 amt_top-early: $(TOP_BUILD)/placed.odb
 	signoff run signoff/amt_top.toml --early $<
