@@ -139,9 +139,21 @@ foreach iterm $axi_sinks {
 }
 
 # column trees
+# The tree builder moves the driver of each net that it is given in among that net's sinks. It
+# took the branches' last repeaters 80 to 90 um down into the column, so each branch ran down,
+# back up to its delay stages in the north strip and down again, and in the 53% column the
+# column's clk registers came 111 ps later on global-route wires than on the placement estimate
+# (run T7). Every buffer of the trees goes back where it was placed.
 set_dont_touch [get_nets {clk clk_root_out clk_west_out clk_east_out clk_level2_* clk_level3_* clk_column_*_out axi_clk axi_clk_*_out}]
+set locations {}
+foreach inst $tree {
+  dict set locations [$inst getName] [$inst getLocation]
+}
 clock_tree_synthesis -clk_nets {clk_column axi_clk_column} -buf_list BUFx8_ASAP7_75t_L \
   -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -dont_use_dummy_load
+foreach inst $tree {
+  $inst setLocation {*}[dict get $locations [$inst getName]]
+}
 join_column
 detailed_placement
 foreach inst $tree {

@@ -18,6 +18,10 @@ bar_cells
 
 # global route
 # The partitions own M1 to M5 under their outlines, so over them the top routes on M6 and M7 only.
+# The router keeps clock nets to their layers only when the timer knows the clocks: without the
+# constraints it found no clock net (GRT-0019, runs T4 to T7) and routed the trees on M2 to M7.
+set ::clock_tree_built 1
+read_sdc $flow/func.sdc
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
