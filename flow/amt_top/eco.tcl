@@ -50,7 +50,10 @@ set old_cells [llength [$block getInsts]]
 # callback (Signal 11 in GlobalRouter::addDirtyNet, run T7) when no incremental route was open.
 global_route -start_incremental
 set limits {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
-repair_design -slew_margin 10 -cap_margin 10
+# repair_design judges slew on its own wire estimates, not on the extracted wires, and it left
+# wire1581/A at 323 ps against 320 ps where the router had put 164 um of one north-strip net
+# on M2 (run T6). Every net longer than 100 um is therefore split, whatever its layers.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
 repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$limits
 repair_timing -hold -hold_margin 15 -max_buffer_percent 60 {*}$limits
 set added [expr {[llength [$block getInsts]] - $old_cells}]

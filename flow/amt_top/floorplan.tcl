@@ -159,8 +159,9 @@ set scan_enable_y [expr {$north_y + 2 * $row_height + 0.012}]
 place_pin -pin_name scan_en -layer M4 -location "0 $scan_enable_y" -pin_size "$pin_length 0.024" -force_to_die_boundary
 
 # The top's own scan chain starts and ends at the south end of the west edge, six M4 tracks
-# apart.
-set track [expr {int(ceil(($column_bottom - 0.012) / 0.048))}]
+# apart and above the south strip, which holds port buffers only. Below it, the hold buffers of
+# scan_top_in were placed in the strip (run T6).
+set track [expr {int(ceil(($south_strip - 0.012) / 0.048))}]
 foreach name {scan_top_in scan_top_out} {
   incr track 6
   place_pin -pin_name $name -layer M4 -location "0 [expr {0.012 + $track * 0.048}]" -pin_size "$pin_length 0.024" \
