@@ -26,8 +26,15 @@ $(PORT_BUILD)/sums/%.md5: % port-force
 	@mkdir -p $(dir $@)
 	@md5sum $* | cmp -s - $@ || md5sum $* > $@
 
+# Synthesis reads the design description's file list, which is kept in a file of its own that
+# changes only with the list, since the description's bench runs have no bearing on it.
+PORT_FILE_LIST := $(PORT_BUILD)/design_files.txt
+$(PORT_FILE_LIST): port-force
+	@mkdir -p $(dir $@)
+	@echo '$(PORT_SOURCES)' | cmp -s - $@ || echo '$(PORT_SOURCES)' > $@
+
 # synthesis
-$(PORT_BUILD)/synth.v: $(call PORT_SUM,$(PORT_SOURCES) designs/amt_port.json $(PORT_FLOW)/config.mk $(PORT_FLOW)/func.sdc)
+$(PORT_BUILD)/synth.v: $(PORT_FILE_LIST) $(call PORT_SUM,$(PORT_SOURCES) $(PORT_FLOW)/config.mk $(PORT_FLOW)/func.sdc)
 	@mkdir -p $(PORT_BUILD)/logs $(PORT_BUILD)/reports
 	rm -rf $(PORT_ORFS) $@
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(PORT_FLOW)/config.mk) WORK_HOME=$(PORT_ORFS) \
