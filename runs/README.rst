@@ -420,6 +420,18 @@ and scripts the run used.
      - 
      - 61,949
      - 
+   * - E5
+     - ``amt_port``
+     - Repair on R6's extraction, routed again, final database and views
+     - ``0f1a727``
+     - +7.1 (extracted)
+     - 0
+     - +5.2 (FF)
+     - 
+     - 0
+     - 8,739
+     - 63,200
+     - 52.9%
    * - V1
      - ``amt_top``
      - T4's floorplan to GDS with the new grid and LVT taps; static drop
@@ -456,6 +468,8 @@ Records
   (T2), and the runs on routed partition views (T3, T4).
 - ``amt_port_pass3.rst``: the partition's third pass, from its clock tree to
   the final database (C6, G3 to G6, R3, R4, E4).
+- ``amt_port_pass4.rst``: the closure pass, from the floorplan with the SRAM
+  gap to the final database (G7, P6 to R5, P7 to E5).
 - ``signoff_amt_port_s1.rst``: the partition's first complete sign-off run.
 - ``signoff_m1.rst``: the one ``make signoff`` run (M1), with the partition's
   second and the top's first complete sign-off runs and the own checks.
