@@ -432,6 +432,18 @@ and scripts the run used.
      - 8,739
      - 63,200
      - 52.9%
+   * - T8
+     - ``amt_top``
+     - Synthesis to global route on E5's views; stopped in ``insert_buffer`` (floating-point exception) when the column's delay chain gained a stage
+     - ``275cb54``
+     - +28.0 (global route)
+     - 0
+     - -23.1 (FF, global route)
+     - 0
+     - 
+     - 
+     - 
+     - 
    * - V1
      - ``amt_top``
      - T4's floorplan to GDS with the new grid and LVT taps; static drop

@@ -308,3 +308,25 @@ In T3 the column's ``clk`` registers came +34.5 ps (SS) and +31.8 ps (FF)
 from the partitions' registers once extracted, against +11.9 ps on
 global-route parasitics: the chains are trimmed at global route, and
 extraction moved the column's tree by about 20 ps against the partitions'.
+
+Top on the closure pass's partition (T8)
+----------------------------------------
+
+T8 built the top from synthesis on the views of E5 (the partition of the
+closure pass, 162.6 um wide, with a mean register clock arrival of 313 ps at
+SS against E4's 272 ps). Global routing ended with no overflow, +28.0 ps of
+setup at SS and -23.1 ps of hold at FF before the column's delay chains were
+trimmed. The ``clk`` chain then needed one stage more, and ``insert_buffer``
+stopped the stage::
+
+    Signal 8 received
+     2# dpl::Opendp::pointOffMacro(dpl::Node const&)
+     3# dpl::Opendp::legalCellPos(odb::dbInst*)
+     4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*)
+
+E4's chains only ever lost stages, so the insertion path had not run before.
+A trial that added the stage with database calls and legalized it afterwards
+passed that point (+6.3 ps setup, +1.8 ps hold at FF with the chains trimmed)
+and stopped in the next ``repair_design`` with ``EST-0104`` (inconsistent
+parasitics state). The stage script was left as it was, and the top has no
+build on E5's views yet.

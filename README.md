@@ -13,41 +13,48 @@ through an AXI4-Lite slave. The block is eight hardened port partitions
 
 The figures below are those of the runs that each row names; the run table in
 [runs/README.rst](runs/README.rst) gives each run's commit. This README is
-current as of the commit that adds it; the landing checks passed on a clean
-checkout at `ec15b78`. The later commits change documents, rows in
-`signoff/pending`, and the top's grid, taps and GDS merge, which have passed
-the top's early sign-off and floorplan check on V1's placed database but not
-a full `make ci`. The design is **not signed off**. Both
-levels have been built to GDS: the partition through its clock tree, global
-and detailed routing, a repair on its extracted routed database and a second
-detailed route (runs C6, G6, R4, E4), and the top from synthesis on the
-partition's final views (T4). The top was built once more with a new power
-grid and the partition's tap cell (V1), on which `ir`, `lvs`, `drc`,
-`routing` and `grid` pass; its other checks were not run on it. Each level
-has had a complete `signoff run`, and `make signoff` has run once (run M1,
-below); the open checks are listed under Open and in `signoff/pending`.
-Figures before extraction rest on estimated wires, and every figure on the
-typical-only SRAM model.
+current as of the commit that adds it; the landing checks last passed on a
+clean checkout at `ec15b78`, and this landing is checked by CI at its own
+commit. The design is **not signed off**.
+
+The partition was rebuilt from synthesis in the closure pass (runs P7 to E5,
+[runs/amt_port_pass4.rst](runs/amt_port_pass4.rst)), on the RTL with the
+stamper fix of `ffd94dd` and the scripts of `0f1a727`: stacked SRAMs now
+stand 4.32 um apart, detailed routing ended with no violation, and the
+extracted result is +7.1 ps setup at SS and +5.2 ps hold at FF in a
+162.6 x 162.5 um outline (26,437 um2, 52.9%). Its sign-off run S3 on that
+database is recorded below. The top has not yet been built on E5's views: its
+route stage stopped (run T8) when the column's delay chain needed a stage
+more, in `insert_buffer` (a floating-point exception in the placer's macro
+check). The top's figures therefore still come from builds on the older E4
+partition: T4 for timing, and V1, a rebuild with the new power grid and the
+partition's tap cell, on which `ir`, `lvs`, `drc`, `routing` and `grid` pass.
+The top's own scan chain, its repair stage after routing and its column at
+53% are in the flow and were run only on E4's views. `make signoff` has run
+once (M1, before this pass); the open checks are listed under Open and in
+`signoff/pending`. Figures before extraction rest on estimated wires, and
+every figure on the typical-only SRAM model.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, setup at SS | 1.0 GHz | partition: +2.6 ps extracted, sign-off slack passed; top: +58.6 ps extracted; flat across the hierarchy: +2.6 ps | E4, S1, T4, M1 |
-| Hold at FF | met | partition: +2.6 ps extracted, sign-off slack passed; top: -2.3 ps on 2 of 2,589 endpoints (scan inputs, open); flat across the hierarchy: -3.3 ps, TNS -9.4 ps (open) | E4, S1, T4, M1 |
+| Core clock, setup at SS | 1.0 GHz | partition: +7.1 ps extracted, sign-off slack passed; top (on E4): +58.6 ps extracted; flat across the hierarchy (on E4): +2.6 ps | E5, S3, T4, M1 |
+| Hold at FF | met | partition: +5.2 ps extracted, sign-off slack passed; top (on E4): -2.3 ps on 2 of 2,589 endpoints in T4 (open), +14.8 ps in the flow's report of V1; flat across the hierarchy (on E4): -3.3 ps, TNS -9.4 ps (open) | E5, S3, T4, V1, M1 |
 | Port registers, clock arrival | within 30 ps of their mean | flat across all eight partitions: 1,360 registers within 11.0 ps (SS) and 8.7 ps (FF) of their mean; top: partition clock pins within 6.5 ps (SS) and 6.7 ps (FF) | M1, T4 |
 | Sample rate | 100% | 100% | bench `workload` |
 | Lane revisit | 20 cycles | 20 cycles | bench `workload` |
 | Dropped blocks | 0 | 0 | bench `workload` |
 | Status latency | within 5 cycles | 3 cycles, every beat checked | bench, all runs |
-| Bench mutants | 85% and 70% | top: 100% and 90% on the eleven-run bench; partition: 86.7% and 75% on the ten-run bench | top: mutant run at `88c7f72`, [runs/mutants.rst](runs/mutants.rst); partition: M1 |
+| Bench mutants | 85% and 70% | top: 100% and 90% on the eleven-run bench with `lane_events` (`88c7f72`), 96.7% and 70% on the skew branch's bench without it (`92c886f`); the merged bench of this landing has not had a mutant run; partition: 86.7% and 75% (M1) | [runs/mutants.rst](runs/mutants.rst), M1 |
 | Coverage | 90% of lines and branches | top: 99.7% and 98.7%; partition: 99.7% and 98.4% | M1 |
-| SLVT share | at most 25% | 11.0% of partition cells, none in the top | E4, T4 |
-| Utilization, partition | 53% | 52.1% routed | E4 |
+| SLVT share | at most 25% | 9.7% of partition cells, none in the top | E5, T4 |
+| Utilization, partition | 53% | 52.9% routed | E5 |
 | Utilization, top's column | 53% | 23.0% routed (open) | T4 |
 | Plain channels | at most 12 um | 5.06 um | T4 |
 | Outline | about 8:1 | 1,369.5 x 172.0 um, 7.96:1 | T4 |
-| Partition layers | M1 to M5 | M1 to M5 | E4 |
+| Partition layers | M1 to M5 | M1 to M5 | E5 |
+| Outline, partition | 26,500 um2 at most (at 53%) | 162.6 x 162.5 um, 26,437 um2 | E5 |
 | Static IR drop | 3% per rail, shared as 1% partition and 2% top | partition: passed its 1%; top: 0.75% VDD and 0.74% VSS | S1, V1 (I5) |
-| Partition cells | about 22,000 | 61,866 routed (REF_DEPTH 16) | E4 |
+| Partition cells | about 22,000 | 63,200 routed (REF_DEPTH 16) | E5 |
 
 RTL freeze: the RTL is frozen at commit `1744179`. After the freeze an RTL
 change needs a reason from a report, a review or a failing test. The stamper
@@ -141,20 +148,28 @@ views (run H1, [runs/handoff_h1.rst](runs/handoff_h1.rst)).
 
 Each sign-off item below stands in `signoff/pending` with its figure.
 
-- Partition routing: 3 M4 spacing faults, one where each stacked SRAM pair
-  abuts (the upper SRAM's `rd_out[0]` pin is 0.048 um above its base). The
-  fix is a gap between the stacked SRAMs, which would also give M4 a way
-  across each SRAM column: nets between the pockets that the columns leave
-  now go round below the SRAMs, which made gated clock branches late at
-  global route (runs G2 to G5), and makes a scan_en repeater's net long
-  (below). It changes the floorplan and every stage after it, and was not
-  made in this pass ([runs/amt_port_pass3.rst](runs/amt_port_pass3.rst)).
-- Partition clocks: 66.7 ps of clock slew at TT against 60 ps at 9 of 9,440
-  clock pins, on one leaf of lane 4's gated branch.
-- Partition electrical: scan_en's repeater tree reaches 1.28 ns of slew at SS
-  on 122 pins after routing (the repair stage after routing does not repair
-  scan_en with its case analysis lifted), and `scan_out[0]` to `scan_out[4]`
-  have no port buffer.
+- Partition clocks: 80.2 ps of clock slew at TT against 60 ps at 10 of 9,440
+  clock pins (run E5, sign-off S3), on leaves of the histogram's registers
+  whose buffers stand east of histogram banks 2 and 3 and drive registers
+  west of them, so that their nets go round the column. The tree builder
+  places leaf buffers without regard to the SRAM columns.
+- Partition electrical: 14 pins up to 0.363 ns of slew at SS against 0.32 ns
+  (E5, S3). `scan_en`'s repeater tree and the chain ends' port buffers now
+  pass.
+- Partition hold is +5.2 ps at FF extracted (E5), which the 4 to 6 ps that
+  flat timing reads worse than the partition alone would use up; flat timing
+  has not been run on E5. The tree's spread at the histogram (286 to 363 ps at
+  SS) cost 1,240 hold buffers in the repair stage
+  ([runs/amt_port_pass4.rst](runs/amt_port_pass4.rst)).
+- Revision B: its specification, model, RTL patch (`eco/`), bench runs and
+  sign-off configurations are in; the ECO stage on the routed partition, its
+  layout sign-off and revision B's top are not.
+- Top on E5's views (run T8): the route stage stopped in `insert_buffer`
+  (a floating-point exception in the placer's macro check) when the column's
+  delay chain needed one stage more for E5's later clock arrival; a trial
+  that added the stage in the database instead then stopped in the next
+  repair (`EST-0104`, inconsistent parasitics). Every top figure is of the
+  older E4 partition until this is mended.
 - Top: hold misses by 2.3 ps at FF on 2 of 2,589 endpoints (scan inputs to
   `u_axi_slave` registers); one pin's slew is 0.324 ns against 0.32 ns (T4).
   V1's new grid moved the top's timing (+32.0 ps setup and +14.8 ps hold in
@@ -170,13 +185,14 @@ Each sign-off item below stands in `signoff/pending` with its figure.
   chain segment. `[[inserted]]` names top-level ports only, so the pending
   row is a `tool:` row; the scan shift simulation through every chain
   (`make check-scan-amt_top`) stands in for those pins.
-- The top's own column is at 23.0% utilization against 53%, because the top's
-  logic is about 3,250 cells with its port buffers and tree, not the 10,000
-  estimated, and a 53% column overflowed at global route.
-- `make signoff` has run once, on a build folder whose partition stages were
-  run by hand from the same scripts and given their stamps (run M1), not from
-  a clean checkout. It failed on the top's checks above, which were not yet
-  listed when it ran.
+- The top's own column: 23.0% routed in T4 against 53%. The flow now sizes
+  the column for 53%, and it has been routed only on E4's views, outside the
+  runs recorded here.
+- `make signoff` has run once (M1), before the closure pass, on a build
+  folder whose partition stages were run by hand. The closure pass's
+  partition stages ran through make (P7 to E5), in a build folder of their
+  own that was then moved under `build/amt_port` with its stamps; no run has
+  yet started from a clean checkout.
 - Mutants: the top's two survivors (110, the `MARKER_ERRORS` saturation, which
   `make check-lock-counters` covers outside sign-off, and 112, equivalent
   given the SRAM's model) and their reasons are in
@@ -193,7 +209,7 @@ Each sign-off item below stands in `signoff/pending` with its figure.
   mutants and gate-level runs are listed until the fix, and the top's list,
   on which CI scores them, leaves `ref_loss` out. Revision B's lists, at the
   twelve runs that a bench may have, do not carry it.
-- The partition is 61,866 cells against the estimate of 22,000; the plan
-  explains the difference. The locked planned sizes (44,000 and 20,000
+- The partition is 63,200 cells (E5) against the estimate of 22,000; the
+  plan explains the difference. The locked planned sizes (44,000 and 20,000
   cells) are twice the requirements' estimates; both levels pass the size
   check against them.
