@@ -128,3 +128,29 @@ at SS, against the 53 ps that revision B's clamp adds to it in a mapping
 without wires.
 
 Commits ``b3e1a8a`` (the changes above) and ``0f1a727`` (the south margin).
+
+Sign-off S3
+-----------
+
+``signoff run signoff/amt_port.toml -j 6`` on E5 (commit ``cb351bd``, 41
+minutes beside other runs) ended::
+
+    SIGNOFF FAIL amt_port (not signed off): 21 passed; failed: routing, electrical, goals;
+    open: bench, coverage, mutants, gatesim, clocks
+
+``slack`` (36 of 36), ``drc``, ``lvs``, ``equiv``, ``rtl``, ``grid``,
+``power``, ``ir``, ``placement``, ``macros``, ``structure``, ``crossings``,
+``corners``, ``parasitics``, ``sdc``, ``constrained``, ``exceptions`` and
+``record`` passed. The three failures were pending rows that nothing failed
+under any more: the M4 spacing row (``routing``), the chain ends' port
+buffers (``electrical``) and the outline goal (``goals``, 26,437 um2 against
+26,500). Those rows are now gone. What stays open:
+
+- ``electrical``: 14 pins up to 0.3625 ns of slew at SS (worst
+  ``u_regs/_10499_/B``), one pin at TT and one at FF just over 0.32 ns, in
+  both modes. ``scan_en``'s tree is no longer among them.
+- ``clocks``: 80.2 ps of clock slew at TT on 10 of 9,440 pins (worst
+  ``u_hist/write_address[0]``), on the histogram leaves described above.
+- ``bench``, ``coverage``, ``mutants`` and ``gatesim``: the ``ref_loss`` run
+  fails on the stamper fault that E5's RTL and netlists carry, as listed.
+  The fault is fixed in the RTL at ``4b0bac4``, after this run.
