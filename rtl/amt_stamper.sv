@@ -303,7 +303,10 @@ module amt_stamper
   // Visit examination
   // The ring word read a cycle early misses the write of the last edge, which the bypass supplies.
   // That write also moves the reference's next index on by one, which turns a lead of exactly half
-  // the spacing into a lead.
+  // the spacing into a lead. The write was enabled from the lock state before its block, so the
+  // bypass is dropped when the reference is no longer locked after it, because that block ended
+  // the lock and is not stored.
+  logic        bypass_stored;
   logic        visit_bypass;
   logic        visit_hit;
   logic        visit_ahead_before;
@@ -317,10 +320,11 @@ module amt_stamper
   logic [19:0] visit_consume;
   logic [19:0] visit_out_of_span;
 
-  assign visit_bypass = bypass_valid && bypass_index[ADDRESS_WIDTH-1:0] == early_address;
+  assign bypass_stored = bypass_valid && !reference_loss;
+  assign visit_bypass = bypass_stored && bypass_index[ADDRESS_WIDTH-1:0] == early_address;
   assign visit_hit = visit_bypass ? bypass_index == early_index : early_entry_valid && early_entry_index == early_index[13:ADDRESS_WIDTH];
   assign visit_ahead_before = early_index >= reference_next ? {1'b0, early_index} < reference_above : !reference_below[15] && {2'b00, early_index} < reference_below;
-  assign visit_ahead = visit_ahead_before || (bypass_valid && ({1'b0, early_index} == reference_above || {2'b00, early_index} == reference_below));
+  assign visit_ahead = visit_ahead_before || (bypass_stored && ({1'b0, early_index} == reference_above || {2'b00, early_index} == reference_below));
   assign visit_passed = !visit_hit && !visit_ahead;
   assign visit_skew_ring = early_stamp - early_entry_stamp;
   assign visit_skew_bypass = early_stamp - bypass_stamp;
