@@ -94,7 +94,7 @@ run on a bad input, in scratch copies of the model, the bench and the RTL.
    * - ``hist_access`` on a copy of ``amt_hist`` whose in-flight overflow
        increment reaches the new run
      - ``port 0 lane 3 reads OVERFLOW 1 after the restart``, in seven ports
-   * - ``ref_loss`` on the RTL
+   * - ``ref_loss`` on the RTL before commit ``4b0bac4``
      - Every port (the RTL fault that the run was written for)
 
 Scan shift, reset and flat timing checks

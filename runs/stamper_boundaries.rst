@@ -178,3 +178,54 @@ The selection's lock state at the clear (that of C-1) is covered by a model
 test alone, since no bench run changes a lane's lock at C. The selection
 during a run is exercised by ``ref_loss``, a failing run, and in one port
 only.
+
+Fix at the reference's loss
+---------------------------
+
+The fault is fixed in ``amt_stamper`` at commit ``4b0bac4``. The ring write
+still takes its enable from the lock state before its block, because the
+stamper sees the loss only one cycle later, as the reference's ``locked`` bit
+falls. That is the cycle in which the visit reads the bypass, so the visit
+bypass and its half-spacing adjustment of the next index are now qualified
+with the reference still locked. The visit then reads the ring as it stood
+before the loss block, as the specification and the model have it. The loss
+block's ring entry is still written, but the emptying clears it at the next
+edge. In that cycle ``lookup_ready`` is low and every slot is empty, so no
+lookup or visit acts on it. The same-edge capture bypass, the lookup that
+meets the reference's write of its entry and the selection timing are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (output folder)
+     - Result at ``4b0bac4``
+   * - ``signoff run signoff/amt_port.toml --only lock,design,bench``
+       (``so-port``)
+     - 15 of 15 bench items, ``ref_loss`` passes (``edges 10314, status
+       beats checked 153970, errors 0``), 169 s of simulation
+   * - The same on ``signoff/amt_top.toml`` (``so-top``)
+     - 16 of 16 bench items, 159 s
+   * - The same on ``signoff/amt_port_revb.toml`` and
+       ``signoff/amt_top_revb.toml`` (``so-port-revb``, ``so-top-revb``)
+     - 15 of 15 and 16 of 16 bench items
+   * - ``ref_loss`` at seeds 101 to 103, and every run of the partition's
+       list at seeds 101 to 103, on the ``so-port`` bench
+     - 36 of 36 pass
+   * - ``signoff run signoff/amt_port.toml --only coverage`` (``so-cov``)
+     - 99.7% of lines and 98.4% of branches, on the bench with ``ref_loss``
+   * - ``pytest tests/test_model.py``
+     - 64 passed
+   * - ``make check-ref-depth check-lock-counters``
+     - Both pass
+
+The partition's pending rows for ``ref_loss`` on the bench and at gate level,
+and for its coverage and mutant runs, are removed. The mutants were not run
+on the fix. No bench run exercises the adjustment's new qualifier, because
+the leading lane of ``ref_loss`` is about 10 blocks ahead, far from half its
+spacing of 256. A copy of
+the RTL that keeps the unqualified bypass in the adjustment alone passes
+``ref_loss``, ``skew_burst``, ``skew_lead``, ``skew_sweep``, ``workload``,
+``runs`` and ``hist_access`` at their own seeds and at 101 to 103, so a mutant
+there would survive. Every netlist and layout of the partition predates the
+fix, and the partition must be rebuilt from synthesis.

@@ -51,11 +51,13 @@ typical-only SRAM model.
 
 RTL freeze: the RTL is frozen at commit `1744179`. After the freeze an RTL
 change needs a reason from a report, a review or a failing test. The stamper
-has changed once since, at `ffd94dd`, for the failing bench run `skew_burst`
-([runs/skew_burst.rst](runs/skew_burst.rst)). The layout runs above (E4, S1,
-T4, M1) are of the RTL before that change, so the partition must be rebuilt
-from synthesis. The final outlines that 53% utilization gives are in the
-design plan, "Final outlines at 53%".
+has changed twice since, at `ffd94dd` for the failing bench run `skew_burst`
+([runs/skew_burst.rst](runs/skew_burst.rst)) and at `4b0bac4` for the failing
+bench run `ref_loss`
+([runs/stamper_boundaries.rst](runs/stamper_boundaries.rst)). The layout runs
+above (E4, S1, T4, M1) are of the RTL before both changes, so the partition
+must be rebuilt from synthesis. The final outlines that 53% utilization gives
+are in the design plan, "Final outlines at 53%".
 
 ## Layout
 
@@ -181,18 +183,17 @@ Each sign-off item below stands in `signoff/pending` with its figure.
   `make check-lock-counters` covers outside sign-off, and 112, equivalent
   given the SRAM's model) and their reasons are in
   [runs/mutants.rst](runs/mutants.rst) and in each sign-off run's notes.
-- An RTL fault in the stamper: the reference's block that ends its lock is
-  still written to the ring, and a visit three edges later whose lane holds a
-  leading block of that index takes a sample from it through the visit
-  bypass, where the specification takes none. The bench run `ref_loss` fails
-  on it in every port (one sample too many in the leading lane). It is not
-  fixed while the partition's layout is rebuilt from the present RTL
-  ([runs/stamper_boundaries.rst](runs/stamper_boundaries.rst)). The run
-  stands in the partition's bench list only, because coverage and mutants
-  run only on a bench whose every run passes: the partition's coverage,
-  mutants and gate-level runs are listed until the fix, and the top's list,
-  on which CI scores them, leaves `ref_loss` out. Revision B's lists, at the
-  twelve runs that a bench may have, do not carry it.
+- The stamper's fault at the reference's loss, on which the bench run
+  `ref_loss` failed in every port, is fixed in the RTL at `4b0bac4`: the
+  visit bypass no longer offers the reference's block that ends its lock
+  ([runs/stamper_boundaries.rst](runs/stamper_boundaries.rst)). The
+  partition's bench passes with `ref_loss`, and its coverage, mutant and
+  gate-level runs are no longer listed in `signoff/pending`. Every netlist
+  and layout of the partition predates the fix and carries the fault, so the
+  partition must be rebuilt from synthesis before its gate-level runs can
+  pass `ref_loss`. The partition's mutants have not been run on the fix. The
+  top's bench list still leaves `ref_loss` out, and revision B's lists, at
+  the twelve runs that a bench may have, do not carry it.
 - The partition is 61,866 cells against the estimate of 22,000; the plan
   explains the difference. The locked planned sizes (44,000 and 20,000
   cells) are twice the requirements' estimates; both levels pass the size
