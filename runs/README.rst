@@ -481,7 +481,7 @@ Records
   its cause in the stamper and the bench run ``skew_burst``.
 - ``stamper_boundaries.rst``: the run start, the half-spacing lead and the
   reference's loss at a visit, the bench run ``ref_loss`` that the last one
-  fails on, and the ``OVERFLOW`` check after a run start.
+  failed on and its fix, and the ``OVERFLOW`` check after a run start.
 
 - ``amt_port_placement.rst``: the square outline, congestion and placement
   time (P2 to P4), with ``amt_port_placed.png``.

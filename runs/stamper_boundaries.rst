@@ -223,9 +223,8 @@ The partition's pending rows for ``ref_loss`` on the bench and at gate level,
 and for its coverage and mutant runs, are removed. The mutants were not run
 on the fix. No bench run exercises the adjustment's new qualifier, because
 the leading lane of ``ref_loss`` is about 10 blocks ahead, far from half its
-spacing of 256. A copy of
-the RTL that keeps the unqualified bypass in the adjustment alone passes
-``ref_loss``, ``skew_burst``, ``skew_lead``, ``skew_sweep``, ``workload``,
-``runs`` and ``hist_access`` at their own seeds and at 101 to 103, so a mutant
-there would survive. Every netlist and layout of the partition predates the
+spacing of 256. A copy of the RTL that keeps the unqualified bypass in the
+adjustment alone passes ``ref_loss``, ``skew_burst``, ``skew_lead``,
+``skew_sweep``, ``workload``, ``runs`` and ``hist_access`` at their own seeds
+and at 101 to 103, so a mutant there would survive. Every netlist and layout of the partition predates the
 fix, and the partition must be rebuilt from synthesis.
