@@ -61,9 +61,10 @@ change needs a reason from a report, a review or a failing test. The stamper
 has changed twice since, at `ffd94dd` for the failing bench run `skew_burst`
 ([runs/skew_burst.rst](runs/skew_burst.rst)) and at `4b0bac4` for the failing
 bench run `ref_loss`
-([runs/stamper_boundaries.rst](runs/stamper_boundaries.rst)). The layout runs
-above (E4, S1, T4, M1) are of the RTL before both changes, so the partition
-must be rebuilt from synthesis. The final outlines that 53% utilization gives
+([runs/stamper_boundaries.rst](runs/stamper_boundaries.rst)). The closure
+pass's layout (P7 to E5, S3) has the first change and not the second, and
+the earlier runs (E4, S1, T4, V1, M1) neither, so the partition must be
+rebuilt from synthesis. The final outlines that 53% utilization gives
 are in the design plan, "Final outlines at 53%".
 
 ## Layout
