@@ -87,13 +87,10 @@ signoff-top-build: | signoff-port-views
 	$(call signoff_step,top-build,port-views,$(SIGNOFF_MAKE) amt_top-final TOP_THREADS=$(SIGNOFF_THREADS))
 
 # Revision B's top keeps revision A's netlist and placement, as its sign-off's [frozen] table
-# demands, so revision A's repaired top and its netlist are copied and only the final stage runs,
-# on revision B's partition views. The copy is marked old (-o), so make never builds it again.
+# demands: revision B's own target copies revision A's repaired top and netlist and runs only the
+# final stage, on revision B's partition views.
 signoff-revb-top: | signoff-top-build signoff-revb-eco
-	$(call signoff_step,revb-top,top-build revb-eco,mkdir -p $(TOP_BUILD_REVB) && \
-	  cp build/amt_top/synth.v build/amt_top/eco.odb $(TOP_BUILD_REVB) && \
-	  $(SIGNOFF_MAKE) amt_top-final TOP_THREADS=$(SIGNOFF_THREADS) TOP_BUILD=$(TOP_BUILD_REVB) \
-	  TOP_PORT_VIEWS=$(PORT_VIEWS_REVB) -o $(TOP_BUILD_REVB)/eco.odb)
+	$(call signoff_step,revb-top,top-build revb-eco,$(SIGNOFF_MAKE) amt_top-revb REVB_THREADS=$(SIGNOFF_THREADS))
 
 # sign-off lane: revision A's sign-off runs, and the own checks on the layouts of both revisions
 .PHONY: signoff-run-port signoff-scan-port signoff-run-top signoff-scan-top signoff-flat-timing
