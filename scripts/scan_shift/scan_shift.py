@@ -142,7 +142,11 @@ def simulate_icarus(files, out, name, chains, cycles):
 
 def simulate_verilator(files, blocks, out, name, chains, cycles):
     """Each block is verilated once and shared by its copies, and every register
-    starts at a random value, since two-state simulation has no unknown."""
+    starts at a random value, since two-state simulation has no unknown. The C++
+    is built one job at a time: with parallel jobs, the hierarchical makefile
+    builds a block's library and verilates the top at once, the top's own build
+    compiles the same library beside it, and the two collide on its precompiled
+    header (seen once as 'Vamt_port__pch.h.fast: No such file or directory')."""
     build = os.path.join(out, name)
     record = os.path.join(out, f'{name}.txt')
     configuration = os.path.join(out, 'blocks.vlt')
@@ -150,7 +154,8 @@ def simulate_verilator(files, blocks, out, name, chains, cycles):
         handle.write('`verilator_config\n')
         for block in blocks:
             handle.write(f'hier_block -module "{block}"\n')
-    run(['verilator', '--binary', '--timing', '--hierarchical', '-j', '4', '-Wno-fatal', '-Wno-lint',
+    run(['verilator', '--binary', '--timing', '--hierarchical', '--verilate-jobs', '4', '--build-jobs', '1',
+         '-Wno-fatal', '-Wno-lint',
          '-Wno-style', '--top-module', 'scan_bench', f'-GChains={chains}', '--Mdir', build,
          '-o', 'scan_bench', f'-I{out}', configuration] + files, os.path.join(out, f'{name}_compile.log'))
     run([os.path.join(build, 'scan_bench'), '+verilator+rand+reset+2', '+verilator+seed+7',
