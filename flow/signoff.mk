@@ -12,6 +12,10 @@ PORT_VIEWS_REVB := build/revb/amt_port/views
 SIGNOFF_PORT_THREADS := 8
 SIGNOFF_THREADS := 4
 
+# make signoff RELEASE=1 runs the four sign-off runs with the release bars (signoff run --release),
+# under which an item listed in signoff/pending fails too.
+SIGNOFF_RUN = signoff run $(1) -j $(SIGNOFF_THREADS)$(if $(filter 1,$(RELEASE)), --release)
+
 # One step: its folder of logs and results, its name, the steps whose products it needs and its
 # command, with its output in FOLDER/NAME.log. A step whose inputs failed is not run and counts as
 # failed.
@@ -47,8 +51,10 @@ signoff-start:
 	@rm -rf $(SIGNOFF_STEPS)
 	@mkdir -p $(SIGNOFF_STEPS)
 
-# partition lane: revision A's partition, then revision B's ECO and both revision B sign-offs
+# partition lane: revision A's partition, then revision B's ECO, both revision B sign-offs and
+# revision B's own checks
 .PHONY: signoff-port-build signoff-revb-eco signoff-run-port-revb signoff-run-top-revb
+.PHONY: signoff-scan-port-revb signoff-scan-top-revb signoff-flat-timing-revb
 
 signoff-port-build: | signoff-start
 	$(call signoff_step,port-build,,PORT_THREADS=$(SIGNOFF_PORT_THREADS) NUM_CORES=$(SIGNOFF_PORT_THREADS) \
@@ -58,11 +64,15 @@ signoff-revb-eco: | signoff-port-build signoff-revb-synth
 	$(call signoff_step,revb-eco,port-build revb-synth,$(SIGNOFF_MAKE) port-eco-revb REVB_THREADS=$(SIGNOFF_THREADS))
 
 signoff-run-port-revb: | signoff-revb-eco
-	$(call signoff_step,run-port-revb,revb-eco,signoff run signoff/amt_port_revb.toml -j $(SIGNOFF_THREADS))
+	$(call signoff_step,run-port-revb,revb-eco,$(call SIGNOFF_RUN,signoff/amt_port_revb.toml))
+
+signoff-scan-port-revb: | signoff-run-port-revb
+	$(call signoff_step,scan-port-revb,revb-eco,$(OWN_CHECK) check-scan-amt_port-revb $(SIGNOFF_MAKE) \
+	  check-scan-amt_port SCAN_PORT_DB=build/revb/amt_port/final.odb CHECKS_OUT=build/checks/revb)
 
 # The top's check of levels reads the partition's finished run.
-signoff-run-top-revb: | signoff-run-port-revb signoff-revb-top
-	$(call signoff_step,run-top-revb,revb-eco revb-top,signoff run signoff/amt_top_revb.toml -j $(SIGNOFF_THREADS))
+signoff-run-top-revb: | signoff-scan-port-revb signoff-revb-top
+	$(call signoff_step,run-top-revb,revb-eco revb-top,$(call SIGNOFF_RUN,signoff/amt_top_revb.toml))
 
 # RTL lane: revision B's synthesis and the RTL checks while the partition builds, then the tops
 .PHONY: signoff-revb-synth signoff-reset-x signoff-ref-depth signoff-lock-counters
@@ -94,16 +104,15 @@ signoff-revb-top: | signoff-top-build signoff-revb-eco
 
 # sign-off lane: revision A's sign-off runs, and the own checks on the layouts of both revisions
 .PHONY: signoff-run-port signoff-scan-port signoff-run-top signoff-scan-top signoff-flat-timing
-.PHONY: signoff-scan-port-revb signoff-scan-top-revb signoff-flat-timing-revb
 
 signoff-run-port: | signoff-port-build
-	$(call signoff_step,run-port,port-build,signoff run signoff/amt_port.toml -j $(SIGNOFF_THREADS))
+	$(call signoff_step,run-port,port-build,$(call SIGNOFF_RUN,signoff/amt_port.toml))
 
 signoff-scan-port: | signoff-run-port
 	$(call signoff_step,scan-port,port-build,$(OWN_CHECK) check-scan-amt_port $(SIGNOFF_MAKE) check-scan-amt_port)
 
 signoff-run-top: | signoff-scan-port signoff-top-build
-	$(call signoff_step,run-top,port-views top-build,signoff run signoff/amt_top.toml -j $(SIGNOFF_THREADS))
+	$(call signoff_step,run-top,port-views top-build,$(call SIGNOFF_RUN,signoff/amt_top.toml))
 
 signoff-scan-top: | signoff-run-top
 	$(call signoff_step,scan-top,port-build top-build,$(OWN_CHECK) check-scan-amt_top $(SIGNOFF_MAKE) check-scan-amt_top)
@@ -114,16 +123,13 @@ signoff-flat-timing: | signoff-scan-top
 	$(call signoff_step,flat-timing,port-build top-build,$(OWN_CHECK) check-flat-timing $(SIGNOFF_MAKE) check-flat-timing \
 	  FLAT_THREADS=$(SIGNOFF_THREADS))
 
-signoff-scan-port-revb: | signoff-flat-timing signoff-revb-eco
-	$(call signoff_step,scan-port-revb,revb-eco,$(OWN_CHECK) check-scan-amt_port-revb $(SIGNOFF_MAKE) \
-	  check-scan-amt_port SCAN_PORT_DB=build/revb/amt_port/final.odb CHECKS_OUT=build/checks/revb)
-
-signoff-scan-top-revb: | signoff-scan-port-revb signoff-revb-top
+signoff-scan-top-revb: | signoff-run-top-revb
 	$(call signoff_step,scan-top-revb,revb-eco revb-top,$(OWN_CHECK) check-scan-amt_top-revb $(SIGNOFF_MAKE) \
 	  check-scan-amt_top SCAN_PORT_DB=build/revb/amt_port/final.odb SCAN_TOP_DB=$(TOP_BUILD_REVB)/final.odb \
 	  CHECKS_OUT=build/checks/revb)
 
-signoff-flat-timing-revb: | signoff-scan-top-revb signoff-run-port-revb signoff-run-top-revb
+# Revision A's flat timing runs first, so that two flat sessions never share the memory.
+signoff-flat-timing-revb: | signoff-scan-top-revb signoff-flat-timing
 	$(call signoff_step,flat-timing-revb,revb-eco revb-top,$(OWN_CHECK) check-flat-timing-revb $(SIGNOFF_MAKE) check-flat-timing \
 	  FLAT_THREADS=$(SIGNOFF_THREADS) FLAT_TOP_OUT=build/signoff/amt_top_revb FLAT_PORT_OUT=build/signoff/amt_port_revb \
 	  FLAT_REPORTS=build/flat_timing/revb)
