@@ -643,8 +643,9 @@ the hand-off adds.
 
 The outlines must shrink to the specification's, so the pin positions
 above will move with the next build of both levels. ``make signoff`` has run
-once (M1), on a build folder whose partition stages were run by hand, and
-not from a clean checkout.
+in full once (M1), on a build folder whose partition stages were run by
+hand. From a clean checkout it has been started three times (M2a to M2c)
+and has not yet reached its verdict.
 
 Rebuilding from a clean checkout
 --------------------------------
@@ -656,7 +657,7 @@ folder elsewhere. From the checkout's root:
 
 .. code-block:: sh
 
-   make -j signoff
+   make -j signoff RELEASE=1
    make -j handoff
 
 ``make signoff`` builds both revisions at both levels, runs ``signoff run`` on
@@ -664,7 +665,9 @@ the four configurations, and runs the project's own checks on each layout:
 the floorplan check, the scan shift through every chain and flat timing
 across the hierarchy. The reset, ring depth and lock counter checks read no
 defines, so they run once, on revision A's RTL. ``make signoff`` fails on
-any failure that ``signoff/pending`` does not list.
+any failure that ``signoff/pending`` does not list. With ``RELEASE=1`` the
+four sign-off runs apply the release bars (``signoff run --release``), under
+which a listed item fails too.
 
 .. list-table::
    :header-rows: 1
@@ -701,27 +704,32 @@ count it is given.
      - Threads
    * - Partition
      - Revision A's partition to its final database, revision B's ECO with
-       its views, then revision B's partition and top sign-off
+       its views, then revision B's partition sign-off, its partition's scan
+       shift, its top sign-off, its top's scan shift and its flat timing
+       (after revision A's)
      - 8 for the partition (its routing stages fix 6), then 4
    * - RTL and tops
      - Revision B's synthesis and the three RTL checks, then revision A's
        partition views, revision A's top and revision B's top
      - 4
    * - Sign-off
-     - Revision A's partition and top sign-off, the scan shift of all four
-       layouts, and flat timing of each revision once its sign-off runs are
-       done
+     - Revision A's partition sign-off and scan shift, its top sign-off and
+       scan shift, and its flat timing
      - 4
    * - Floorplan
      - The floorplan check of all four layouts
      - 1
 
-The longest chain is revision A's partition, the ECO, revision B's partition
-sign-off, its top sign-off and its flat timing. Revision A's top and its
-sign-off run beside the ECO.
+The longest chain is revision A's partition, its views, revision A's top,
+then either revision A's top sign-off with its scan shift and flat timing or
+revision B's top with its sign-off, scan shift and flat timing: about 3
+hours 40 minutes on this machine from M2a's step times, 71 minutes of it
+for the partition and 66 for the top.
 
 ``make handoff`` then writes and reads back the views of both revisions, in
-two lanes, A and B, side by side at 4 threads each. Neither target has yet run in full in
-this form. Their order was checked with ``make -n`` and with stand-in
-commands in a copy of the checkout. Run H1 built revision A's views on copies
+two lanes, A and B, side by side at 4 threads each. ``make handoff`` ran in
+full in H3. Every step of ``make signoff`` has passed at least once on a
+build from a clean checkout (M2a, M2c), revision A's top sign-off, scan
+shift and flat timing on such a build excepted; the present lane order was
+checked with ``make -n`` only. Run H1 built revision A's views on copies
 of the E4 and T4 build folders and read them back by hand.

@@ -979,6 +979,54 @@ and scripts the run used.
      - 370
      - 3,201
      - 51.7% (column)
+   * - M2a
+     - both levels, both revisions
+     - make -j signoff from a clean clone: revision A partition equal to E11 (SIGNOFF PASS, 29 checks) and revision B partition equal to X3 (SIGNOFF PASS, 31); stopped after revb-top failed on its copy of eco.odb onto itself
+     - ``367c50b``
+     - +6.7
+     - 0
+     - +1.9 (FF)
+     - 
+     - 0
+     - 8,491
+     - 59,803
+     - 51.8%
+   * - M2a-b
+     - ``amt_top`` revision B
+     - The steps M2a skipped, by hand on its build: floorplan passed; scan shift failed once on a Verilator precompiled-header collision, then passed with the C++ built one job at a time; signoff run SIGNOFF PASS, 30 checks; flat timing passed
+     - ``367c50b``, scan check at ``23a5f70``
+     - +0.9
+     - 0
+     - +16.4 (FF)
+     - 
+     - 0
+     - 370
+     - 3,201
+     - 
+   * - M2b
+     - both levels, both revisions
+     - make -j signoff from a clean clone; stopped by hand in the partition build once the scan check had failed on M2a-b
+     - ``92c2ce7``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - M2c
+     - both levels, both revisions
+     - make -j signoff from a clean clone; the partition lane and revision A partition sign-off passed (equal to E11 and X3); stopped in the top build at the end of the working period
+     - ``23a5f70``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -1001,6 +1049,8 @@ Records
 - ``signoff_amt_port_s1.rst``: the partition's first complete sign-off run.
 - ``signoff_m1.rst``: the one ``make signoff`` run (M1), with the partition's
   second and the top's first complete sign-off runs and the own checks.
+- ``signoff_m2.rst``: three attempts at ``make signoff`` from a clean checkout
+  (M2a to M2c), the faults they found and the changes for the next run.
 
 - ``amt_port_cts.rst``: the partition's first clock tree (C1).
 - ``mutants.rst``: the bench's mutant runs and their survivors, the test

@@ -483,3 +483,15 @@ session passed, and so did T14's final database.
 1 nm. It now widens the die by half a database unit only. On T13's GDS it
 prints ``FAIL  layer 90/0 reaches (3,-0.009;1346,171.459), outside the die``
 and the same for the pin layer 90/251, and it exits 1.
+
+``scripts/signoff_summary.py`` stops where a step of the graph has no end line
+or a report or figure is missing. Run on the log of M2a, which was stopped
+before its sign-off lane reached ``run-top``, it printed
+``signoff_summary: step run-top has no end line in .../make.log`` and exited 1.
+It has not yet run on a complete log.
+
+The scan shift check (``make check-scan-amt_top``) failed once for a reason
+outside the design: on M2a's revision B top, Verilator's hierarchical build
+compiled the partition's library twice at once and the two builds collided
+on its precompiled header. The check now builds its C++ one job at a time
+(``runs/signoff_m2.rst``); the same database then passed.

@@ -14,14 +14,16 @@ through an AXI4-Lite slave. The block is eight hardened port partitions
 The figures below are those of the runs that each row names; the run table in
 [runs/README.rst](runs/README.rst) gives each run's commit, and every run named
 here was made with the flow scripts and sign-off configurations as they
-stand at commit `ba6ef2e`. Both revisions pass `signoff run` at both levels on the
+stand at commit `ba6ef2e`; the commits since change no flow stage or
+configuration, only the `make signoff` graph, the scan check's C++ build and
+the records. Both revisions pass `signoff run` at both levels on the
 present builds (S6 and ST17 for revision A, SB2 and STB1 for revision B), and
 flat timing across the hierarchy passes in both modes (F2). The design is
 **not yet signed off**, because the requirements ask for one `make signoff`
-from a clean checkout that passes at every level, and that run has not been
-made on these builds. `signoff/pending` is empty. The landing checks passed
-on a clean checkout at `ba6ef2e`; the commits after it change records and
-this README only.
+from a clean checkout that passes at every level, and no such run has yet
+reached its verdict (M2a to M2c, under "Open"). `signoff/pending` is empty.
+The landing checks passed on a clean checkout at `23a5f70`; the commits
+after it change the `make signoff` graph, which they do not run, and records.
 
 The partition is E11 ([runs/amt_port_pass7.rst](runs/amt_port_pass7.rst)),
 rebuilt from the clock tree of the third closure pass (P10 and C12,
@@ -122,9 +124,10 @@ share runs: `skew_burst` and `ref_loss`, and `axi_reset` and `increment_writes`,
 in every list, and in revision B's also `core_reset`, since that list has the
 extra test `edge_bins`.
 
-Sign-off of both revisions at both levels from a clean checkout:
+Sign-off of both revisions at both levels from a clean checkout, with the
+release bars (`signoff run --release`) on the four sign-off runs:
 
-    make -j signoff
+    make -j signoff RELEASE=1
 
 It builds revision A's partition to GDS and its views, revision B's
 partition as the ECO on it (`make port-eco-revb`), revision A's top on its
@@ -141,14 +144,18 @@ above once, on revision A's RTL. It fails on any failure that
 counts, at most 13 threads at once, and each is logged in
 `build/signoff-steps`; a step whose inputs failed is not run and counts as
 failed, while every other step still runs. The integration notes give the
-lanes and the outputs. The graph has been checked only by dry runs and with
-stand-in commands. The one full run so far (M1,
+lanes and the outputs. Three runs from a clean checkout (M2a to M2c,
+[runs/signoff_m2.rst](runs/signoff_m2.rst)) found a fault of the graph
+(revision B's top step) and a random failure of the scan check's build, both
+mended, and were stopped before the verdict; every step has passed at least
+once on such a build except revision A's top sign-off, scan shift and flat
+timing, which passed on T17 (ST17, F2). The one full run so far (M1,
 [runs/signoff_m1.rst](runs/signoff_m1.rst)) used the earlier, sequential
 target on revision A alone, found the partition's and the top's stages up to
 date and took the time given there for the two sign-off runs and the own
-checks; a rebuild from a clean checkout adds the partition flow (about 1 hour
-45 minutes on this machine, of which about an hour is the two detailed
-routes) and the top flow (about 22 minutes). Single stages: `make
+checks; a rebuild from a clean checkout adds the partition flow (71 minutes
+in M2a at 8 threads) and the top flow (66 minutes in M2a at 4 threads).
+Single stages: `make
 port-synth`, `port-place`, `port-cts`, `port-global-route`, `port-route`
 (detailed route), `port-eco` (repair on the extracted routed database and a
 second detailed route), `port-final`, `port-views`, `port-final-picture`,
@@ -184,11 +191,19 @@ describe the views (run H1, [runs/handoff_h1.rst](runs/handoff_h1.rst)).
 No item stands in `signoff/pending`. What remains open:
 
 - The release run: one `make signoff` of both revisions at both levels from
-  a clean checkout (about five hours on this machine) has not been made on
-  these builds. The runs named above were made stage by stage in build
-  folders whose earlier stages came from the passes before (placement and
-  clock tree from P10 and C12), so the design is not signed off and release
-  1.0 is not named. The one earlier full run (M1) predates the closure passes.
+  a clean checkout has not yet reached its verdict. Three attempts (M2a to
+  M2c, [runs/signoff_m2.rst](runs/signoff_m2.rst)) rebuilt revision A's
+  partition and revision B's ECO from a clean clone equal, file for file, to
+  E11 and X3, and the top with T17's figures; revision A's partition passed
+  `signoff run` in M2a and M2c and revision B's partition and top passed on
+  M2a's build. M2a stopped on a fault of the graph, M2b was stopped for a
+  random failure of the scan check's build (both mended), and M2c, slowed by
+  runs beside it, was stopped in the top's build at the end of the working
+  period. The design is therefore not signed off by one clean run, release
+  1.0 is not named, and `signoff run --release` has not completed on any
+  configuration. A clean run takes about 3 hours 40 minutes with nothing
+  beside it (`make -j signoff RELEASE=1`, which also applies the release
+  bars).
 - Hold inside the partition is +1.9 ps at FF, by design: paths inside it are
   repaired to 3 ps and port paths to 10 ps. That rests on flat timing
   removing the common clock path's pessimism, which F2 shows (41 ps removed
