@@ -37,7 +37,7 @@ earlier, stage-by-stage runs had not met; the faults are mended on main.
    * - M2c
      - ``23a5f70``
      - 21:51
-     - about 01:05, stopped by the end of the working period
+     - 00:59, stopped by hand at the end of the working period
      - Not finished: the top's build (``top-build``) was in its repair
        stage's detailed route after 100 minutes.
 
