@@ -102,7 +102,7 @@ signoff-top-build: | signoff-port-views
 signoff-revb-top: | signoff-top-build signoff-revb-eco
 	$(call signoff_step,revb-top,top-build revb-eco,$(SIGNOFF_MAKE) amt_top-revb REVB_THREADS=$(SIGNOFF_THREADS))
 
-# sign-off lane: revision A's sign-off runs, and the own checks on the layouts of both revisions
+# sign-off lane: revision A's sign-off runs and its own checks on its layouts
 .PHONY: signoff-run-port signoff-scan-port signoff-run-top signoff-scan-top signoff-flat-timing
 
 signoff-run-port: | signoff-port-build
@@ -163,3 +163,10 @@ SIGNOFF_ALL := port-build revb-eco run-port-revb run-top-revb \
 signoff: $(addprefix signoff-,$(SIGNOFF_ALL))
 	$(call release_verdict,$(SIGNOFF_STEPS),$(SIGNOFF_ALL),signoff)
 	@echo "signoff: every step passed, or its misses are listed in signoff/pending"
+
+# The record of a run: its steps' times and the four reports' figures, from the console output of
+# make signoff saved in SIGNOFF_LOG
+.PHONY: signoff-summary
+signoff-summary:
+	@test -n "$(SIGNOFF_LOG)" || { echo "signoff-summary: give SIGNOFF_LOG, the saved output of make signoff"; exit 1; }
+	python3 scripts/signoff_summary.py $(SIGNOFF_LOG) build $(SIGNOFF_ALL)

@@ -488,7 +488,11 @@ and the same for the pin layer 90/251, and it exits 1.
 or a report or figure is missing. Run on the log of M2a, which was stopped
 before its sign-off lane reached ``run-top``, it printed
 ``signoff_summary: step run-top has no end line in .../make.log`` and exited 1.
-It has not yet run on a complete log.
+It now takes the graph's steps from ``flow/signoff.mk`` (``make signoff-summary
+SIGNOFF_LOG=LOG``), and failed the same way there. It has run on a complete
+log only as a stand-in: M2a's log with end lines added for the steps it did
+not reach, and revision B's top report copied in for revision A's, on which
+it printed both tables; it has not yet run on a real complete run.
 
 The scan shift check (``make check-scan-amt_top``) failed once for a reason
 outside the design: on M2a's revision B top, Verilator's hierarchical build

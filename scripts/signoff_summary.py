@@ -5,21 +5,17 @@ Reads the run's console log (the lines that flow/signoff.mk prints for each step
 'done', 'FAIL' and 'SKIP' with the time of day) and the report.json that each `signoff run`
 leaves under build/signoff/NAME, and prints each step's start, end and minutes, each
 configuration's verdict, and the main figures of each. It stops with an error where a step
-that the graph names has no line, or where a report or a figure it prints is missing.
+that the graph names has no line, or where a report or a figure it prints is missing. The
+graph's steps come from flow/signoff.mk:
 
-    python3 scripts/signoff_summary.py LOG [BUILD]    (BUILD defaults to build)
+    make signoff-summary SIGNOFF_LOG=LOG
+    python3 scripts/signoff_summary.py LOG BUILD STEP...
 """
 import json
 import os
 import re
 import sys
 
-# The steps of flow/signoff.mk, in the order of its lanes
-STEPS = ['port-build', 'revb-eco', 'run-port-revb', 'run-top-revb',
-         'revb-synth', 'reset-x', 'ref-depth', 'lock-counters', 'port-views', 'top-build', 'revb-top',
-         'run-port', 'scan-port', 'run-top', 'scan-top', 'flat-timing', 'scan-port-revb',
-         'scan-top-revb', 'flat-timing-revb',
-         'floorplan-port', 'floorplan-top', 'floorplan-port-revb', 'floorplan-top-revb']
 RUNS = ['amt_port', 'amt_port_revb', 'amt_top', 'amt_top_revb']
 # figure, heading, scale, format
 FIGURES = [('setup_slack_func_SS_ns', 'Setup SS (ps)', 1000, '{:+.1f}'),
@@ -42,7 +38,7 @@ def minutes(start, end):
     return (h1 * 60 + m1 - h0 * 60 - m0) % (24 * 60)
 
 
-def steps(log):
+def steps(log, names):
     started, ended = {}, {}
     pattern = re.compile(r'^(start|done|FAIL|SKIP) +([a-z-]+)(?: at (\d\d:\d\d))?')
     with open(log) as handle:
@@ -56,7 +52,7 @@ def steps(log):
             else:
                 ended[step] = (kind, time or started.get(step, ''), line.rstrip())
     rows = []
-    for step in STEPS:
+    for step in names:
         if step not in ended:
             raise SystemExit(f'signoff_summary: step {step} has no end line in {log}')
         kind, end, line = ended[step]
@@ -78,11 +74,10 @@ def table(headings, rows):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
+    if len(sys.argv) < 4:
         raise SystemExit(__doc__)
-    log = sys.argv[1]
-    build = sys.argv[2] if len(sys.argv) == 3 else 'build'
-    print(table(['Step', 'Start', 'End', 'Minutes', 'Result'], [list(row) for row in steps(log)]))
+    log, build, names = sys.argv[1], sys.argv[2], sys.argv[3:]
+    print(table(['Step', 'Start', 'End', 'Minutes', 'Result'], [list(row) for row in steps(log, names)]))
     print()
     rows = []
     reports = {}
