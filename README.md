@@ -23,7 +23,8 @@ flat timing across the hierarchy passes in both modes (F2). The design is
 from a clean checkout that passes at every level, and no such run has yet
 reached its verdict (M2a to M2c, under "Open"). `signoff/pending` is empty.
 The landing checks passed on a clean checkout at `23a5f70`; the commits
-after it change the `make signoff` graph, which they do not run, and records.
+after it change the `make signoff` graph, which they do not run, add the
+script that summarises a `make signoff` run for its record, and change records.
 
 The partition is E11 ([runs/amt_port_pass7.rst](runs/amt_port_pass7.rst)),
 rebuilt from the clock tree of the third closure pass (P10 and C12,
