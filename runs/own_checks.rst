@@ -492,7 +492,17 @@ It now takes the graph's steps from ``flow/signoff.mk`` (``make signoff-summary
 SIGNOFF_LOG=LOG``), and failed the same way there. It has run on a complete
 log only as a stand-in: M2a's log with end lines added for the steps it did
 not reach, and revision B's top report copied in for revision A's, on which
-it printed both tables; it has not yet run on a real complete run.
+it printed both tables. On the first real complete log (the release run M3)
+it exited 0 but gave every step an end time equal to its start and 0
+minutes: the log ends with a list of the steps (``done    STEP``, without a
+time), and those lines replaced each step's own end line. The stand-in log
+had no such list, so the fault was not seen there. The script now takes a
+``done`` or ``FAIL`` line as an end only with its time (a skipped step's line
+has none). On M3's log it then printed each step's real times (for example
+``port-build`` 01:26 to 02:44, 78 minutes), and on the same log with the
+timed end line of ``flat-timing-revb`` removed, the list's line kept, it
+stopped with ``step flat-timing-revb has no end line`` and exit status 1,
+where before the mend it would have taken the list's line.
 
 The scan shift check (``make check-scan-amt_top``) failed once for a reason
 outside the design: on M2a's revision B top, Verilator's hierarchical build

@@ -47,6 +47,11 @@ def steps(log, names):
             if not match:
                 continue
             kind, step, time = match.groups()
+            # The run ends with a list of every step and its state ('done    STEP'), without a
+            # time. Only a step's own end line, which has the time, counts; a skipped step's
+            # line has none.
+            if time is None and kind in ('done', 'FAIL'):
+                continue
             if kind == 'start':
                 started[step] = time
             else:
