@@ -1027,6 +1027,30 @@ and scripts the run used.
      - 
      - 
      - 
+   * - M3
+     - both levels, both revisions
+     - Release run: make -j signoff RELEASE=1 from a clean clone; SIGNOFF PASS with the release bars on all four configurations (partitions 29 and 31 checks, tops 30 and 30), every own check passed; partitions equal to E11 and X3 by MD5, tops' DEF equal to T17's
+     - ``b36f95a``
+     - +6.7 (partition), +0.9 (top)
+     - 0
+     - +1.9 (FF, partition), +16.4 (FF, top)
+     - 
+     - 0
+     - 8,491 (partition), 370 (top)
+     - 59,803 (partition), 3,201 (top)
+     - 51.8% (partition), 51.7% (column)
+   * - H4
+     - both levels, both revisions
+     - make -j handoff on M3's build: every view of both revisions at both levels written and read back
+     - ``b36f95a``
+     - +0.8 (top, read back)
+     - 
+     - +16.4 (FF, top)
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -1051,6 +1075,9 @@ Records
   second and the top's first complete sign-off runs and the own checks.
 - ``signoff_m2.rst``: three attempts at ``make signoff`` from a clean checkout
   (M2a to M2c), the faults they found and the changes for the next run.
+- ``signoff_m3.rst``: the release run (M3), ``make signoff`` with the release
+  bars from a clean checkout of release 1.0, and the hand-off on its build
+  (H4).
 
 - ``amt_port_cts.rst``: the partition's first clock tree (C1).
 - ``mutants.rst``: the bench's mutant runs and their survivors, the test
