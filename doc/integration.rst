@@ -9,9 +9,10 @@ partition's views are handed over as well, because the top's layout, netlist
 and parasitics name the partition as a macro, so a flat check of the block
 needs both levels.
 
-Both revisions pass sign-off at both levels on their present builds, but
-the block is not signed off until one ``make signoff`` from a clean checkout
-passes, which has not been run on them. The open items are listed at the end.
+Both revisions are signed off at both levels: one ``make signoff`` with the
+release bars, from a clean checkout of the release 1.0 commit, passed every
+sign-off run and every project check (run M3, whose record is in the run
+table). The open items are listed at the end.
 Every timing and power figure here rests on the typical-only SRAM model, so
 it is an estimate.
 
@@ -26,7 +27,8 @@ inputs changes. As in ``make signoff``, every step runs even where another
 one failed, each is logged in ``build/handoff/steps``, and the target fails
 after the last. Run H3 wrote and read back the views of both revisions from
 the final databases of runs E11 and T17 (revision A) and X3 and XT2
-(revision B). The figures quoted further down for the views themselves are
+(revision B), and run H4 did the same on the release run's build (M3), whose
+databases equal those. The figures quoted further down for the views themselves are
 those of run H1, on the earlier builds E4 and T4, unless a section names
 another run.
 
@@ -572,16 +574,16 @@ same ``REVB_START`` and ``REVB_START_SPEF`` as ``port-eco-revb``, and
 ``REVB_TOP_START`` besides. Without them make goes back to revision A's
 default databases and starts revision A's flow to build them.
 
-Revision B's partition views come from run X2b, the ECO round on the final
-partition E8, whose sign-off (SB1) fails only on E8's own routing faults at
-``scan_en``'s pin and its one slew pin. The round record gives the figures.
+Revision B's partition views come from the ECO round on the final partition:
+run X3 on E11, rebuilt file for file in the release run M3, whose sign-off
+of both revision B levels passed. The round record gives the figures.
 
 Open items
 ----------
 
-The block is not signed off. These are the items that the README's Open
-section and ``signoff/pending`` carry, with their figures, and the two that
-the hand-off adds.
+No check fails, and ``signoff/pending`` lists nothing. These are the
+weaknesses that the README's "Open" section carries, as they bear on
+integration.
 
 .. list-table::
    :header-rows: 1
@@ -589,63 +591,30 @@ the hand-off adds.
    * - Item
      - Figure
      - Run
-   * - Partition routing
-     - 3 M4 spacing faults, one where each stacked SRAM pair abuts
-     - E4
-   * - Partition clock slew
-     - 66.7 ps at TT against 60 ps at 9 of 9,440 clock pins
-     - E4
-   * - Partition ``scan_en`` slew
-     - Up to 1.28 ns at SS against 0.32 ns on 122 pins
-     - E4
-   * - Partition port buffers
-     - ``scan_out[0]`` to ``[4]`` have none
-     - E4
-   * - Top hold
-     - -2.3 ps at FF on 2 of 2,589 endpoints (scan inputs)
-     - T4
-   * - Top slew
-     - 0.324 ns against 0.32 ns at one pin
-     - T4
-   * - Top IR drop
-     - 3.45% on ``VDD`` and 4.68% on ``VSS`` against 2%
-     - T4, M1
-   * - Top wells
-     - 4,392 n-wells reach no tap inside the partitions' area, not yet
-       diagnosed
-     - T4
-   * - Top equivalence
-     - The 8 ``scan_in`` pins of ``u_port0`` differ from the netlist and RTL,
-       which the scan plan above removes
-     - T4
-   * - Flat hold
-     - -3.3 ps at FF in functional mode, -3.2 ps in shift mode
-     - M1
-   * - Outlines
-     - Partition 26,886 um2 against 26,500 um2, top 235,550 um2 against
-       231,200 um2
-     - E4, T4
-   * - Top column utilization
-     - 23.0% against 53%
-     - T4
-   * - Reference sending back to back past held leading blocks
-     - More samples and fewer ``OUT_OF_SPAN`` counts than the reference
-       model, not yet diagnosed
-     - Bench
+   * - Setup margin
+     - +0.9 ps in the top's sign-off and flat across the hierarchy; the lane
+       inputs of ports 4 to 7 next at +3.3 ps
+     - M3 (first T17, F2)
+   * - Hold inside the partition
+     - +1.9 ps at FF, by design, with the common clock path's pessimism
+       removed; flat timing gives the same figure
+     - M3 (first E11, F2)
+   * - Partition clock tree
+     - Port registers within 39.7 ps of their mean against sign-off's 50 ps;
+       clock slew 53.6 ps against 60 ps
+     - M3 (first S6)
+   * - Design rule check
+     - Sign-off reads a random sample of each die's windows: 58 of 289 in
+       the partition, 486 of 2,430 in the top
+     - M3
    * - SRAM layout
      - The GDS holds each SRAM as an empty cell, since the kit has no
        layout for it
-     - E4
-   * - Clock tree path in the Liberty views
-     - Stops at the partitions' ``clk`` pins, about 270 ps short of the
-       registers
-     - H1
-
-The outlines must shrink to the specification's, so the pin positions
-above will move with the next build of both levels. ``make signoff`` has run
-in full once (M1), on a build folder whose partition stages were run by
-hand. From a clean checkout it has been started three times (M2a to M2c)
-and has not yet reached its verdict.
+     - M3
+   * - Clock arrival figures in these notes
+     - The pin arrival table and the Liberty views' clock path figures are
+       those of the earlier builds T4, E4 and H1, as each section says
+     - T4, E4, H1
 
 Rebuilding from a clean checkout
 --------------------------------
@@ -722,14 +691,13 @@ count it is given.
 
 The longest chain is revision A's partition, its views, revision A's top,
 then either revision A's top sign-off with its scan shift and flat timing or
-revision B's top with its sign-off, scan shift and flat timing: about 3
-hours 40 minutes on this machine from M2a's step times, 71 minutes of it
-for the partition and 66 for the top.
+revision B's top with its sign-off, scan shift and flat timing. The release
+run M3 took 5 hours 11 minutes in all: 78 minutes for the partition, 87 for
+the top, about 87 for each top's sign-off run under the release bars, and
+27 for revision B's flat timing, which ran last, beside other work.
 
 ``make handoff`` then writes and reads back the views of both revisions, in
 two lanes, A and B, side by side at 4 threads each. ``make handoff`` ran in
-full in H3. Every step of ``make signoff`` has passed at least once on a
-build from a clean checkout (M2a, M2c), revision A's top sign-off, scan
-shift and flat timing on such a build excepted; the present lane order was
-checked with ``make -n`` only. Run H1 built revision A's views on copies
+full in H3 and, on the release run's build, in H4. Every step of ``make
+signoff`` passed in M3, in the present lane order. Run H1 built revision A's views on copies
 of the E4 and T4 build folders and read them back by hand.
