@@ -27,7 +27,8 @@ What ran beside it
 - From 06:06, the landing checks on a clean clone of the same commit
   (niced). The first attempt at them was stopped and run again from a new
   clone after its processes had been left running beside the second in the
-  same folder; neither touched M3's folder.
+  same folder; neither touched M3's folder. The second passed (``.ci/run``
+  with an empty HOME, 26 minutes 13 seconds).
 
 The step times
 --------------
