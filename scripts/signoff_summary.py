@@ -55,7 +55,7 @@ def steps(log, names):
             if kind == 'start':
                 started[step] = time
             else:
-                ended[step] = (kind, time or started.get(step, ''), line.rstrip())
+                ended[step] = (kind, time, line.rstrip())
     rows = []
     for step in names:
         if step not in ended:
