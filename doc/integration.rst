@@ -28,7 +28,7 @@ one failed, each is logged in ``build/handoff/steps``, and the target fails
 after the last. Run H3 wrote and read back the views of both revisions from
 the final databases of runs E11 and T17 (revision A) and X3 and XT2
 (revision B), and run H4 did the same on the release run's build (M3), whose
-databases equal those. The figures quoted further down for the views themselves are
+layouts equal those. The figures quoted further down for the views themselves are
 those of run H1, on the earlier builds E4 and T4, unless a section names
 another run.
 

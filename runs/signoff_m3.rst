@@ -11,8 +11,8 @@ command ran there:
 
 It started at 01:26:24 and ended at 06:37:18 (5 hours 11 minutes, ``make``
 exit status 0, ``signoff: every step passed``). Nothing else ran beside it
-until 05:48; what ran after that, during its own checks, is listed below. All four sign-off runs ended in
-``SIGNOFF PASS`` with the release bars (each ``report.json`` has ``"release":
+until 05:48; what ran after that, during its own checks, is listed below.
+All four sign-off runs ended in ``SIGNOFF PASS`` with the release bars (each ``report.json`` has ``"release":
 true`` and an empty ``not_run`` list), and every one of the project's own
 checks passed. ``signoff/pending`` was empty, so no failure was excused.
 
@@ -25,10 +25,13 @@ What ran beside it
   build (run H4 below, 6 minutes, niced). It keeps the final databases as
   they are (``-o``) and only reads them.
 - From 06:06, the landing checks on a clean clone of the same commit
-  (niced). The first attempt at them was stopped and run again from a new
-  clone after its processes had been left running beside the second in the
-  same folder; neither touched M3's folder. The second passed (``.ci/run``
-  with an empty HOME, 26 minutes 13 seconds).
+  (niced), in three attempts, none in M3's folder. The first was started
+  without the flow's environment (``FLOW_HOME`` unset) and stopped, but its
+  sign-off processes went on running; the second, in a new clone at the same
+  path, collided with them (sign-off's bench, coverage and mutant checks
+  stopped on files the other run removed) and failed. With those processes
+  ended, the third, in a clone at a new path, passed (``.ci/run`` with an
+  empty HOME, 26 minutes 13 seconds).
 
 The step times
 --------------
@@ -241,8 +244,9 @@ partition sign-off alone; here revision B's partition sign-off ran beside it
 as well). The sign-off runs took 47 minutes (partition), 65 minutes
 (revision B's partition), 88 minutes (top) and 86 minutes (revision B's
 top); the tops' mutant checks took 69 and 66 minutes of that under the
-release bars. The two tops' design rule checks ran on 486 of the die's 2,430
-windows, which sign-off draws at random (its note: ``--seed draws others``).
+release bars. The design rule checks ran on a sample of windows that
+sign-off draws at random (its note: ``--seed draws others``): 58 of the
+partition's 289 and 486 of the top's 2,430, in both revisions.
 
 The result against the earlier runs
 -----------------------------------
