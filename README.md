@@ -95,7 +95,7 @@ are in the design plan, "Final outlines at 53%".
 | `model/` | Reference model of one port (Python) |
 | `tests/` | Model tests and the test inputs (`tests/cases/`) |
 | `flow/` | ORFS synthesis settings, constraints by mode, and the OpenROAD stages of each level |
-| `scripts/` | The project's own checks: floorplan and SLVT share, scan shift simulation, reset without unknowns, flat timing and port-register arrival, the ring depth's guard and the lock counters' saturation |
+| `scripts/` | The project's own checks: floorplan and SLVT share, scan shift simulation, reset without unknowns, flat timing and port-register arrival, the ring depth's guard and the lock counters' saturation, and the load rates of port 0's registers and SRAMs over the workload |
 | `signoff/` | Sign-off configurations and the specification's limits |
 | `designs/` | Design descriptions for sign-off |
 | `doc/` | The plan, the interface specification, integration notes and the design review |
