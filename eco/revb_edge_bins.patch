@@ -19,8 +19,8 @@
 +) (
    input  logic         clk,
    input  logic         rst,
- 
-@@ -162,6 +172,21 @@
+   input  logic         scan_en,
+@@ -187,6 +197,21 @@
    assign in_range = (&shifted[16:6]) || !(|shifted[16:6]);
    assign bin = {!shifted[6], shifted[5:0]};
  
@@ -42,7 +42,7 @@
    // Overflow counters
    // One shared incrementer serves all lanes, one cycle after the bin stage. Samples of a lane
    // are 20 cycles apart, so no two increments of one counter overlap.
-@@ -220,15 +245,15 @@
+@@ -273,15 +298,15 @@
        read_valid <= 1'b0;
      end
      else begin
@@ -51,7 +51,7 @@
      end
    end
  
-   always_ff @(posedge clk) begin
+   always_ff @(posedge read_clk) begin
      read_lane <= difference_lane;
      read_bank <= difference_bank;
 -    read_address <= {difference_row, bin[6:1]};

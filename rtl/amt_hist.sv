@@ -8,6 +8,7 @@
 module amt_hist (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         run_clear_start,
   input  logic         clearing,
@@ -112,17 +113,31 @@ module amt_hist (
 
   assign sample_base_valid = |(base_valid & sample_select);
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_base
+    logic        base_clk;
+    logic [15:0] lane_base;
+    logic        lane_base_valid;
+
+    amt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || run_clear_start || (sample_taken && !sample_base_valid && sample_select[lane])),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
       if (rst || run_clear_start) begin
-        base[16*lane +: 16] <= 16'd0;
-        base_valid[lane] <= 1'b0;
+        lane_base <= 16'd0;
+        lane_base_valid <= 1'b0;
       end
-      else if (sample_taken && !sample_base_valid && sample_select[lane]) begin
-        base[16*lane +: 16] <= sample_skew;
-        base_valid[lane] <= 1'b1;
+      else begin
+        lane_base <= sample_skew;
+        lane_base_valid <= 1'b1;
       end
     end
+
+    assign base[16*lane +: 16] = lane_base;
+    assign base_valid[lane] = lane_base_valid;
   end
 
   logic        difference_valid;
@@ -140,8 +155,18 @@ module amt_hist (
     end
   end
 
+  // The data registers of each stage load only behind the valid of the stage before.
+  logic difference_clk;
+
+  amt_clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (sample_valid),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
   // The first sample of a lane has no base yet and goes to the middle bin.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge difference_clk) begin
     difference_lane <= sample_lane;
     difference_bank <= lane_bank(sample_lane);
     difference_row <= lane_row(sample_lane);
@@ -179,7 +204,18 @@ module amt_hist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The read stage's gate also clocks the lane select of the overflow counters, which loads at
+  // the same edge.
+  logic read_clk;
+
+  amt_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (difference_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       overflow_select[lane] <= difference_lane == 5'(lane);
     end
@@ -194,18 +230,35 @@ module amt_hist (
 
   assign overflow_next = bin_increment(overflow_count);
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_overflow
+    logic        overflow_clk;
+    logic        lane_write;
+    logic        lane_count;
+    logic [31:0] lane_overflow;
+
+    assign lane_write = overflow_write && overflow_write_lane == 5'(lane);
+    assign lane_count = overflow_valid && !clearing && overflow_select[lane];
+
+    amt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || run_clear_start || lane_write || lane_count),
+      .test_enable (scan_en),
+      .gated_clk   (overflow_clk)
+    );
+
+    always_ff @(posedge overflow_clk) begin
       if (rst || run_clear_start) begin
-        overflow[32*lane +: 32] <= 32'd0;
+        lane_overflow <= 32'd0;
       end
-      else if (overflow_write && overflow_write_lane == 5'(lane)) begin
-        overflow[32*lane +: 32] <= overflow_write_data;
+      else if (lane_write) begin
+        lane_overflow <= overflow_write_data;
       end
-      else if (overflow_valid && !clearing && overflow_select[lane]) begin
-        overflow[32*lane +: 32] <= overflow_next;
+      else begin
+        lane_overflow <= overflow_next;
       end
     end
+
+    assign overflow[32*lane +: 32] = lane_overflow;
   end
 
   // Read stage
@@ -224,7 +277,7 @@ module amt_hist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     read_lane <= difference_lane;
     read_bank <= difference_bank;
     read_address <= {difference_row, bin[6:1]};
@@ -247,7 +300,16 @@ module amt_hist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic hold_clk;
+
+  amt_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     hold_lane <= read_lane;
     hold_bank <= read_bank;
     hold_address <= read_address;
@@ -311,7 +373,16 @@ module amt_hist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  amt_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (hold_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_lane <= hold_lane;
     write_bank <= hold_bank;
     write_address <= hold_address;
@@ -415,40 +486,62 @@ module amt_hist (
     end
   end
 
+  // The grant is decided in the cycle of the request, so its gate's enable comes through the grant
+  // logic rather than from a register.
   logic        granted_bypass;
   logic [31:0] bypass_data;
+  logic        grant_clk;
+  logic        answer_clk;
+  logic        merge_clk;
 
-  always_ff @(posedge clk) begin
-    if (access_grant) begin
-      granted_bank <= access_bank;
-      granted_address <= access_address;
-      granted_half <= access_bin[0];
-      granted_data <= access_write_data;
-      granted_bypass <= access_bypass;
-      if (access_bin[0]) begin
-        bypass_data <= write_word[63:32];
-      end
-      else begin
-        bypass_data <= write_word[31:0];
-      end
+  amt_clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (access_grant),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    granted_bank <= access_bank;
+    granted_address <= access_address;
+    granted_half <= access_bin[0];
+    granted_data <= access_write_data;
+    granted_bypass <= access_bypass;
+    if (access_bin[0]) begin
+      bypass_data <= write_word[63:32];
+    end
+    else begin
+      bypass_data <= write_word[31:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (granted_read) begin
-      if (granted_bypass) begin
-        access_read_data <= bypass_data;
-      end
-      else if (granted_half) begin
-        access_read_data <= granted_word[63:32];
-      end
-      else begin
-        access_read_data <= granted_word[31:0];
-      end
+  amt_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (granted_read),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (granted_bypass) begin
+      access_read_data <= bypass_data;
+    end
+    else if (granted_half) begin
+      access_read_data <= granted_word[63:32];
+    end
+    else begin
+      access_read_data <= granted_word[31:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  amt_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (granted_write),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
     software_write_bank <= granted_bank;
     software_write_address <= granted_address;
     software_write_half <= granted_half;
@@ -507,6 +600,7 @@ module amt_hist (
 
     amt_sram_256x64 u_bank (
       .clk          (clk),
+      .test_enable  (scan_en),
       .chip_enable  (chip_enable),
       .write_enable (write_enable),
       .address      (address),

@@ -13,6 +13,7 @@ module amt_lock
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [14:0]  cfg_spacing,
   input  logic         run_clear_start,
@@ -147,12 +148,8 @@ module amt_lock
 
   // Stage 2 lane state
   logic [13:0] spacing_last;
-  logic [1:0]  lane_state    [BUS_LANES];
-  logic [4:0]  lane_pcs      [BUS_LANES];
-  logic [13:0] lane_next     [BUS_LANES];
-  logic        lane_expected [BUS_LANES];
-  logic [7:0]  lane_parity   [BUS_LANES];
-  logic [1:0]  lane_invalid  [BUS_LANES];
+  logic [4:0]  lane_pcs  [BUS_LANES];
+  logic [13:0] lane_next [BUS_LANES];
 
   logic [9:0] event_bip3;
   logic [9:0] event_bip7;
@@ -169,6 +166,13 @@ module amt_lock
   end
 
   for (genvar lane = 0; lane < BUS_LANES; lane++) begin : g_lane
+    logic        state_clk;
+    logic [1:0]  state;
+    logic [4:0]  pcs;
+    logic [13:0] next_block;
+    logic        expected;
+    logic [7:0]  parity;
+    logic [1:0]  invalid;
     logic        own_marker;
     logic        index_last;
     logic [13:0] index_advanced;
@@ -176,89 +180,98 @@ module amt_lock
     logic        parity_good;
     logic        complement_good;
 
-    assign own_marker = decode_marker && decode_marker_pcs == lane_pcs[lane];
-    assign index_last = lane_next[lane] == spacing_last;
-    assign index_advanced = index_last ? 14'd0 : lane_next[lane] + 14'd1;
-    assign parity_next = lane_parity[lane] ^ decode_contribution;
-    assign parity_good = decode_bip3 == lane_parity[lane];
-    assign complement_good = decode_bip7 == ~lane_parity[lane];
+    assign own_marker = decode_marker && decode_marker_pcs == pcs;
+    assign index_last = next_block == spacing_last;
+    assign index_advanced = index_last ? 14'd0 : next_block + 14'd1;
+    assign parity_next = parity ^ decode_contribution;
+    assign parity_good = decode_bip3 == parity;
+    assign complement_good = decode_bip7 == ~parity;
 
     always_comb begin
       event_bip3[lane] = 1'b0;
       event_bip7[lane] = 1'b0;
       event_marker[lane] = 1'b0;
       event_loss[lane] = 1'b0;
-      if (lane_state[lane] == LOCKED && lane_expected[lane]) begin
+      if (state == LOCKED && expected) begin
         if (own_marker) begin
           event_bip3[lane] = !parity_good;
           event_bip7[lane] = !complement_good;
         end
         else begin
           event_marker[lane] = 1'b1;
-          event_loss[lane] = lane_invalid[lane] == 2'd3;
+          event_loss[lane] = invalid == 2'd3;
         end
       end
     end
 
-    always_ff @(posedge clk) begin
+    // The lane's state is clocked only by its own blocks. Its enable comes straight from stage 1's
+    // registers and stays off the update loop.
+    amt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || decode_select[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
       if (rst) begin
-        lane_state[lane] <= UNLOCKED;
-        lane_pcs[lane] <= 5'd0;
-        lane_next[lane] <= 14'd0;
-        lane_expected[lane] <= 1'b0;
-        lane_parity[lane] <= 8'd0;
-        lane_invalid[lane] <= 2'd0;
+        state <= UNLOCKED;
+        pcs <= 5'd0;
+        next_block <= 14'd0;
+        expected <= 1'b0;
+        parity <= 8'd0;
+        invalid <= 2'd0;
       end
-      else if (decode_select[lane]) begin
-        case (lane_state[lane])
+      else begin
+        case (state)
           UNLOCKED: begin
             if (decode_marker) begin
-              lane_state[lane] <= TENTATIVE;
-              lane_pcs[lane] <= decode_marker_pcs;
-              lane_next[lane] <= 14'd1;
-              lane_expected[lane] <= 1'b0;
-              lane_parity[lane] <= decode_contribution;
+              state <= TENTATIVE;
+              pcs <= decode_marker_pcs;
+              next_block <= 14'd1;
+              expected <= 1'b0;
+              parity <= decode_contribution;
             end
           end
 
           TENTATIVE: begin
-            if (!lane_expected[lane]) begin
-              lane_next[lane] <= index_advanced;
-              lane_expected[lane] <= index_last;
-              lane_parity[lane] <= parity_next;
+            if (!expected) begin
+              next_block <= index_advanced;
+              expected <= index_last;
+              parity <= parity_next;
             end
             else if (decode_marker) begin
-              lane_state[lane] <= own_marker ? LOCKED : TENTATIVE;
-              lane_pcs[lane] <= decode_marker_pcs;
-              lane_next[lane] <= 14'd1;
-              lane_expected[lane] <= 1'b0;
-              lane_parity[lane] <= decode_contribution;
-              lane_invalid[lane] <= 2'd0;
+              state <= own_marker ? LOCKED : TENTATIVE;
+              pcs <= decode_marker_pcs;
+              next_block <= 14'd1;
+              expected <= 1'b0;
+              parity <= decode_contribution;
+              invalid <= 2'd0;
             end
             else begin
-              lane_state[lane] <= UNLOCKED;
+              state <= UNLOCKED;
             end
           end
 
           default: begin
-            if (!lane_expected[lane]) begin
-              lane_next[lane] <= index_advanced;
-              lane_expected[lane] <= index_last;
-              lane_parity[lane] <= parity_next;
+            if (!expected) begin
+              next_block <= index_advanced;
+              expected <= index_last;
+              parity <= parity_next;
             end
             else begin
-              lane_next[lane] <= 14'd1;
-              lane_expected[lane] <= 1'b0;
-              lane_parity[lane] <= decode_contribution;
+              next_block <= 14'd1;
+              expected <= 1'b0;
+              parity <= decode_contribution;
               if (own_marker) begin
-                lane_invalid[lane] <= 2'd0;
+                invalid <= 2'd0;
               end
-              else if (lane_invalid[lane] == 2'd3) begin
-                lane_state[lane] <= UNLOCKED;
-                lane_invalid[lane] <= 2'd0;
+              else if (invalid == 2'd3) begin
+                state <= UNLOCKED;
+                invalid <= 2'd0;
               end
               else begin
-                lane_invalid[lane] <= lane_invalid[lane] + 2'd1;
+                invalid <= invalid + 2'd1;
               end
             end
           end
@@ -266,10 +279,12 @@ module amt_lock
       end
     end
 
-    assign locked[lane] = lane_state[lane] == LOCKED;
-    assign tentative[lane] = lane_state[lane] == TENTATIVE;
-    assign pcs_lane[5*lane +: 5] = lane_state[lane] == UNLOCKED ? 5'd0 : lane_pcs[lane];
-    assign next_index[14*lane +: 14] = lane_next[lane];
+    assign lane_pcs[lane] = pcs;
+    assign lane_next[lane] = next_block;
+    assign locked[lane] = state == LOCKED;
+    assign tentative[lane] = state == TENTATIVE;
+    assign pcs_lane[5*lane +: 5] = state == UNLOCKED ? 5'd0 : pcs;
+    assign next_index[14*lane +: 14] = next_block;
   end
 
   // Block index for the stamper
@@ -353,33 +368,37 @@ module amt_lock
     end
   end
 
-  // Lane error counters
+  // Error counters
+  // The error counters of all lanes and the bad tag counter share one gate, which opens only on
+  // an error. Each counter adds its own event bit, so a counter without an event keeps its value.
+  logic count_clk;
+
+  amt_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (rst || run_clear_start || update_bip3 || update_bip7 || update_marker_error || update_loss
+                  || decode_bad_tag),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
   for (genvar lane = 0; lane < BUS_LANES; lane++) begin : g_count
     logic [15:0] bip3_count;
     logic [15:0] bip7_count;
     logic [15:0] marker_count;
     logic [15:0] loss_count;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge count_clk) begin
       if (rst || run_clear_start) begin
         bip3_count <= 16'd0;
         bip7_count <= 16'd0;
         marker_count <= 16'd0;
         loss_count <= 16'd0;
       end
-      else if (update_select[lane]) begin
-        if (update_bip3 && bip3_count != 16'hFFFF) begin
-          bip3_count <= bip3_count + 16'd1;
-        end
-        if (update_bip7 && bip7_count != 16'hFFFF) begin
-          bip7_count <= bip7_count + 16'd1;
-        end
-        if (update_marker_error && marker_count != 16'hFFFF) begin
-          marker_count <= marker_count + 16'd1;
-        end
-        if (update_loss && loss_count != 16'hFFFF) begin
-          loss_count <= loss_count + 16'd1;
-        end
+      else begin
+        bip3_count <= bip3_count + 16'(update_select[lane] && update_bip3 && bip3_count != 16'hFFFF);
+        bip7_count <= bip7_count + 16'(update_select[lane] && update_bip7 && bip7_count != 16'hFFFF);
+        marker_count <= marker_count + 16'(update_select[lane] && update_marker_error && marker_count != 16'hFFFF);
+        loss_count <= loss_count + 16'(update_select[lane] && update_loss && loss_count != 16'hFFFF);
       end
     end
 
@@ -390,12 +409,12 @@ module amt_lock
   end
 
   // Bad tag counter
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (rst || run_clear_start) begin
       bad_tags <= 16'd0;
     end
-    else if (decode_bad_tag && bad_tags != 16'hFFFF) begin
-      bad_tags <= bad_tags + 16'd1;
+    else begin
+      bad_tags <= bad_tags + 16'(decode_bad_tag && bad_tags != 16'hFFFF);
     end
   end
 

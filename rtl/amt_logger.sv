@@ -6,6 +6,7 @@
 module amt_logger (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        run_clear_start,
   input  logic        clearing,
@@ -25,29 +26,40 @@ module amt_logger (
   output logic [15:0] wrap_count
 );
 
-  // Pointer and wrap count
+  // Pointer, wrap count and record register
   // The record that closes at the clear's first edge belongs to the run before, and is dropped.
-  logic record_taken;
+  // The record register shares the pointer's gate and also loads at a reset or a run start, when
+  // store_valid stays low.
+  logic        record_taken;
+  logic        record_clk;
+  logic        store_valid;
+  logic [8:0]  store_index;
+  logic [63:0] store_data;
 
   assign record_taken = record_valid && !run_clear_start && !clearing;
 
-  always_ff @(posedge clk) begin
+  amt_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (rst || run_clear_start || record_taken),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (rst || run_clear_start) begin
       write_pointer <= 9'd0;
       wrap_count <= 16'd0;
     end
-    else if (record_taken) begin
+    else begin
       write_pointer <= write_pointer + 9'd1;
-      if (&write_pointer) begin
-        wrap_count <= wrap_count + 16'd1;
-      end
+      wrap_count <= wrap_count + 16'(&write_pointer);
     end
   end
 
-  // Record register
-  logic        store_valid;
-  logic [8:0]  store_index;
-  logic [63:0] store_data;
+  always_ff @(posedge record_clk) begin
+    store_index <= write_pointer;
+    store_data <= record_data;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clearing) begin
@@ -55,13 +67,6 @@ module amt_logger (
     end
     else begin
       store_valid <= record_taken;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (record_taken) begin
-      store_index <= write_pointer;
-      store_data <= record_data;
     end
   end
 
@@ -97,14 +102,21 @@ module amt_logger (
 
   assign read_word = bank_read_data[read_bank];
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      if (read_half) begin
-        access_read_data <= read_word[63:32];
-      end
-      else begin
-        access_read_data <= read_word[31:0];
-      end
+  logic answer_clk;
+
+  amt_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (read_half) begin
+      access_read_data <= read_word[63:32];
+    end
+    else begin
+      access_read_data <= read_word[31:0];
     end
   end
 
@@ -140,6 +152,7 @@ module amt_logger (
 
     amt_sram_256x64 u_bank (
       .clk          (clk),
+      .test_enable  (scan_en),
       .chip_enable  (chip_enable),
       .write_enable (write_enable),
       .address      (address),

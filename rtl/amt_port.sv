@@ -104,6 +104,7 @@ module amt_port #(
   ) u_lock0 (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .cfg_spacing     (cfg_spacing),
     .run_clear_start (run_clear_start),
     .lane_block      (lane_0_block),
@@ -135,6 +136,7 @@ module amt_port #(
   ) u_lock1 (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .cfg_spacing     (cfg_spacing),
     .run_clear_start (run_clear_start),
     .lane_block      (lane_1_block),
@@ -178,6 +180,7 @@ module amt_port #(
   ) u_stamper (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .cfg_spacing     (cfg_spacing),
     .cfg_ref_lane    (cfg_ref_lane),
     .run_clear_start (run_clear_start),
@@ -272,6 +275,7 @@ module amt_port #(
   amt_hist u_hist (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .run_clear_start     (run_clear_start),
     .clearing            (memory_clearing),
     .clear_address       (clear_address),
@@ -308,6 +312,7 @@ module amt_port #(
   amt_logger u_logger (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .run_clear_start   (run_clear_start),
     .clearing          (logger_clearing),
     .clear_address     (clear_address),
@@ -326,6 +331,7 @@ module amt_port #(
   // Chain stage, run control and readout
   amt_port_regs u_regs (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .req_in_rst          (req_in_rst),
     .req_in_valid        (req_in_valid),
     .req_in_hop          (req_in_hop),

@@ -9,6 +9,7 @@
 
 module amt_port_regs (
   input  logic         clk,
+  input  logic         scan_en,
 
   input  logic         req_in_rst,
   input  logic         req_in_valid,
@@ -338,43 +339,58 @@ module amt_port_regs (
   assign spacing_low = write_value[31:8] == 24'd0;
   assign spacing_high = write_value[31:15] != 17'd0 || (write_value[14] && write_value[13:0] != 14'd0);
 
-  always_ff @(posedge clk) begin
+  // Each register has a gate of its own that opens on a write of its word or in reset.
+  logic [5:0] config_clk;
+
+  for (genvar word = 0; word < 6; word++) begin : g_config
+    amt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || (register_write && address[3:0] == 4'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (config_clk[word])
+    );
+  end
+
+  always_ff @(posedge config_clk[0]) begin
     if (rst) begin
       spacing_blocks <= 9'h100;
-      cfg_ref_lane <= 5'd0;
-      cfg_bin_shift <= 4'd0;
-      cfg_alarm_low <= 16'h8000;
-      cfg_alarm_high <= 16'h7FFF;
+    end
+    else if (spacing_low) begin
+      spacing_blocks <= 9'h004;
+    end
+    else if (spacing_high) begin
+      spacing_blocks <= 9'h100;
+    end
+    else begin
+      spacing_blocks <= write_value[14:6];
+    end
+  end
+
+  always_ff @(posedge config_clk[1]) begin
+    cfg_ref_lane <= rst ? 5'd0 : write_value[4:0];
+  end
+
+  always_ff @(posedge config_clk[2]) begin
+    cfg_bin_shift <= rst ? 4'd0 : write_value[3:0];
+  end
+
+  always_ff @(posedge config_clk[3]) begin
+    cfg_alarm_low <= rst ? 16'h8000 : write_value[15:0];
+  end
+
+  always_ff @(posedge config_clk[4]) begin
+    cfg_alarm_high <= rst ? 16'h7FFF : write_value[15:0];
+  end
+
+  always_ff @(posedge config_clk[5]) begin
+    if (rst) begin
       cfg_interval <= 24'd65536;
     end
-    else if (register_write) begin
-      case (address[3:0])
-        4'd0: begin
-          if (spacing_low) begin
-            spacing_blocks <= 9'h004;
-          end
-          else if (spacing_high) begin
-            spacing_blocks <= 9'h100;
-          end
-          else begin
-            spacing_blocks <= write_value[14:6];
-          end
-        end
-        4'd1: cfg_ref_lane <= write_value[4:0];
-        4'd2: cfg_bin_shift <= write_value[3:0];
-        4'd3: cfg_alarm_low <= write_value[15:0];
-        4'd4: cfg_alarm_high <= write_value[15:0];
-        4'd5: begin
-          if (write_value[23:5] == 19'd0) begin
-            cfg_interval <= 24'd32;
-          end
-          else begin
-            cfg_interval <= write_value[23:0];
-          end
-        end
-        default: begin
-        end
-      endcase
+    else if (write_value[23:5] == 19'd0) begin
+      cfg_interval <= 24'd32;
+    end
+    else begin
+      cfg_interval <= write_value[23:0];
     end
   end
 
@@ -463,13 +479,24 @@ module amt_port_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The readout registers are read only in the cycle after a request is taken, so they load
+  // only then.
+  logic readout_clk;
+
+  amt_clock_gate u_readout_gate (
+    .clk         (clk),
+    .enable      (request_taken),
+    .test_enable (scan_en),
+    .gated_clk   (readout_clk)
+  );
+
+  always_ff @(posedge readout_clk) begin
     select_port <= port_space && !request_write;
     select_lane <= lane_space && !request_write;
     select_field <= address_field;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge readout_clk) begin
     case (address[3:0])
       4'd0:    port_word <= {17'd0, spacing_blocks, 6'd0};
       4'd1:    port_word <= {27'd0, cfg_ref_lane};
@@ -517,7 +544,7 @@ module amt_port_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge readout_clk) begin
     lane_status[7] <= |(base_valid & lane_select);
     lane_status[6:2] <= selected_pcs_lane;
     lane_status[1] <= |(tentative & lane_select);

@@ -84,17 +84,24 @@ module amt_sampler
     interval_following <= interval_number + 32'd1;
   end
 
-  always_ff @(posedge clk) begin
+  logic run_clk;
+
+  amt_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (rst || run_clear_start || run_active),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
     if (rst || run_clear_start) begin
       run_cycles <= 32'd0;
       interval_position <= 24'd0;
       interval_number <= 32'd0;
       close_pending <= 20'd0;
     end
-    else if (run_active) begin
-      if (run_cycles != 32'hFFFF_FFFF) begin
-        run_cycles <= run_cycles + 32'd1;
-      end
+    else begin
+      run_cycles <= run_cycles + 32'(run_cycles != 32'hFFFF_FFFF);
       if (interval_tick) begin
         interval_position <= 24'd0;
         interval_number <= interval_following;
@@ -132,7 +139,16 @@ module amt_sampler
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic visit_clk;
+
+  amt_clock_gate u_visit_gate (
+    .clk         (clk),
+    .enable      (run_active),
+    .test_enable (scan_en),
+    .gated_clk   (visit_clk)
+  );
+
+  always_ff @(posedge visit_clk) begin
     read_run_min <= run_min[16*visit_lane +: 16];
     read_run_max <= run_max[16*visit_lane +: 16];
     read_last <= last[16*visit_lane +: 16];
@@ -234,7 +250,16 @@ module amt_sampler
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic update_clk;
+
+  amt_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (taken_visit),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     update_run_min <= next_run_min;
     update_run_max <= next_run_max;
     update_last <= next_last;
@@ -336,7 +361,16 @@ module amt_sampler
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic record_clk;
+
+  amt_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (taken_visit && taken_close),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     record_data <= {record_number, taken_lane, record_count, record_min, record_max, saturate_skew(read_last)};
   end
 

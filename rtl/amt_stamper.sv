@@ -13,6 +13,7 @@ module amt_stamper
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [14:0]  cfg_spacing,
   input  logic [4:0]   cfg_ref_lane,
@@ -184,9 +185,19 @@ module amt_stamper
   logic [15:0]          entry_stamp [REF_DEPTH];
 
   for (genvar entry = 0; entry < REF_DEPTH; entry++) begin : g_ring
-    logic entry_write;
+    logic                 entry_clk;
+    logic                 entry_write;
+    logic [TAG_WIDTH-1:0] stored_index;
+    logic [15:0]          stored_stamp;
 
     assign entry_write = reference_block_now && ring_write_address == ADDRESS_WIDTH'(entry);
+
+    amt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
     always_ff @(posedge clk) begin
       if (rst || ring_empty) begin
@@ -197,12 +208,13 @@ module amt_stamper
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (entry_write) begin
-        entry_index[entry] <= ring_write_index[13:ADDRESS_WIDTH];
-        entry_stamp[entry] <= stamp;
-      end
+    always_ff @(posedge entry_clk) begin
+      stored_index <= ring_write_index[13:ADDRESS_WIDTH];
+      stored_stamp <= stamp;
     end
+
+    assign entry_index[entry] = stored_index;
+    assign entry_stamp[entry] = stored_stamp;
   end
 
   // Bypass of the reference block written in the same cycle
@@ -219,7 +231,17 @@ module amt_stamper
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The bypass word is read only behind bypass_valid, so it loads with every reference block.
+  logic bypass_clk;
+
+  amt_clock_gate u_bypass_gate (
+    .clk         (clk),
+    .enable      (reference_block_now),
+    .test_enable (scan_en),
+    .gated_clk   (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
     bypass_index <= ring_write_index;
     bypass_stamp <= stamp;
   end
@@ -291,7 +313,18 @@ module amt_stamper
   assign upcoming_index = slot_leading[visit_upcoming] ? slot_index[visit_upcoming] : block_index[14*upcoming_bus +: 14];
   assign upcoming_stamp = slot_leading[visit_upcoming] ? slot_stamp[visit_upcoming] : stamp_previous;
 
-  always_ff @(posedge clk) begin
+  // The visit's registers run from the run's clear, whose last edge starts the first visit, to
+  // the run's end.
+  logic visit_clk;
+
+  amt_clock_gate u_visit_gate (
+    .clk         (clk),
+    .enable      (run_clearing || run_active),
+    .test_enable (scan_en),
+    .gated_clk   (visit_clk)
+  );
+
+  always_ff @(posedge visit_clk) begin
     early_address <= upcoming_index[ADDRESS_WIDTH-1:0];
     early_index <= upcoming_index;
     early_stamp <= upcoming_stamp;
@@ -342,18 +375,32 @@ module amt_stamper
   always_ff @(posedge clk) begin
     if (rst) begin
       take_valid <= 1'b0;
-      take_skew <= 16'd0;
     end
     else begin
       take_valid <= visit_full && (!visit_leading || visit_hit);
-      if (!visit_leading) begin
-        take_skew <= slot_skew[visit_lane];
-      end
-      else begin
-        take_skew <= visit_bypass ? visit_skew_bypass : visit_skew_ring;
-      end
     end
   end
+
+  always_ff @(posedge visit_clk) begin
+    if (!visit_leading) begin
+      take_skew <= slot_skew[visit_lane];
+    end
+    else begin
+      take_skew <= visit_bypass ? visit_skew_bypass : visit_skew_ring;
+    end
+  end
+
+  // The out-of-span counters of all lanes share one gate, which opens only on an event. Each
+  // counter adds its own event bit, so a counter without an event keeps its value.
+  logic [19:0] span_events;
+  logic        span_clk;
+
+  amt_clock_gate u_span_gate (
+    .clk         (clk),
+    .enable      (rst || run_clear_start || |span_events),
+    .test_enable (scan_en),
+    .gated_clk   (span_clk)
+  );
 
   // Held slots
   // A slot keeps a finished skew and, apart from it, the index and stamp of a leading block, so
@@ -362,14 +409,21 @@ module amt_stamper
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_slot
     localparam int BUS = lane / BUS_LANES;
 
-    logic own_block;
-    logic reference_block;
-    logic open_block;
-    logic lag_count;
+    logic        block_clk;
+    logic        skew_clk;
+    logic [15:0] held_skew;
+    logic [13:0] held_index;
+    logic [15:0] held_stamp;
+    logic        own_block;
+    logic        reference_block;
+    logic        open_block;
+    logic        skew_write;
+    logic        lag_count;
 
     assign own_block = lookup_ready && block_select[lane] && locked[lane];
     assign reference_block = own_block && ref_lane == 5'(lane);
     assign open_block = own_block && !reference_block && !slot_leading[lane];
+    assign skew_write = reference_block || (open_block && lookup_hit[BUS]);
     assign lag_count = open_block && lookup_lag[BUS];
 
     always_ff @(posedge clk) begin
@@ -395,21 +449,34 @@ module amt_stamper
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (reference_block) begin
-        slot_skew[lane] <= 16'd0;
-      end
-      else if (open_block && lookup_hit[BUS]) begin
-        slot_skew[lane] <= lookup_skew[BUS];
-      end
+    // A lagging block that misses leaves a finished skew in the slot, so the skew has a gate of
+    // its own that opens only on a hit.
+    amt_clock_gate u_skew_gate (
+      .clk         (clk),
+      .enable      (skew_write),
+      .test_enable (scan_en),
+      .gated_clk   (skew_clk)
+    );
+
+    always_ff @(posedge skew_clk) begin
+      held_skew <= reference_block ? 16'd0 : lookup_skew[BUS];
     end
 
-    always_ff @(posedge clk) begin
-      if (open_block) begin
-        slot_index[lane] <= block_index[14*BUS +: 14];
-        slot_stamp[lane] <= stamp_previous;
-      end
+    amt_clock_gate u_block_gate (
+      .clk         (clk),
+      .enable      (open_block),
+      .test_enable (scan_en),
+      .gated_clk   (block_clk)
+    );
+
+    always_ff @(posedge block_clk) begin
+      held_index <= block_index[14*BUS +: 14];
+      held_stamp <= stamp_previous;
     end
+
+    assign slot_skew[lane] = held_skew;
+    assign slot_index[lane] = held_index;
+    assign slot_stamp[lane] = held_stamp;
 
     // Out-of-span counter
     // Its increment is registered first, so the count moves one cycle after the event. Lookups
@@ -426,14 +493,16 @@ module amt_stamper
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge span_clk) begin
       if (rst || run_clear_start) begin
         span_count <= 16'd0;
       end
-      else if (span_event && span_count != 16'hFFFF) begin
-        span_count <= span_count + 16'd1;
+      else begin
+        span_count <= span_count + 16'(span_event && span_count != 16'hFFFF);
       end
     end
+
+    assign span_events[lane] = span_event;
 
     assign out_of_span[16*lane +: 16] = span_count;
   end

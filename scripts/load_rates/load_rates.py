@@ -198,8 +198,9 @@ def percent(count, total):
 def table(cycles, groups, memories):
     total, active = cycles
     print(f'port 0, bench +test={TEST} +seed={SEED}: {total} cycles, {active} of them in an active run')
-    print('Load: share of cycles with the load condition true, or with a changed value where the group')
-    print('has no condition (basis "change"). Run: the same over the active run. Change: value changes.')
+    print('Load: share of cycles in which the group\'s clock gate is enabled or its load condition is true,')
+    print('or its value changed where it has neither (basis "change"). Run: the same over the active run.')
+    print('Change: share of cycles in which its value changed.')
     print()
     header = f'{"Unit":8} {"Group":28} {"Flops":>6} {"Inst":>4} {"Load %":>7} {"Max %":>7} {"Run %":>7} ' \
              f'{"Change %":>8} {"Basis":9} Gate'
