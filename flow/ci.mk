@@ -14,11 +14,12 @@ ci:
 ci-model:
 	python3 -m pytest -q tests/test_model.py tests/test_eco_patch.py
 
-# The RTL checks that sign-off does not make: the ring depth's guard and the lock counters'
-# saturation
+# The RTL checks that sign-off does not make: the ring depth's guard, the lock counters'
+# saturation, and every lane's histogram base and overflow counter over three runs
 ci-checks:
 	./scripts/own_check.sh check-ref-depth $(MAKE) check-ref-depth
 	./scripts/own_check.sh check-lock-counters $(MAKE) check-lock-counters
+	./scripts/own_check.sh check-hist-lanes $(MAKE) check-hist-lanes
 
 ci-function: ci-top-function ci-port-function ci-revb-function
 
