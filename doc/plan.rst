@@ -272,6 +272,148 @@ a read of port 7 takes longer than the minimum AXI reset. If the tag counter
 restarted with the AXI reset, the old response would match the next read and
 return the wrong word with OKAY.
 
+Clock gates
+~~~~~~~~~~~
+
+Most registers of a port load in a small share of cycles. A lane's state
+changes only with that lane's blocks, one cycle in ten at full rate, its error
+counters only on an error, and the logger's and readout registers more rarely
+still. ASAP7 has no flop with an enable, so each of these registers would have
+to hold its value through a multiplexer and take the clock in every cycle. They
+are clocked through ``amt_clock_gate`` instead, the wrapper over the kit's
+``ICGx1``, which passes an edge only when its enable was high before it. Every
+gate's test enable is ``scan_en``, so in shift mode every register is clocked.
+
+.. list-table:: Clock gates of a port
+   :header-rows: 1
+
+   * - Unit
+     - Gated registers
+     - Gates
+     - Enable
+   * - Marker lock
+     - Lane state
+     - 20
+     - The lane's block in stage 1, or reset
+   * -
+     - Lane error counters and the bad tag counter
+     - 2
+     - An error of the bus, a reset or a run start
+   * - Stamper
+     - Ring entry's index and stamp
+     - 16
+     - The entry's write
+   * -
+     - Ring bypass word
+     - 1
+     - A reference block in stage 2
+   * -
+     - Held slot's index and stamp
+     - 20
+     - A block that the slot may take
+   * -
+     - Held slot's skew
+     - 20
+     - A hit, or the reference's own block
+   * -
+     - Out-of-span counters
+     - 1
+     - An out-of-span event of any lane, a reset or a run start
+   * -
+     - Visit lookup and the visit's sample
+     - 1
+     - A run and its clear
+   * - Sampler
+     - Lane statistics
+     - 20
+     - The lane's update, a reset or a run start
+   * -
+     - Visit and update stages
+     - 2
+     - A visit
+   * -
+     - Run and interval counters
+     - 1
+     - A run, a reset or a run start
+   * -
+     - Interval record
+     - 1
+     - An interval close
+   * - Histogram engine
+     - Lane bases
+     - 20
+     - The lane's first sample, a reset or a run start
+   * -
+     - Overflow counters
+     - 20
+     - The lane's overflow, a software write of it, a reset or a run start
+   * -
+     - Data of the difference, read, hold and write stages
+     - 4
+     - The valid of the stage before
+   * -
+     - Software grant, read data and write merge
+     - 3
+     - A grant, a granted read, a granted write
+   * -
+     - Banks
+     - 5
+     - The bank's chip enable
+   * - Drift logger
+     - Pointer, wrap count and record register
+     - 1
+     - A record, a reset or a run start
+   * -
+     - Read data
+     - 1
+     - A granted read
+   * -
+     - Banks
+     - 2
+     - The bank's chip enable
+   * - Registers and chain stage
+     - Configuration
+     - 6
+     - A write of the register's word, or reset
+   * -
+     - Readout words
+     - 1
+     - A request taken by the port
+
+That is 161 gates over 8,557 of the port's 9,495 register bits, and one in
+front of each of the seven SRAMs. Counters that add their own event bit keep
+their value when the gate opens for another counter, so the error counters of
+a bus share one gate, as do the out-of-span counters. Over the bench's
+workload (``make load-rates``, 20,032 cycles of port 0), the gated register
+bits took 70% of the clock edges before they were gated and take 2.4% behind
+their gates, and the SRAMs take 1.7 to 5.4%.
+
+The SRAM's gate sits in its wrapper, ``amt_sram_256x64``, because the macro's
+Liberty charges its clock power on every edge whatever its enable. Every read's
+data is used in the cycle after the read, and the macro keeps its output until
+its next access, so no read needs an edge that the gate removes. The macro
+keeps its own enable as well.
+
+The registers that stay on the free clock are the port registers (the lane
+inputs of stage 0, the status outputs, and the request, command and response
+registers of the chain), whose clock arrival is held within 30 ps of the mean
+across all eight partitions, which a gate in front of them would upset. Also
+free are the registers that load with almost every block or visit while
+traffic runs (stage 1 and stage 2 of the lock, the stamp counter and the ring
+lookups), copies that have no single enable (the reference's next index and
+the configuration copies of spacing and interval), and one-bit flags.
+
+An enable is timed to its gate's clock pin, which the clock reaches earlier
+than the registers behind the gate. Most enables come straight from registers.
+The lane state's enable is stage 1's lane select, so the stage 2 loop is no
+longer than before. Six kinds of enable pass through logic first: the ring
+entry's write (the reference's block index, an AND-OR over the lane states),
+the held skew's hit (a compare of the ring word read a cycle earlier), the
+lane base's first sample, the overflow counter's software write, the software
+grant, and each SRAM's chip enable, which follows the bank schedule and the
+grant. None of them is on the stage 2 loop, although the ring entry's write
+starts from the lane state registers.
+
 Memories
 --------
 
@@ -288,22 +430,28 @@ read.
 
 The Liberty gives each macro 2.69 mW of clock power at 1 GHz, above the
 specification's 2 mW per SRAM. The IR-drop analysis uses the Liberty's figure,
-so it is conservative by that margin.
+so it is conservative by that margin. The Liberty charges this power on every
+clock edge, whether the macro is enabled or not, so each macro's clock is gated
+on its enable inside the wrapper (see "Clock gates"). A bank then draws it only
+in the cycles in which it is accessed.
 
 Sizes
 -----
 
 The requirements estimate about 22,000 cells per partition and 10,000 in the
 top. The real design is larger in the partition and much smaller in the top.
-A port holds about 9,000 flops (the lane state and error counters of 20 lanes,
+A port holds about 9,500 flops (the lane state and error counters of 20 lanes,
 15 statistics per lane, the histogram bases and overflow counters, the ring
-and the held slots), and ASAP7 has no flop with an enable, so each such
-register also costs a multiplexer. We set ``REF_DEPTH`` to 16, the depth that
-comes nearest the estimate. At that depth the partition synthesizes to about
-60,000 cells, which is the planned size. That is 2.7 times the specification's
-estimate of 22,000 cells. The specification's limits put the partition's size
-at 44,000 cells, and their size check allows 1.5 times that (66,000
-synthesized cells).
+and the held slots). ASAP7 has no flop with an enable, so a register that
+holds its value costs a multiplexer unless its clock is gated. We set
+``REF_DEPTH`` to 16, the depth that comes nearest the estimate. At that depth
+the partition synthesized to about 60,000 cells while only the sampler's lane
+statistics had clock gates, 2.7 times the specification's estimate of 22,000
+cells. With the gates of "Clock gates" most hold multiplexers are gone, and it
+synthesizes to 54,880 cells, 2.5 times the estimate, of which 9,461 are flops
+and 168 are clock gates. The specification's
+limits put the partition's size at 44,000 cells, and their size check allows
+1.5 times that (66,000 synthesized cells).
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +464,11 @@ synthesized cells).
      - 22,000
      - 59,512 (ORFS, ``a40850d``)
      - 55,234 (run P4)
+   * - ``amt_port`` with clock gates
+     - 22,000
+     - 54,880 (ORFS, ``7dd2c3d``), 11,826 um2 with the SRAMs against
+       12,263 um2 for release 1.0's RTL
+     - not yet placed
    * - ``amt_top``, own cells
      - 10,000
      - about 1,050
@@ -496,6 +649,12 @@ x = 66 + 108k um on the rows at y = 64.5 and 150.5 um. VSS bumps stand at x =
 64 + 108k um on the first two rows and at x = 10 + 108k um on the other two.
 Each rail has 52 bumps. At sign-off's 314 mW (eight partitions at 39.1 mW and
 the top's own cells) a rail carries 449 mA, so a bump carries about 8.6 mA.
+These figures come from a partition whose SRAMs and most registers took the
+clock in every cycle. In the release run M3, 19.74 mW of the partition's
+39.26 mW was the seven SRAMs' power, and most of the rest was the flops' clock
+and the tree's leaf buffers (8.99 mW and 6.68 mW). The clock gates (see "Clock
+gates") stop most of that while the registers and SRAMs are idle. The grid is
+not resized for the lower current.
 
 The top's grid is built from the bumps down:
 
