@@ -1,14 +1,14 @@
 # Own simulation checks: scan shift through every chain of each level's layout database,
 # the four-state run of the top's RTL through its resets, the partition's elaboration at each
-# ring depth, the saturation of its lock error counters, and its lanes' histogram bases and
-# overflow counters over three runs
+# ring depth, the saturation of its lock error counters, and its lanes' histogram bases, overflow
+# counters and out-of-span counters over four runs
 
 CHECKS_OUT ?= build/checks
 SCAN_PORT_DB ?= build/amt_port/final.odb
 SCAN_TOP_DB ?= build/amt_top/final.odb
 SCAN_SRAM_MODEL := tb/fakeram_256x64.sv
 
-.PHONY: check-scan-amt_port check-scan-amt_top check-reset-x check-ref-depth check-lock-counters check-hist-lanes load-rates
+.PHONY: check-scan-amt_port check-scan-amt_top check-reset-x check-ref-depth check-lock-counters check-lane-runs load-rates
 
 check-scan-amt_port:
 	python3 scripts/scan_shift/scan_shift.py --level amt_port --db $(SCAN_PORT_DB) \
@@ -29,8 +29,8 @@ check-ref-depth:
 check-lock-counters:
 	python3 scripts/lock_counters/lock_counters.py --out $(CHECKS_OUT)/lock_counters
 
-check-hist-lanes:
-	python3 scripts/hist_lanes/hist_lanes.py --out $(CHECKS_OUT)/hist_lanes
+check-lane-runs:
+	python3 scripts/lane_runs/lane_runs.py --out $(CHECKS_OUT)/lane_runs
 
 # Load rates of port 0's register groups and SRAMs over the bench's workload run, whose activity
 # sign-off's power figure rests on

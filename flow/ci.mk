@@ -15,11 +15,12 @@ ci-model:
 	python3 -m pytest -q tests/test_model.py tests/test_eco_patch.py
 
 # The RTL checks that sign-off does not make: the ring depth's guard, the lock counters'
-# saturation, and every lane's histogram base and overflow counter over three runs
+# saturation, and every lane's histogram base, overflow counter and out-of-span counter over
+# four runs
 ci-checks:
 	./scripts/own_check.sh check-ref-depth $(MAKE) check-ref-depth
 	./scripts/own_check.sh check-lock-counters $(MAKE) check-lock-counters
-	./scripts/own_check.sh check-hist-lanes $(MAKE) check-hist-lanes
+	./scripts/own_check.sh check-lane-runs $(MAKE) check-lane-runs
 
 ci-function: ci-top-function ci-port-function ci-revb-function
 

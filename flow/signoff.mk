@@ -75,7 +75,7 @@ signoff-run-top-revb: | signoff-scan-port-revb signoff-revb-top
 	$(call signoff_step,run-top-revb,revb-eco revb-top,$(call SIGNOFF_RUN,signoff/amt_top_revb.toml))
 
 # RTL lane: revision B's synthesis and the RTL checks while the partition builds, then the tops
-.PHONY: signoff-revb-synth signoff-reset-x signoff-ref-depth signoff-lock-counters signoff-hist-lanes
+.PHONY: signoff-revb-synth signoff-reset-x signoff-ref-depth signoff-lock-counters signoff-lane-runs
 .PHONY: signoff-port-views signoff-top-build signoff-revb-top
 
 signoff-revb-synth: | signoff-start
@@ -90,10 +90,10 @@ signoff-ref-depth: | signoff-reset-x
 signoff-lock-counters: | signoff-ref-depth
 	$(call signoff_step,lock-counters,,$(OWN_CHECK) check-lock-counters $(SIGNOFF_MAKE) check-lock-counters)
 
-signoff-hist-lanes: | signoff-lock-counters
-	$(call signoff_step,hist-lanes,,$(OWN_CHECK) check-hist-lanes $(SIGNOFF_MAKE) check-hist-lanes)
+signoff-lane-runs: | signoff-lock-counters
+	$(call signoff_step,lane-runs,,$(OWN_CHECK) check-lane-runs $(SIGNOFF_MAKE) check-lane-runs)
 
-signoff-port-views: | signoff-hist-lanes signoff-port-build
+signoff-port-views: | signoff-lane-runs signoff-port-build
 	$(call signoff_step,port-views,port-build,PORT_THREADS=$(SIGNOFF_THREADS) $(SIGNOFF_MAKE) port-views)
 
 signoff-top-build: | signoff-port-views
@@ -158,7 +158,7 @@ signoff-floorplan-top-revb: | signoff-floorplan-port-revb signoff-revb-top
 # or a sign-off run whose misses are all listed in signoff/pending ends well, so the target fails
 # on any other failure.
 SIGNOFF_ALL := port-build revb-eco run-port-revb run-top-revb \
-  revb-synth reset-x ref-depth lock-counters hist-lanes port-views top-build revb-top \
+  revb-synth reset-x ref-depth lock-counters lane-runs port-views top-build revb-top \
   run-port scan-port run-top scan-top flat-timing scan-port-revb scan-top-revb flat-timing-revb \
   floorplan-port floorplan-top floorplan-port-revb floorplan-top-revb
 

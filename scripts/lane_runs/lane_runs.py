@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Each lane's histogram base and overflow counter over three runs of one partition."""
+"""Each lane's histogram base, overflow counter and out-of-span counter over four runs of one partition."""
 
 import argparse
 import json
@@ -13,9 +13,9 @@ sys.path.insert(0, os.path.join(HERE, '..', 'scan_shift'))
 
 from reset_x import run, write_kit_models
 
-BENCH = os.path.join(HERE, 'hist_lanes_bench.sv')
+BENCH = os.path.join(HERE, 'lane_runs_bench.sv')
 SRAM_MODEL = 'tb/fakeram_256x64.sv'
-VERDICT = 'PASS hist lanes:'
+VERDICT = 'PASS lane runs:'
 
 
 def main():
@@ -32,7 +32,7 @@ def main():
 
     objects = os.path.join(arguments.out, 'obj')
     run(['verilator', '--binary', '--timing', '--timescale', '1ns/1ps', '-Wno-fatal', '-Wno-lint', '-Wno-style',
-         '--top-module', 'hist_lanes_bench', '--Mdir', objects, '-o', 'bench', '-j', '2',
+         '--top-module', 'lane_runs_bench', '--Mdir', objects, '-o', 'bench', '-j', '2',
          models, SRAM_MODEL] + design['files'] + [BENCH],
         os.path.join(arguments.out, 'build.log'))
 
@@ -46,7 +46,7 @@ def main():
             print(line)
     passed = result.returncode == 0 and any(line.startswith(VERDICT) for line in lines)
     if not passed:
-        print(f'FAIL hist lanes check: see {log_path}')
+        print(f'FAIL lane runs check: see {log_path}')
         return 1
     return 0
 

@@ -1,18 +1,20 @@
-// Each lane's histogram base and overflow counter of one partition, over three runs
+// Each lane's histogram base, overflow counter and out-of-span counter of one partition, over four runs
 
 `timescale 1ns / 1ps
 
-module hist_lanes_bench;
+module lane_runs_bench;
 
   // The main bench reads these registers in a few lanes of most ports, and its runs repeat their
-  // skews, so a lane whose base missed the clear of a run start, or whose overflow counter took
-  // another lane's overflows, could pass it. Here every lane is read in every run, and the lanes
+  // skews, so a lane whose base missed the clear of a run start, or whose counter took another
+  // lane's events or a wrong sum, could pass it. Here every lane is read in every run, and the lanes
   // that overflow change from run to run. Lane 10 b + s sends on bus b in the cycles that are s
   // modulo 10, so its skew behind lane 0 is s cycles until the bench holds some lanes back.
   localparam int LANES = 20;
   localparam int SPACING = 256;
   localparam int PERIOD = 10;
   localparam int HELD_BLOCKS = 10;
+  localparam int SPAN_HELD_BLOCKS = 20;
+  localparam int SPAN_BLOCKS = 25;
   localparam int NONE = 2;
 
   // register word addresses
@@ -22,6 +24,7 @@ module hist_lanes_bench;
   localparam int W_LOCKED = 7;
   localparam int L_LAST = 7;
   localparam int L_OVERFLOW = 9;
+  localparam int L_OUT_OF_SPAN = 10;
   localparam int L_BASE = 11;
 
   // run commands
@@ -137,10 +140,14 @@ module hist_lanes_bench;
 
   // Lane traffic
   // Virtual lane v carries PCS lane v. A held lane leaves its next slots empty and then goes on
-  // with the block it would have sent, so it falls behind by ten cycles for each held block.
+  // with the block it would have sent, so it falls behind by ten cycles for each held block. A
+  // lane with a quota falls silent once it has sent that many blocks after its hold.
   longint sent [LANES];
+  longint resumed [LANES];
   logic [7:0] parity [LANES];
   int held [LANES];
+  int quota [LANES];
+  bit counted [LANES];
   bit traffic_on;
   longint first_cycle;
 
@@ -168,7 +175,11 @@ module hist_lanes_bench;
       if (traffic_on && cycle >= first_cycle) begin
         if (held[lane] > 0) begin
           held[lane]--;
-        end else begin
+          resumed[lane] = sent[lane];
+        end else if (quota[lane] != 0) begin
+          if (quota[lane] > 0) begin
+            quota[lane]--;
+          end
           lane_valid[bus] = 1'b1;
           lane_tag[bus] = 5'(lane);
           lane_block[bus] = lane_next_block(lane);
@@ -227,13 +238,13 @@ module hist_lanes_bench;
     repeat (cycles) @(negedge clk);
   endtask
 
-  task automatic hold_lanes(int parity);
+  task automatic hold_lanes(int parity, int blocks);
     for (int lane = 1; lane < LANES; lane++) begin
       if (lane % 2 == parity) begin
-        held[lane] = HELD_BLOCKS;
+        held[lane] = blocks;
       end
     end
-    repeat (PERIOD * HELD_BLOCKS + 500) @(negedge clk);
+    repeat (PERIOD * blocks + 500) @(negedge clk);
   endtask
 
   // Every lane's skew is steady, so its base is its last sample.
@@ -266,6 +277,27 @@ module hist_lanes_bench;
     end
   endtask
 
+  // A lane held back beyond the ring's 16 blocks misses the ring with every later block, and each
+  // miss counts once. The lanes of earlier turns have fallen silent, so every count stands still
+  // while it is read. Each turn's count is odd, so a counter that changes a bit at every edge of
+  // the shared gate is seen in the first turn.
+  task automatic out_of_span_turn(int held_lane);
+    logic [31:0] count;
+    held[held_lane] = SPAN_HELD_BLOCKS;
+    quota[held_lane] = SPAN_BLOCKS;
+    counted[held_lane] = 1;
+    repeat (PERIOD * (SPAN_HELD_BLOCKS + SPAN_BLOCKS) + 60) @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint wanted;
+      wanted = counted[lane] ? sent[lane] - resumed[lane] : 0;
+      access(0, lane_word(lane, L_OUT_OF_SPAN), 0, count);
+      if (count != wanted) begin
+        fail($sformatf("run 4, lane %0d out of span: lane %0d OUT_OF_SPAN reads %0d, want %0d", held_lane, lane,
+                       count, wanted));
+      end
+    end
+  endtask
+
   initial begin
     logic [31:0] value;
     $readmemh("tests/cases/alignment_markers.hex", marker_table);
@@ -289,6 +321,9 @@ module hist_lanes_bench;
       sent[lane] = 0;
       parity[lane] = 8'h00;
       held[lane] = 0;
+      resumed[lane] = 0;
+      quota[lane] = -1;
+      counted[lane] = 0;
     end
 
     // reset and the memory clear
@@ -317,14 +352,14 @@ module hist_lanes_bench;
     // Run 1 against lane 0: the even lanes fall behind by 100 cycles and overflow.
     start_run(200);
     expect_bases("run 1");
-    hold_lanes(0);
+    hold_lanes(0, HELD_BLOCKS);
     expect_overflows("run 1", 0);
     command(COMMAND_STOP);
 
     // Run 2: the even lanes start from their new skews, and the odd lanes fall behind.
     start_run(200);
     expect_bases("run 2");
-    hold_lanes(1);
+    hold_lanes(1, HELD_BLOCKS);
     expect_overflows("run 2", 1);
     command(COMMAND_STOP);
 
@@ -333,12 +368,21 @@ module hist_lanes_bench;
     start_run(300);
     expect_bases("run 3");
     expect_overflows("run 3", NONE);
+    command(COMMAND_STOP);
+
+    // Run 4 against lane 0 again, which leaves no lane leading. The even lanes in turn fall 20
+    // blocks further behind, out of the ring's span, and fall silent after 25 more blocks.
+    access(1, W_REF_LANE, 0, value);
+    start_run(200);
+    for (int lane = 2; lane < LANES; lane += 2) begin
+      out_of_span_turn(lane);
+    end
 
     $display("cycles %0d, errors %0d", cycle, errors);
     if (errors == 0) begin
-      $display("PASS hist lanes: every lane's base follows each run's first skew and only its own overflows count");
+      $display("PASS lane runs: every lane's base follows each run's first skew, and only its own overflows and misses count");
     end else begin
-      $display("FAIL hist lanes: %0d errors", errors);
+      $display("FAIL lane runs: %0d errors", errors);
     end
     $finish;
   end
@@ -346,7 +390,7 @@ module hist_lanes_bench;
   // watchdog
   initial begin
     #(40000);
-    $display("FAIL hist lanes: watchdog at cycle %0d", cycle);
+    $display("FAIL lane runs: watchdog at cycle %0d", cycle);
     $finish;
   end
 

@@ -95,7 +95,7 @@ are in the design plan, "Final outlines at 53%".
 | `model/` | Reference model of one port (Python) |
 | `tests/` | Model tests and the test inputs (`tests/cases/`) |
 | `flow/` | ORFS synthesis settings, constraints by mode, and the OpenROAD stages of each level |
-| `scripts/` | The project's own checks: floorplan and SLVT share, scan shift simulation, reset without unknowns, flat timing and port-register arrival, the ring depth's guard, the lock counters' saturation, each lane's histogram base and overflow counter, and the load rates of port 0's registers and SRAMs over the workload |
+| `scripts/` | The project's own checks: floorplan and SLVT share, scan shift simulation, reset without unknowns, flat timing and port-register arrival, the ring depth's guard, the lock counters' saturation, each lane's histogram base, overflow and out-of-span counters, and the load rates of port 0's registers and SRAMs over the workload |
 | `signoff/` | Sign-off configurations and the specification's limits |
 | `designs/` | Design descriptions for sign-off |
 | `doc/` | The plan, the interface specification, integration notes and the design review |
@@ -118,9 +118,9 @@ The landing checks, which CI runs:
 They run the model's tests, the three RTL checks that sign-off does not make
 (`make check-ref-depth`, which elaborates the partition at each ring depth,
 `make check-lock-counters`, a partition bench that loads the lock error
-counters near their limit, and `make check-hist-lanes`, a partition bench that
-reads every lane's histogram base and overflow counter over three runs whose
-skews differ), `signoff run --only lock,design,bench,coverage,mutants`
+counters near their limit, and `make check-lane-runs`, a partition bench that
+reads every lane's histogram base, overflow counter and out-of-span counter
+over four runs whose skews differ), `signoff run --only lock,design,bench,coverage,mutants`
 on the top and `--only lock,design,bench` on the partition, the partition flow
 through detailed placement with its early sign-off and the floorplan check,
 and the top through placement on the placed partition's views with its early
