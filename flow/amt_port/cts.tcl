@@ -13,14 +13,43 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well apart from
-# the registers, so their clock pins leave the clock net while it runs.
+# the registers. Each SRAM is clocked through a clock gate of its own in its wrapper, which
+# drives nothing but the SRAM's clock pin, so the gate's clock pin leaves the clock net while
+# the builder runs, and the SRAM stays on the gate's output.
 set clock_net [[$block findBTerm clk] getNet]
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  $pin disconnect
+  set gated [$pin getNet]
+  set gate ""
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    if {[$iterm isInputSignal] && $iterm ne $pin} { error "[[$iterm getInst] getName] shares the clock net of [$inst getName]" }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName] is not clocked through a clock gate of its own"
+  }
+  [$gate findITerm CLK] disconnect
   lappend sram_clocks $pin
+  lappend sram_gates $gate
+}
+set sram_gate_names [lmap gate $sram_gates {$gate getName}]
+
+# The RTL's gates are the kit's smallest (ICGx1, regular Vt). At CTS a gate drives the wire to the
+# first buffer of its branch, and an SRAM's gate drives the SRAM's 25 fF clock pin itself: run
+# G14 had an ICGx1 with 24 fF of wire at 363 ps of slew and 158 ps of delay, and the SRAMs
+# clocked 170 ps after the registers around them. Every gate takes the tree buffers' Vt, and the
+# SRAMs' gates four times the drive.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master]} continue
+  set size [expr {[$inst getName] in $sram_gate_names ? "x4" : "x2"}]
+  set stronger [$db findMaster ICG${size}_ASAP7_75t_L]
+  if {$stronger eq "NULL"} { error "no master ICG${size}_ASAP7_75t_L" }
+  if {![$inst swapMaster $stronger]} { error "[$inst getName] cannot take ICG${size}_ASAP7_75t_L" }
 }
 
 # The builder's dummy loads stop it (CTS-0118, no physical master for CKINVDCx10), so it places
@@ -65,7 +94,11 @@ foreach inst [$block getInsts] {
   if {$sram_base eq "" || $base < $sram_base} { set sram_base $base }
 }
 set gate_limit [expr {$sram_base - [ord::microns_to_dbu 4.0]}]
-foreach inst [$block getInsts] {
+# Only the sampler's lane gates, whose registers lie among the SRAM columns, are moved; the
+# other gates clock registers of one unit each and stay where the builder put them.
+set lane_gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_sampler/g_lane*u_gate*]
+foreach name $lane_gates {
+  set inst [$block findInst $name]
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set loads {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -99,7 +132,8 @@ proc lower_branch {net limit} {
     lower_branch $out $limit
   }
 }
-foreach inst [$block getInsts] {
+foreach name $lane_gates {
+  set inst [$block findInst $name]
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   lower_branch [[$inst findITerm GCLK] getNet] $gate_limit
 }
@@ -107,6 +141,126 @@ foreach inst [$block getInsts] {
 # SRAM columns: macros that touch or nearly touch, merged into one box
 source $flow_dir/columns.tcl
 set columns [sram_columns $block]
+
+# The registers below a clock net, through tree buffers
+proc branch_sinks {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend points {*}[branch_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend points [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  return $points
+}
+
+# Every other gate with one buffer as its load stands beside that buffer, so that the tree's
+# buffers drive the wires and the gate only its buffer's input. A gate whose registers lie on
+# both sides of a column, as the lane gates' do, is lowered with its branch below the SRAM rows
+# in the same way (run G15: the sampler's visit gate, at the column's edge, drove buffers on
+# both sides over 24 fF, with 151 ps of slew).
+set spanning_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[$inst getName] in $lane_gates || [$inst getName] in $sram_gate_names} continue
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} continue
+  set buffer [lindex $loads 0]
+  lassign [$buffer getLocation] x y
+  set sides {}
+  foreach point [branch_sinks [[$buffer findITerm Y] getNet]] { lappend sides [column_sides {*}$point] }
+  set spanning 0
+  for {set column 0} {$column < [llength $columns]} {incr column} {
+    set seen [lsort -unique [lmap side $sides {lindex $side $column}]]
+    if {"I" in $seen || ("W" in $seen && "E" in $seen)} { set spanning 1 }
+  }
+  if {$spanning} {
+    set y [expr {min($y, $gate_limit)}]
+    $buffer setLocation $x $y
+    lower_branch [[$buffer findITerm Y] getNet] $gate_limit
+    lappend spanning_gates [$inst getName]
+  }
+  $inst setLocation $x $y
+}
+puts "gates whose branches span a column, lowered below the SRAM rows: $spanning_gates"
+
+# The builder places some tree cells over the SRAMs: the delay buffers of its latency balancing
+# between gated and free branches, and buffers of gated branches whose registers lie on both
+# sides of a column. A cell inside a column would join pins on both of its sides, so each such
+# buffer or gate moves to the centre of its loads, or where that lies inside a column too, to the
+# nearest point beside or below that column. Leaves go first, so that each parent follows its
+# loads' new places.
+proc column_inside {x y} {
+  foreach box $::columns {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y > $y0 && $y < $y1} { return $box }
+  }
+  return ""
+}
+proc tree_cell_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} { return [$inst findITerm GCLK] }
+  if {![regexp {^(BUF|HB)} $master]} { return "" }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} { return "" }
+  return $output
+}
+proc evict_tree_cells {block} {
+  set moved 0
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] in $::sram_gate_names} continue
+    set output [tree_cell_output $inst]
+    if {$output eq ""} continue
+    lassign [clock_root [$output getNet]] root depth
+    lappend cells [list $inst $output $depth]
+  }
+  foreach entry [lsort -integer -decreasing -index 2 $cells] {
+    lassign $entry inst output depth
+    lassign [$output getAvgXY] found x y
+    if {[column_inside $x $y] eq ""} continue
+    set points {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend points [lrange [$iterm getAvgXY] 1 2]
+    }
+    if {![llength $points]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    set target_x [expr {$sum_x / [llength $points]}]
+    set target_y [expr {$sum_y / [llength $points]}]
+    set box [column_inside $target_x $target_y]
+    if {$box ne ""} {
+      lassign $box x0 y0 x1 y1
+      set step [ord::microns_to_dbu 1.0]
+      set best ""
+      foreach candidate [list [list [expr {$x0 - $step}] $target_y] [list [expr {$x1 + $step}] $target_y] \
+                            [list $target_x [expr {$y0 - $step}]]] {
+        lassign $candidate cx cy
+        set cost 0
+        foreach point $points { set cost [expr {$cost + abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}] }
+        if {$best eq "" || $cost < $best} {
+          set best $cost
+          set target_x $cx
+          set target_y $cy
+        }
+      }
+    }
+    $inst setLocation $target_x $target_y
+    incr moved
+  }
+  return $moved
+}
 
 # The clock gate or port at the root of a branch, and the number of buffers from it
 proc clock_root {net} {
@@ -133,7 +287,7 @@ proc crossing_nets {block} {
     set points {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [string match clkbuf_sram_* [$inst getName]]} continue
+      if {[[$inst getMaster] isBlock] || [$inst getName] in $::sram_gate_names} continue
       lassign [$iterm getAvgXY] found x y
       if {[$iterm isOutputSignal]} {
         if {[string match BUF* [[$inst getMaster] getName]]} { set driver [list $x $y] }
@@ -177,6 +331,9 @@ proc crossing_nets {block} {
 # fed from the parent of the nearest buffer of that depth and branch on that side, so that its
 # arrival matches its neighbours'. Where no such buffer exists, it is fed from the net's own
 # parent, which is then split in turn. The deepest net goes first.
+set evicted [evict_tree_cells $block]
+set evicted [expr {$evicted + [evict_tree_cells $block]}]
+puts "tree cells moved out of the SRAM columns: $evicted"
 set tree_buffers {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -285,12 +442,25 @@ for {set round 0} {$round < 200} {incr round} {
     incr split
   }
 }
-if {[llength [crossing_nets $block]]} { error "clock nets still cross an SRAM column: [lmap net [crossing_nets $block] {$net getName}]" }
+proc describe_net {net} {
+  puts "[$net getName]:"
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    puts [format "  %s/%s %s at %.2f %.2f, sides %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [[[$iterm getInst] getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [column_sides $x $y]]
+  }
+}
+set crossing [crossing_nets $block]
+if {[llength $crossing]} {
+  foreach net [lrange $crossing 0 4] { describe_net $net }
+  error "[llength $crossing] clock nets still cross an SRAM column: [lmap net $crossing {$net getName}]"
+}
 
-# SRAM clocks join the register tree. Each SRAM gets a leaf buffer of its own beside its clock
-# pin, fed from the net that feeds the nearest leaf buffer of the ungated tree, so that it is
-# clocked with the registers around it. A leaf behind a lane's clock gate would stop the SRAM's
-# clock whenever that lane is idle (run G2 hung a logger bank on lane 11's branch).
+# SRAM clocks join the register tree. Each SRAM's clock gate stands beside its clock pin in
+# place of a leaf buffer, fed from the ungated tree near the nearest leaf buffer, so that the
+# SRAM is clocked with the registers around it. A leaf behind a lane's clock
+# gate would stop the SRAM's clock whenever that lane is idle (run G2 hung a logger bank on
+# lane 11's branch).
 proc ungated {net} {
   foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "clk"}] }
   foreach iterm [$net getITerms] {
@@ -313,9 +483,7 @@ foreach net [$block getNets] {
   }
   if {$driver ne "" && $flops && [string match BUF* [[$driver getMaster] getName]] && [ungated $net]} { lappend leaves $driver }
 }
-set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set index 0
-foreach pin $sram_clocks {
+foreach pin $sram_clocks gate $sram_gates {
   lassign [$pin getAvgXY] found pin_x pin_y
   set nearest ""
   foreach leaf $leaves {
@@ -326,20 +494,25 @@ foreach pin $sram_clocks {
       set nearest_distance $distance
     }
   }
+  # The gate and the SRAM's pin add a stage to the leaf's, so the gate is fed one level above
+  # the leaf's own input (run G16, fed from that input: SRAM clock pins 40 to 80 ps after the
+  # registers' mean at the slow corner).
   set feed [[$nearest findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$index]
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "[[$pin getInst] getName] clocked from [$feed getName], beside [$nearest getName]"
-  incr index
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  [$gate findITerm CLK] connect $feed
+  [$pin getNet] setSigType CLOCK
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts "[[$pin getInst] getName] clocked through [$gate getName] from [$feed getName], beside [$nearest getName]"
 }
-foreach pin $sram_clocks {
-  if {![ungated [$pin getNet]]} { error "[[$pin getInst] getName] is clocked through a clock gate" }
+foreach pin $sram_clocks gate $sram_gates {
+  if {[[$gate findITerm GCLK] getNet] ne [$pin getNet] || ![ungated [[$gate findITerm CLK] getNet]]} {
+    error "[[$pin getInst] getName] is not clocked through its own gate from the ungated tree"
+  }
 }
 global_connect
 detailed_placement
@@ -413,7 +586,7 @@ foreach inst [$block getInsts] {
 }
 puts $summary [format "cells %d, clock buffers %d, hold buffers %d, SLVT cells %.1f%%" $cells $clock_buffers $hold_buffers \
   [expr {100.0 * $slvt / $cells}]]
-puts $summary "tree nets split at an SRAM column $split, tree nets crossing a column $crossing"
+puts $summary "tree cells moved out of the SRAM columns $evicted, gates lowered below the SRAM rows for their branches [llength $spanning_gates], tree nets split at an SRAM column $split, tree nets crossing a column $crossing"
 puts $summary "scan chains in clock-leaf order: $chain_leaves leaves over 8 chains, $chain_moves flops moved in their chain,\
  $chain_buffers_removed buffers left without a load removed"
 
