@@ -170,3 +170,11 @@ signoff: $(addprefix signoff-,$(SIGNOFF_ALL))
 signoff-summary:
 	@test -n "$(SIGNOFF_LOG)" || { echo "signoff-summary: give SIGNOFF_LOG, the saved output of make signoff"; exit 1; }
 	python3 scripts/signoff_summary.py $(SIGNOFF_LOG) build $(SIGNOFF_ALL)
+
+# Partition power by unit, cell class and register group, from a sign-off run's power and
+# activity folders
+POWER_RUN ?= build/signoff/amt_port
+
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN)
