@@ -1078,6 +1078,8 @@ Records
 - ``signoff_m3.rst``: the release run (M3), ``make signoff`` with the release
   bars from a clean checkout of release 1.0, and the hand-off on its build
   (H4).
+- ``power_baseline.rst``: the partition's power in release 1.0 by cell
+  class, unit and register group (M4), and where clock gates fit.
 
 - ``amt_port_cts.rst``: the partition's first clock tree (C1).
 - ``mutants.rst``: the bench's mutant runs and their survivors, the test

@@ -509,3 +509,13 @@ outside the design: on M2a's revision B top, Verilator's hierarchical build
 compiled the partition's library twice at once and the two builds collided
 on its precompiled header. The check now builds its C++ one job at a time
 (``runs/signoff_m2.rst``); the same database then passed.
+
+``scripts/power_breakdown.py`` reads a sign-off run's ``power/instances.tsv``
+and ``activity/activity.tcl`` and stops on any line it cannot read. On M4's
+partition run with a power field of line 5 replaced by ``n/a`` it printed
+``power_breakdown: .../power/instances.tsv:5: a power field is not a number``,
+with the last field of line 7 removed
+``power_breakdown: .../power/instances.tsv:7: 5 fields, expected 6``, and
+without the activity file it stopped with ``FileNotFoundError``, each with
+exit status 1. Its first run on the real activity file stopped at the file's
+closing loop (``unparsed line``), which it now takes as the file's end.
