@@ -40,6 +40,25 @@ handoff-views-top-revb: | handoff-views-port-revb
 	  $(HANDOFF_MAKE) amt_top-views TOP_THREADS=$(HANDOFF_THREADS) TOP_BUILD=$(TOP_BUILD_REVB) \
 	  TOP_PORT_VIEWS=$(PORT_VIEWS_REVB) $(call handoff_keep,$(TOP_BUILD_REVB)) $(call handoff_keep,build/revb/amt_port))
 
+# pin table
+# The committed table of the top's signal pins is written from revision A's hand-off LEF, or
+# from the final DEF with PIN_VIEWS=build/amt_top/final.def. PIN_RUN names the run whose views
+# were read, for the table's head.
+PIN_TABLE := doc/amt_top_pins.csv
+PIN_VIEWS ?= build/amt_top/views/amt_top.lef
+PIN_PORT_LEF ?= build/amt_port/views/amt_port.lef
+pin_table = PIN_ACTION=$(1) PIN_VIEWS=$(2) PIN_TABLE=$(PIN_TABLE) PIN_PORT_LEF=$(PIN_PORT_LEF) PIN_RUN=$(PIN_RUN) \
+  openroad -no_init -exit scripts/pin_table.tcl
+
+.PHONY: pin-table check-pin-table
+
+pin-table:
+	@test -n "$(PIN_RUN)" || { echo "pin-table: give PIN_RUN, the run whose views are read"; exit 1; }
+	$(call pin_table,write,$(PIN_VIEWS))
+
+check-pin-table:
+	$(call pin_table,check,$(PIN_VIEWS))
+
 # read-back
 # The netlist, SPEF, SDC and, in the top, the partition's Liberty are timed in sta in each mode
 # and held to the final stage's slacks, the LEF and Liberty are read in OpenROAD against the final
