@@ -62,7 +62,11 @@ check-pin-table:
 # read-back
 # The netlist, SPEF, SDC and, in the top, the partition's Liberty are timed in sta in each mode
 # and held to the final stage's slacks, the LEF and Liberty are read in OpenROAD against the final
-# DEF, and the GDS in KLayout. Every reading runs, and the step fails after the last if any failed.
+# DEF, and the GDS in KLayout. The top's LEF is also held to the committed pin table, which both
+# revisions share. Every reading runs, and the step fails after the last if any failed.
+# handoff_pins: level, views, log folder
+handoff_pins = $(if $(filter amt_top,$(1)),$(call pin_table,check,$(2)/amt_top.lef) > $(3)/pins.log 2>&1 \
+  || failed="$$failed pins";)
 # handoff_read: name, level, views, build folder, partition views (for the top)
 handoff_read = mkdir -p $(HANDOFF_OUT)/$(1) && failed="" && \
   for mode in func shift; do \
@@ -74,7 +78,8 @@ handoff_read = mkdir -p $(HANDOFF_OUT)/$(1) && failed="" && \
     openroad -no_init -exit scripts/read_back/layout.tcl > $(HANDOFF_OUT)/$(1)/layout.log 2>&1 || failed="$$failed layout"; \
   $(PYTHON_EXE) scripts/read_back/gds.py --level $(2) --gds $(3)/final.gds --def $(4)/final.def \
     > $(HANDOFF_OUT)/$(1)/gds.log 2>&1 || failed="$$failed gds"; \
-  grep -h -E '^(FAIL|Error|read_back|final stage|slack|outline)' $(HANDOFF_OUT)/$(1)/*.log; \
+  $(call handoff_pins,$(2),$(3),$(HANDOFF_OUT)/$(1)) \
+  grep -h -E '^(FAIL|Error|read_back|final stage|slack|outline|pins)' $(HANDOFF_OUT)/$(1)/*.log; \
   if [ -n "$$failed" ]; then echo "read-back of $(1) failed in$$failed, logs in $(HANDOFF_OUT)/$(1)"; exit 1; fi; \
   echo "read-back of $(1): every view read"
 
