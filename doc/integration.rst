@@ -351,19 +351,99 @@ order:
      - 165 to 169
      - ``status_p<p>_1_pcs_lane[0]`` to ``[4]``
 
-Pin ``i`` of port ``p`` has its centre at x = 17.772 + 169.92 p + 0.912 i um
-in run T4. For example, ``lane_p3_1_block[0]`` (index 91) is at 610.524 um.
-Port 0's pins span 17.8 to 171.9 um and port 7's 1,207.2 to 1,361.3 um. The
-partition pitch of 169.92 um and the pin pitch follow from the outlines, so
-these positions move when the levels are rebuilt to the specification's
-outlines (see Open items), while the order stays.
+The positions are those of the top's hand-off LEF in run RUN_VIEWS, on the
+build of run M4. Each lane and status pin is 0.024 um wide and 0.4 um long,
+so its centre is 0.2 um above the die's south edge. Each port's pins lie
+167.328 um east of the previous port's, which is the partition pitch.
 
-The other pins are on the west edge on M4. ``scan_in[0]`` to ``[7]`` are at
-y = 5.1 to 11.7 um, the AXI4-Lite pins, ``run_start``, ``alarm``,
-``axi_clk`` and the resets between 68.4 and 103.5 um in the order that the
-pin placer chose, the four unread byte address bits (``axi_awaddr[1:0]``,
-``axi_araddr[1:0]``) at 165.8 to 166.6 um, and ``scan_en`` at 167.4 um.
-``scan_out[0]`` to ``[7]`` are on the east edge at 5.1 to 11.5 um.
+.. list-table:: Lane and status pin centres (run RUN_VIEWS)
+   :header-rows: 1
+
+   * - Port
+     - Index 0, ``lane_p<p>_0_valid`` (x, um)
+     - Index 169, ``status_p<p>_1_pcs_lane[4]`` (x, um)
+   * - 0
+     - 15.420
+     - 169.548
+   * - 1
+     - 182.748
+     - 336.876
+   * - 2
+     - 350.076
+     - 504.204
+   * - 3
+     - 517.404
+     - 671.532
+   * - 4
+     - 684.732
+     - 838.860
+   * - 5
+     - 852.060
+     - 1,006.188
+   * - 6
+     - 1,019.388
+     - 1,173.516
+   * - 7
+     - 1,186.716
+     - 1,340.844
+
+For example, ``lane_p3_1_block[0]`` (index 91 of port 3) is at x = 600.396
+um. Port 7's last pin lies 7.2 um inside the east edge of the 1,348.056 um
+die. The positions follow the partition's own pins and the top's floorplan,
+so they move only when either is rebuilt, while the order stays.
+
+Every signal pin of the block, with its layer, its centre and the pitch to
+the previous pin of its port or edge, is listed in the pin table
+``doc/amt_top_pins.csv``. ``make pin-table PIN_RUN=RUN`` writes it from
+``build/amt_top/views/amt_top.lef`` (or, with
+``PIN_VIEWS=build/amt_top/final.def``, from the final DEF), and ``make
+handoff`` holds the LEF of both revisions to it. A missing, extra or moved
+pin or a changed layer fails the read-back.
+
+The other pins are on M4 on the west edge, except ``clk`` and the scan
+outputs. The pins that the pin placer set (``scan_in``, AXI4-Lite,
+``run_start``, ``alarm`` and the resets) are 0.084 um long, with their
+centres 0.042 um inside the west edge. Every other pin is 0.4 um long, with
+its centre 0.2 um inside its edge.
+
+.. list-table:: Other pins (run RUN_VIEWS)
+   :header-rows: 1
+
+   * - Pins
+     - Edge, layer
+     - Centres (um)
+     - Pitch (um)
+   * - ``scan_in[1]`` to ``[7]``, then ``scan_in[0]``, with ``scan_top_in``
+       after ``scan_in[1]`` and ``scan_top_out`` after ``scan_in[2]``
+     - West, M4
+     - y = 22.332 to 24.348
+     - 0.096 to 0.288
+   * - AXI4-Lite, ``run_start``, ``alarm``, ``rst_n`` and ``axi_rst_n``
+     - West, M4
+     - y = 62.076 to 98.076
+     - 0.288
+   * - ``scan_en``
+     - West, M4
+     - y = 166.860
+     - 
+   * - ``axi_clk``
+     - West, M4
+     - y = 169.308
+     - 
+   * - ``clk``
+     - North, M5
+     - x = 678.060
+     - 
+   * - ``scan_out[0]`` to ``[7]``
+     - East, M4
+     - y = 5.148 to 11.532
+     - 0.912
+
+The AXI4-Lite group is in the order that the pin placer chose. The four
+unread byte address bits (``axi_awaddr[1:0]``, ``axi_araddr[1:0]``) are its
+southmost pins, at 62.076 to 62.940 um, and among the others ``alarm`` is at
+63.228 um, ``run_start`` at 71.004 um, ``axi_rst_n`` at 86.556 um and
+``rst_n`` at 91.164 um.
 
 Scan
 ----
