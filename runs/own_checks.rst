@@ -509,3 +509,44 @@ outside the design: on M2a's revision B top, Verilator's hierarchical build
 compiled the partition's library twice at once and the two builds collided
 on its precompiled header. The check now builds its C++ one job at a time
 (``runs/signoff_m2.rst``); the same database then passed.
+
+Pin table
+---------
+
+``make check-pin-table`` holds ``doc/amt_top_pins.csv`` to a build's LEF of
+the top, and ``make handoff`` runs it in the read-back of both revisions'
+tops. It was run on the hand-off LEF of M4's build against a copy of the
+table in which ``lane_p3_1_block[0]`` was moved one M5 track (0.048 um) east::
+
+   make check-pin-table PIN_VIEWS=.../amt_top/views/amt_top.lef PIN_TABLE=pins_moved.csv
+   FAIL  pins moved: 1, lane_p3_1_block[0] (600.444 0.200) in the table, (600.396 0.200) in the views
+   read_back pins amt_top: FAIL, 1 failed against pins_moved.csv
+
+and make stopped with ``Error 1``. The read-back recipe of the top
+(``handoff_read`` in ``flow/handoff.mk``), run on M4's views with the same
+copy, read every other view and ended with ``read-back of amt_top failed in
+pins``. With the committed table, the LEF of both revisions passed (``read_back
+pins amt_top: PASS, the same 1507 pins as doc/amt_top_pins.csv``), and so
+did the whole read-back of ``amt_top`` and ``amt_top_revb``.
+
+Copies of the LEF with one fault each failed against the committed table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the LEF
+     - What the check printed
+   * - ``lane_p3_1_block[0]`` moved 0.048 um east
+     - ``pins moved: 1`` and ``pins ... at another pitch: 2`` (the pin and
+       ``lane_p3_1_block[1]``, 0.960 and 0.864 um)
+   * - ``lane_p3_1_block[0]`` removed
+     - ``pins missing from the views: 1, lane_p3_1_block[0]``
+   * - ``lane_p3_1_block[0]`` on M6
+     - ``pins on another layer: 1, lane_p3_1_block[0] M5 in the table, M6 in
+       the views``
+
+A table with a line of the wrong shape, without its column line, or missing
+altogether stops the check with an error, and ``make pin-table`` without
+``PIN_RUN`` stops before writing. Written from M4's final DEF, the table has
+the same rows as from the LEF. Centres are compared as printed, to half a
+database unit, so any move of a pin edge shows.
