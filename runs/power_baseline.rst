@@ -2,8 +2,11 @@ Partition power of release 1.0, and where clock gating fits
 ===========================================================
 
 Sign-off's power check runs the bench's ``workload`` test (``+test=workload
-+seed=1``, 20,032 ns at 1.0 GHz, every port at full line rate) on the final
-partition netlist with its extracted parasitics, at TT. The figures below are
++seed=1``, 20,032 ns at 1.0 GHz) on the final partition netlist with its
+extracted parasitics, at TT. The lane buses of every port carry blocks at full
+line rate throughout, while the measurement run itself covers only about 1,200
+of the cycles (lock, configuration and the readback take the rest), so the
+SRAM and logger activity below is that of this workload, not of a long run. The figures below are
 those of run M4's partition sign-off (``signoff run signoff/amt_port.toml
 --release``, ``SIGNOFF PASS``), the release design rebuilt at commit
 ``6671f88`` with the same routed partition as E11. The breakdown is printed by
