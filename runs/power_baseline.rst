@@ -163,5 +163,7 @@ of their 6.41 mW, 5.8 mW. Their share of the leaf buffers (5,164 of the 6,860
 flops on the main tree) moves behind the gates as well, about 4.5 mW of the
 6.62. Each gate costs about 0.4 uW. That gives about 10 mW for the partition
 and about 9 mW without the SRAMs, against release 1.1's targets of 30 mW and
-13 mW. The multiplexers that go are about 5,000 cells, most of the gap
+13 mW. In a long run at full rate the histogram banks are read and written for
+every sample, so there the SRAM gates would save much less than on this
+workload. The multiplexers that go are about 5,000 cells, most of the gap
 between the 59,803 routed cells and the logic the units need.
