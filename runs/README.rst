@@ -1070,6 +1070,9 @@ Records
   the clock tree (G14, G14b, R9, E11, S6).
 - ``amt_port_pass5.rst``: the second closure pass, the clock tree split at the
   SRAM columns (C9, C10) and the rebuild from synthesis (P9 to E9).
+- ``amt_port_pass6.rst``: the third closure pass, pins by query, scan chains
+  in clock-leaf order and the last-fix stage (P10 to E10, S5 and S5b).
+- ``signoff_amt_port_s4.rst``: the partition's sign-off run S4 on E8.
 - ``signoff_amt_port_s1.rst``: the partition's first complete sign-off run.
 - ``signoff_m1.rst``: the one ``make signoff`` run (M1), with the partition's
   second and the top's first complete sign-off runs and the own checks.
@@ -1078,6 +1081,9 @@ Records
 - ``signoff_m3.rst``: the release run (M3), ``make signoff`` with the release
   bars from a clean checkout of release 1.0, and the hand-off on its build
   (H4).
+- ``release_notes.rst``: release 1.0, the runs behind its figures, the RTL
+  freeze, the build targets in detail, the bench's lists and the reasons
+  behind each open item.
 
 - ``amt_port_cts.rst``: the partition's first clock tree (C1).
 - ``mutants.rst``: the bench's mutant runs and their survivors, the test
@@ -1109,3 +1115,35 @@ Records
 - ``amt_port_revb_eco.rst``: revision B's ECO round on the routed partition,
   its trial on R7 (X1) and its runs on E8 (X2), with the sign-off of revision
   B's partition (SB1).
+
+Layout pictures
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Picture
+     - Records
+   * - ``amt_port``
+     - `Placed <amt_port_placed.png>`__, `routed E11 <amt_port_routed.png>`__
+     - `amt_port_placement.rst <amt_port_placement.rst>`__,
+       `amt_port_cts.rst <amt_port_cts.rst>`__,
+       `amt_port_route.rst <amt_port_route.rst>`__,
+       `amt_port_pass2.rst <amt_port_pass2.rst>`__,
+       `amt_port_pass3.rst <amt_port_pass3.rst>`__,
+       `amt_port_pass5.rst <amt_port_pass5.rst>`__,
+       `amt_port_pass6.rst <amt_port_pass6.rst>`__,
+       `amt_port_pass7.rst <amt_port_pass7.rst>`__,
+       `signoff_amt_port_s4.rst <signoff_amt_port_s4.rst>`__,
+       `signoff_amt_port_s1.rst <signoff_amt_port_s1.rst>`__
+   * - ``amt_top``
+     - `Placed <amt_top_placed.png>`__, `routed T17 on E11's views
+       <amt_top_routed.png>`__ and `its south-west corner
+       <amt_top_routed_west.png>`__
+     - `amt_top_placement.rst <amt_top_placement.rst>`__,
+       `amt_top_route.rst <amt_top_route.rst>`__,
+       `amt_top_grid.rst <amt_top_grid.rst>`__,
+       `amt_top_pass3.rst <amt_top_pass3.rst>`__,
+       `amt_top_pass4.rst <amt_top_pass4.rst>`__,
+       `amt_top_pass5.rst <amt_top_pass5.rst>`__
