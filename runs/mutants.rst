@@ -464,6 +464,47 @@ had caught 29 of 30 and 15 of 20. The partition's revision B mutant check
 (``signoff/amt_port_revb.toml``) was not run on these lists. It ran on the
 shorter readbacks of the next section (``m4-amt_port_revb``).
 
+Mutant 104 between runs
+-----------------------
+
+Mutant 104 (``amt_hist.sv:205``, ``!clearing`` stuck at 1 in the overflow
+increment) changes no output, as the section on the fixed stamper argues,
+but sign-off does not always settle it. After its first proof fails, sign-off
+tries to set it aside with ``pdr`` under a time limit of about 80 seconds
+(``mutants/proofs/spread104.log``), and the mutant stays a survivor when that
+proof has not ended. In the release rebuild M4 (``--release``, both tops'
+sign-off runs side by side at 4 threads each, with other work beside them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Mutant 104
+     - ``pdr`` on ``spread104``
+     - All
+     - Control
+   * - ``amt_top``
+     - Survived
+     - Stopped at 81.3 s, undecided
+     - 100% (30 of 30)
+     - 85% (17 of 20)
+   * - ``amt_top_revb``
+     - Set aside
+     - ``Property proved. Time = 81.33 sec``
+     - 100% (30 of 30)
+     - 90% (18 of 20)
+
+Revision B's copy of ``amt_hist`` differs from revision A's only in the
+clamp, so the two proofs are nearly the same problem, and both ran right at
+the limit. The verdict on 104 therefore follows the machine's speed and load
+and is not repeatable: a clean run of ``6671f88`` on another machine also
+gave revision B's top 90% and revision A's 85%, and M3's reports, which the
+README then quoted as 85% in both revisions, were lost with M3's build folder
+and cannot be read again (M3's record kept no mutant figures). Both figures
+pass the specification's 70%, and the survivors 110 and 112 are the same in
+every run. The partitions gave 93.3% and 100% in both revisions in M4, with
+survivors 5 and 14.
+
 Bench time
 ----------
 

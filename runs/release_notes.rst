@@ -253,10 +253,12 @@ README lists each in one line, and the reasons are these.
   14 (the same outcome, with a write's answer one cycle later). The bench run
   ``increment_writes`` now catches 95, a software access that meets a histogram
   write-back and is served a cycle late. The reasons are in
-  `runs/mutants.rst <mutants.rst>`__. In M3 sign-off's mutant check gave
-  the same figures and survivors in both revisions: the tops 100% and 85%
-  (survivors 104, 110, 112), the partitions 93.3% and 100% (survivors 5 and
-  14).
+  `runs/mutants.rst <mutants.rst>`__. In the release rebuild M4 the tops
+  gave 100% and 85% in revision A (survivors 104, 110, 112) and 100% and
+  90% in revision B, where sign-off set 104 aside, and the partitions 93.3%
+  and 100% in both (survivors 5 and 14). Whether 104 is settled depends on
+  a proof that ends right at sign-off's time limit
+  (`runs/mutants.rst <mutants.rst>`__, "Mutant 104 between runs").
 - Bench time: the readbacks that swept every lane of every port now read
   all lanes of ports 0 and 7 and every third lane of ports 1 to 6. Revision
   A's lists take 29.0 s and 29.4 s on this machine (runs b3-amt_port and

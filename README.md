@@ -16,7 +16,9 @@ counts a sample outside its histogram's range.
 
 Both revisions are signed off at both levels by the release run M3, which
 rebuilt E11, X3, T17 and XT2 with the same partition databases and top DEF.
-Each figure below is M3's, and the run in brackets first produced it.
+Each figure below is M3's, and the run in brackets first produced it. The
+rebuild M4 gave the same layouts and figures; the mutant row is M4's, since
+sign-off's verdict on one mutant changes between runs.
 Revision B gives revision A's timing figures. Every figure rests on the
 typical-only SRAM model, so it is an estimate. The
 [Release 1.0 notes](runs/release_notes.rst) give the detail and the
@@ -30,7 +32,7 @@ record and layout picture.
 | Port register clock arrival | within 30 ps of the mean | 16.7 ps at SS and 13.6 ps at FF over 1,360 registers flat, 39.7 ps in a partition (sign-off's 50 ps) | [M3](runs/signoff_m3.rst) (F2, S6) |
 | Sample rate, lane revisit, dropped blocks | 100%, 20 cycles, 0 | 100%, 20 cycles, 0 | bench `workload` |
 | Status latency | within 5 cycles | 3 cycles, every beat checked | bench, every run |
-| Bench mutants | 85% and 70% | 100% and 85% top, 93.3% and 100% partition | M3 ([m4-amt_top, m4-amt_port](runs/mutants.rst)) |
+| Bench mutants | 85% and 70% | top 100% and 85% (revision A), 100% and 90% (revision B, mutant 104 set aside); partition 93.3% and 100% (both) | [M4](runs/mutants.rst#mutant-104-between-runs) |
 | Coverage, lines and branches | 90% | 99.9% and 98.9% top, 99.9% and 98.7% partition | M3 ([b3-amt_top, b3-amt_port](runs/mutants.rst#bench-time)) |
 | SLVT share | at most 25% | 11.2% of partition cells, none in the top | M3 (E11, T17) |
 | Utilization | 53% | routed, 51.8% partition and 51.7% top's column (39.1% placed) | M3 ([E11](runs/amt_port_pass7.rst), [T17](runs/amt_top_pass5.rst)) |
@@ -105,9 +107,8 @@ Nothing stands in `signoff/pending`. These weaknesses and estimates remain:
 - Partition port registers meet 39.7 ps of their mean only after 13 clock-buffer swaps ([third closure pass](runs/amt_port_pass6.rst#the-last-fix-stage), "The last-fix stage").
 - The top's `lvs` wells item passes only with the partition's LVT tap cell ([top grid record](runs/amt_top_grid.rst#wells), "Wells").
 - Sign-off's top `equiv` and `rtl` leave port 0's scan inputs out, which the scan shift check covers ([release notes](runs/release_notes.rst#open-items), "Open items").
-- Three mutants survive in the top and two in the partition, each answered ([mutants record](runs/mutants.rst#survivors-and-their-answers), "Survivors and their answers").
+- Three mutants survive in revision A's top (two in revision B's, where sign-off set 104 aside in M4) and two in the partition, each answered ([mutants record](runs/mutants.rst#survivors-and-their-answers), "Survivors and their answers", and "Mutant 104 between runs").
 - Revision B's partition bench list took up to 39.8 s against sign-off's 40 s ([mutants record](runs/mutants.rst#bench-time), "Bench time").
 - Sign-off's DRC reads a random sample of windows, and the SRAMs only as LEF pins ([M3's record](runs/signoff_m3.rst#the-step-times), "The step times").
 - Four script weaknesses were left so that no stage's inputs change after M3 ([release notes](runs/release_notes.rst#open-items), "Open items").
-- Some clock figures in the integration notes come from T4, E4 and H1 ([integration notes](doc/integration.rst#clocks), "Clocks").
 - The partition is 59,803 cells against the estimate of 22,000 ([design plan](doc/plan.rst#sizes), "Sizes").
