@@ -1,4 +1,5 @@
-# Flat timing of the top with its eight partitions, both corners in both modes
+# Flat timing of the top with its eight partitions, both corners in both modes, and the clock
+# arrival at the partitions' pins
 
 FLAT_TOP_OUT ?= build/signoff/amt_top
 FLAT_PORT_OUT ?= build/signoff/amt_port
@@ -26,3 +27,24 @@ check-flat-timing:
 	if [ -n "$$failed" ]; then echo "check-flat-timing: failed in$$failed"; exit 1; fi; \
 	if [ "$(FLAT_NO_PARASITICS)" = 1 ]; then echo "check-flat-timing: passed WITHOUT PARASITICS, which is no timing result"; \
 	else echo "check-flat-timing: every corner and mode passed"; fi
+
+# Clock arrival at the partitions' clk pins and the column's registers of the final top, with one
+# corner loaded in each session
+ARRIVAL_TOP ?= build/amt_top
+ARRIVAL_PORT_VIEWS ?= build/amt_port/views
+ARRIVAL_REPORTS ?= build/clock_arrival
+ARRIVAL_THREADS ?= 2
+
+.PHONY: clock-arrival
+
+clock-arrival:
+	@mkdir -p $(ARRIVAL_REPORTS)
+	@failed=""; \
+	for corner in slow typ fast; do \
+	  log=$(ARRIVAL_REPORTS)/$$corner.log; \
+	  ARRIVAL_CORNER=$$corner TOP_BUILD=$(abspath $(ARRIVAL_TOP)) PORT_VIEWS=$(abspath $(ARRIVAL_PORT_VIEWS)) \
+	    openroad -exit -no_init -threads $(ARRIVAL_THREADS) scripts/clock_arrival.tcl > $$log 2>&1 \
+	    || failed="$$failed $$corner"; \
+	  grep -E '^(FAIL|Error|slow|typ|fast|clock_arrival)' $$log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-arrival: failed at$$failed, logs in $(ARRIVAL_REPORTS)"; exit 1; fi
