@@ -28,9 +28,10 @@ one failed, each is logged in ``build/handoff/steps``, and the target fails
 after the last. Run H3 wrote and read back the views of both revisions from
 the final databases of runs E11 and T17 (revision A) and X3 and XT2
 (revision B), and run H4 did the same on the release run's build (M3), whose
-layouts equal those. The figures quoted further down for the views themselves are
-those of run H1, on the earlier builds E4 and T4, unless a section names
-another run.
+layouts equal those. Run H5 wrote and read back the views on the build of
+M4, the release design rebuilt from a clean checkout. The figures quoted
+further down for the views are those of H5, and of the partition views
+that M4 itself wrote, unless a sentence names another run.
 
 .. list-table::
    :header-rows: 1
@@ -127,16 +128,66 @@ own drivers and loads then apply. The top's view at each corner is written on
 the partition's view of the same corner, so a revision's top views must come
 from that revision's partition views.
 
-The Liberty model's clock tree path attributes stop at the partitions' ``clk``
-pins. At SS the top's view gives 209.2 to 233.6 ps, close to the 221.6 to
-228.1 ps at which T4 reaches those pins, and leaves out each partition's own
-tree of about 270 ps. The mean arrival at the block's registers is given under
-Clocks below, and a chip tree must be balanced against that figure, not
-against the attributes.
+The Liberty model's clock tree path attributes of ``clk`` stop at the
+partitions' ``clk`` pins. At SS the top's view of H5 gives 206.2 to 217.8 ps,
+a little below the 219.6 to 225.5 ps at which the final top of M4 reaches
+those pins. The views are written without the input driver that the final
+stage's SDC sets on ``clk``, and timed without it M4's top reaches the pins at
+208.9 to 214.8 ps at SS, inside the attributes' span. The attributes leave
+out each partition's own tree, whose registers M4's partition views place
+286.6 ps after its pin on average at SS. The mean arrival at the block's
+registers is given under Clocks below, and a chip tree must be balanced
+against that figure, not against the attributes. ``axi_clk`` clocks only the
+column's registers, and its attributes span their arrivals, 530.4 to
+537.1 ps at SS without the driver (M4).
+
+.. list-table:: Clock pins in the Liberty views (``scripts/view_clock_pins.py``)
+   :header-rows: 1
+
+   * - View
+     - Pin
+     - Capacitance (fF)
+     - Clock tree path, min to max (ps)
+     - Run
+   * - ``amt_top_slow``
+     - ``clk``, ``axi_clk``
+     - 2.82, 2.55
+     - 206.2 to 217.8, 522.5 to 544.8
+     - H5
+   * - ``amt_top_typ``
+     - ``clk``, ``axi_clk``
+     - 3.00, 2.73
+     - 168.1 to 179.1, 410.4 to 428.3
+     - H5
+   * - ``amt_top_fast``
+     - ``clk``, ``axi_clk``
+     - 3.28, 3.01
+     - 146.4 to 157.1, 344.0 to 359.3
+     - H5
+   * - ``amt_port_slow``
+     - ``clk``
+     - 7.78
+     - 209.5 to 330.9
+     - M4
+   * - ``amt_port_typ``
+     - ``clk``
+     - 7.96
+     - 159.0 to 254.5
+     - M4
+   * - ``amt_port_fast``
+     - ``clk``
+     - 8.23
+     - 130.2 to 210.9
+     - M4
+
+The partition's ``.insertion`` files written in M4 give its registers' mean
+clock arrival as 286.63 ps at SS, 218.19 ps at TT and 179.06 ps at FF, each
+inside the span of the partition view's own attributes at that corner.
 
 ASAP7's extraction rules have a single corner, so one extraction serves SS,
-TT and FF alike, and each level has one SPEF file. The sign-off runs of M1
-agree, with the same wire capacitance at all three corners.
+TT and FF alike, and each level has one SPEF file. The sign-off runs of M4
+agree, with the same wire capacitance at all three corners (81.08 pF in the
+partition, 4.16 pF in the top).
 
 The SDC views are the level's own SDC (``flow/amt_top/func.sdc`` and
 ``shift.sdc``) as OpenSTA holds it on the final database and its SPEF, with
@@ -146,10 +197,11 @@ the sign-off tool's procedure ``at_mean_arrival``, which other tools do not
 have. The written view names instead one register clock pin that stands for
 that mean (``-reference_pin``), so it reads in any SDC tool. That pin is
 chosen on this layout, and the view changes with every new layout. Read back
-in ``sta`` on the views' own netlist, SPEF and partition Liberty (run H1), the
-top's functional SDC gives the same worst slack as the final stage of T4
-(setup +58.6 ps at SS, hold -2.3 ps at FF), and the partition's the same as
-E4's (+2.6 ps and +2.6 ps).
+in ``sta`` on the views' own netlist, SPEF and partition Liberty (run H5), the
+top's functional SDC gives the same worst slacks as the final stage of M4's
+top (setup +0.8 ps at SS, hold +16.4 ps at FF), and the partition's the same
+as the final stage of M4's partition (setup +6.7 ps at SS, hold +1.9 ps at
+FF).
 
 Clocks
 ------
@@ -170,13 +222,13 @@ phase error between the two edges counts against that 60 ps.
    * - ``clk``
      - North, M5
      - x = 689.53 um, above the channel between ports 3 and 4
-     - 2.50 / 2.68 / 2.96 fF
+     - 2.82 / 3.00 / 3.28 fF
    * - ``axi_clk``
      - West, M4
      - y = 71.29 um
-     - 2.90 / 3.09 / 3.36 fF
+     - 2.55 / 2.73 / 3.01 fF
 
-The capacitances are those of the Liberty views of run H1. Inside the block,
+The capacitances are those of the Liberty views of run H5. Inside the block,
 ``clk`` drives an H-tree of ``BUFx16f`` in the north strip, and every
 partition's ``clk`` pin is reached through four buffers and 595 um of wire.
 A branch from the root feeds the top's column through a delay chain matched
@@ -184,69 +236,96 @@ to a partition's register arrival, and ``axi_clk`` runs a branch of as much
 wire and as many buffers before its own chain, so that both clocks reach the
 column's registers together.
 
-.. list-table:: Clock arrival from the block's ``clk`` pin (ps)
+.. list-table:: Clock arrival from the block's ``clk`` pin (ps), run M4
    :header-rows: 1
 
    * - Port
      - Pin SS
+     - Pin TT
      - Pin FF
      - Registers SS
+     - Registers TT
      - Registers FF
    * - 0
-     - 227.4
-     - 161.0
-     - 499.5
-     - 330.0
+     - 225.5
+     - 183.1
+     - 159.5
+     - 512.1
+     - 401.3
+     - 338.6
    * - 1
-     - 227.1
-     - 160.7
-     - 499.2
-     - 329.7
+     - 225.0
+     - 182.7
+     - 159.1
+     - 511.7
+     - 400.9
+     - 338.1
    * - 2
-     - 228.1
-     - 162.1
-     - 500.2
-     - 331.1
+     - 224.9
+     - 182.6
+     - 159.0
+     - 511.6
+     - 400.8
+     - 338.1
    * - 3
-     - 227.9
-     - 161.9
-     - 500.0
-     - 330.9
+     - 224.8
+     - 182.5
+     - 158.9
+     - 511.5
+     - 400.7
+     - 338.0
    * - 4
-     - 222.6
-     - 156.5
-     - 494.7
-     - 325.5
+     - 220.0
+     - 177.6
+     - 153.9
+     - 506.7
+     - 395.8
+     - 333.0
    * - 5
-     - 222.6
-     - 156.5
-     - 494.7
-     - 325.5
+     - 219.9
+     - 177.5
+     - 153.8
+     - 506.5
+     - 395.7
+     - 332.8
    * - 6
-     - 221.6
-     - 155.3
-     - 493.7
-     - 324.3
+     - 220.0
+     - 177.6
+     - 153.9
+     - 506.7
+     - 395.8
+     - 333.0
    * - 7
-     - 221.7
-     - 155.5
-     - 493.8
-     - 324.5
+     - 219.6
+     - 177.2
+     - 153.5
+     - 506.2
+     - 395.4
+     - 332.5
 
-The pin arrivals are those of the final stage of run T4, which reports SS
-and FF only. The register column adds the partition's mean insertion from
-the ``.insertion`` files of E4's views, 272.1 ps at SS, 206.3 ps at TT and
-169.0 ps at FF. Ports 0 to 3 are clocked about 5 ps after ports 4 to 7,
-because the west arm of the root also carries the column's branch. The
-column's own ``clk`` registers sit at 501.1 ps (SS) and 335.3 ps (FF) on
-average, and its ``axi_clk`` registers at 518.5 and 345.8 ps.
+The pin arrivals were measured on the final top of M4, the release design
+rebuilt, by ``make clock-arrival`` (``scripts/clock_arrival.tcl``), which
+reads the final database and its SPEF in one OpenROAD session a corner. At
+SS and FF they equal the figures of M4's final stage, which reports those
+two corners only. The register columns add the partition's mean insertion
+from the ``.insertion`` files of M4's partition views, 286.6 ps at SS,
+218.2 ps at TT and 179.1 ps at FF. Ports 0 to 3 are clocked about 5 ps after
+ports 4 to 7, because the west arm of the root also carries the column's
+branch. In M4 the column's own ``clk`` registers sit at 539.4 ps (SS),
+418.7 ps (TT) and 348.7 ps (FF) on average, and its ``axi_clk`` registers at
+543.3, 425.4 and 356.0 ps.
 
-Flat timing across both levels (run M1) puts the 1,360 port registers, which
-capture the lane buses and drive the status outputs, at a mean of 507.5 ps
-(496.8 to 518.5) at SS and 333.2 ps (325.0 to 342.0) at FF. The pin budgets
-below count from that mean, so the front end's own registers must be clocked
-at about the same arrival, which moves by 174 ps between the corners, or the
-difference counts against the 650 ps.
+Flat timing across both levels in M4 (``make check-flat-timing``, both
+netlists with their extracted parasitics) puts the 1,360 port registers,
+which capture the lane buses and drive the status outputs, at a mean of
+541.1 ps (524.3 to 554.8) at SS and 354.9 ps (341.3 to 366.5) at FF. They sit
+later than the mean of all a partition's registers in the table above, by
+about 32 ps at SS and 19 ps at FF (port 0's port registers at 544.2 and
+358.0 ps). The column's ``clk`` registers, at 539.4 and 348.7 ps, come
+within 7 ps of the port registers' mean at both corners. The pin
+budgets below count from the port registers' mean, so the front end's own
+registers must be clocked at about the same arrival, which moves by 186 ps
+between the corners, or the difference counts against the 650 ps.
 
 Resets
 ------
@@ -387,18 +466,18 @@ and both clocks run at 100 MHz.
    * - 0 to 7
      - 8 x 1,180 = 9,440
      - Not inverted
-     - E4 (each partition segment 1,180 flops)
+     - M4 (each partition segment 1,180 flops)
    * - The top's own chain
-     - 259 flops in T4's netlist
-     - Inverted, if the count stays odd
-     - T4, counted by ``make check-scan-amt_top`` in run M1
+     - 259
+     - Inverted
+     - M4
 
 Every scan flop (``SDFHx1``) inverts, so a chain returns its input inverted
-when its length is odd. The layout of T4 predates this plan. It splits the
-top's 259 flops over the eight chains ahead of the partitions, which are then
-9,472 to 9,474 flops long, and it has no ninth chain. The scan shift check
-(``make check-scan-amt_top``) traces every chain from the netlist, so the
-first build of the top with its own chain gives that chain's length and pins.
+when its length is odd. The lengths are those that the scan shift checks of
+M4 traced from the final databases, ``make check-scan-amt_port`` on the
+partition and ``make check-scan-amt_top`` on the top, each of which then
+shifted a sequence through every chain in simulation and passed. Besides
+its 259 flops, the top's own chain passes the one lockup latch.
 
 Supplies, bumps and IR drop
 ---------------------------
@@ -445,21 +524,29 @@ of the two levels add, the plan shares it as 1.0% inside a partition and
 2.0% in the top. Sign-off analyses it at the typical corner (0.70 V), with
 the SRAMs at the Liberty's 2.69 mW each, above the specification's 2 mW.
 
-.. list-table:: Static IR drop (run M1)
+.. list-table:: Static IR drop (run M4)
    :header-rows: 1
 
-   * - Level
+   * - Level, rail
      - Share
      - Drop
-   * - ``amt_port``
+   * - ``amt_port``, ``VDD``
      - 1.0%
-     - 0.30% (2.1 mV), passed
+     - 0.25% (1.72 mV, at ``clkbuf_sram_5``), passed
+   * - ``amt_port``, ``VSS``
+     - 1.0%
+     - 0.22% (1.57 mV, at ``clkbuf_sram_2``), passed
    * - ``amt_top``, ``VDD``
      - 2.0%
-     - 3.45% (24.2 mV, at ``u_port3``), open
+     - 0.80% (5.58 mV, at ``u_port7``), passed
    * - ``amt_top``, ``VSS``
      - 2.0%
-     - 4.68% (32.8 mV, at a port buffer at the die's east end), open
+     - 0.75% (5.27 mV, at ``u_port7``), passed
+
+The drops are those of the ``ir`` check in M4's sign-off reports of both
+levels. The worst drops of the two levels add up to 1.05% of the supply,
+well inside the 3%. The partition is fed over its M5 supply pins and the
+top at the bump points of its sign-off configuration.
 
 Revisions
 ---------
@@ -583,7 +670,8 @@ Open items
 
 No check fails, and ``signoff/pending`` lists nothing. These are the
 weaknesses that the README's "Open" section carries, as they bear on
-integration.
+integration. Where the run column names M4 as well, the rebuilt release
+design gave the same figure.
 
 .. list-table::
    :header-rows: 1
@@ -594,27 +682,23 @@ integration.
    * - Setup margin
      - +0.9 ps in the top's sign-off and flat across the hierarchy; the lane
        inputs of ports 4 to 7 next at +3.3 ps
-     - M3 (first T17, F2)
+     - M3 and M4 (first T17, F2)
    * - Hold inside the partition
      - +1.9 ps at FF, by design, with the common clock path's pessimism
        removed; flat timing gives the same figure
-     - M3 (first E11, F2)
+     - M3 and M4 (first E11, F2)
    * - Partition clock tree
      - Port registers within 39.7 ps of their mean against sign-off's 50 ps;
        clock slew 53.6 ps against 60 ps
-     - M3 (first S6)
+     - M3 and M4 (first S6)
    * - Design rule check
      - Sign-off reads a random sample of each die's windows: 58 of 289 in
        the partition, 486 of 2,430 in the top
-     - M3
+     - M3 and M4
    * - SRAM layout
      - The GDS holds each SRAM as an empty cell, since the kit has no
        layout for it
      - M3
-   * - Clock arrival figures in these notes
-     - The pin arrival table and the Liberty views' clock path figures are
-       those of the earlier builds T4, E4 and H1, as each section says
-     - T4, E4, H1
 
 Rebuilding from a clean checkout
 --------------------------------
@@ -698,6 +782,7 @@ the top, about 87 for each top's sign-off run under the release bars, and
 
 ``make handoff`` then writes and reads back the views of both revisions, in
 two lanes, A and B, side by side at 4 threads each. ``make handoff`` ran in
-full in H3 and, on the release run's build, in H4. Every step of ``make
+full in H3, on the release run's build in H4, and on the build of M4, which
+rebuilt the release design, in H5. Every step of ``make
 signoff`` passed in M3, in the present lane order. Run H1 built revision A's views on copies
 of the E4 and T4 build folders and read them back by hand.
