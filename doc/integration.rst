@@ -12,7 +12,9 @@ needs both levels.
 Both revisions are signed off at both levels: one ``make signoff`` with the
 release bars, from a clean checkout of the release 1.0 commit, passed every
 sign-off run and every project check (run M3, whose record is in the run
-table). The open items are listed at the end.
+table). After a change of machine, run M4 rebuilt the same layouts from a
+clean checkout, and the figures below come from its build and its hand-off
+views (H5) unless a sentence names another run. The open items are listed at the end.
 Every timing and power figure here rests on the typical-only SRAM model, so
 it is an estimate.
 
@@ -56,7 +58,10 @@ there, because OpenSTA would otherwise leave their registers unclocked. In
 the functional mode the worst setup and hold slack at SS and FF must come
 within 1 ps of the final stage's report. In OpenROAD the LEF abstract must
 have the final DEF's outline, exactly its signal pins and both supply
-rails, and each Liberty view exactly the abstract's pins. In KLayout the
+rails, and each Liberty view exactly the abstract's pins. The top's LEF of
+both revisions must also hold every signal pin of the pin table
+``doc/amt_top_pins.csv`` (see "Lane pin order") on its layer and at its
+centre. In KLayout the
 GDS must have the level as its only top cell, a layout in every cell but
 the SRAM (and, in the top, the partition's layout), and must span the die.
 The logs are in ``build/handoff/NAME``, with ``NAME`` as ``amt_port``,
@@ -221,16 +226,17 @@ phase error between the two edges counts against that 60 ps.
      - Capacitance SS / TT / FF
    * - ``clk``
      - North, M5
-     - x = 689.53 um, above the channel between ports 3 and 4
+     - x = 678.06 um, above the channel between ports 3 and 4
      - 2.82 / 3.00 / 3.28 fF
    * - ``axi_clk``
      - West, M4
-     - y = 71.29 um
+     - y = 169.31 um
      - 2.55 / 2.73 / 3.01 fF
 
-The capacitances are those of the Liberty views of run H5. Inside the block,
+The positions are those of the pin table (run H5) and the capacitances
+those of the Liberty views of run H5. Inside the block,
 ``clk`` drives an H-tree of ``BUFx16f`` in the north strip, and every
-partition's ``clk`` pin is reached through four buffers and 595 um of wire.
+partition's ``clk`` pin is reached through four buffers.
 A branch from the root feeds the top's column through a delay chain matched
 to a partition's register arrival, and ``axi_clk`` runs a branch of as much
 wire and as many buffers before its own chain, so that both clocks reach the
@@ -331,8 +337,8 @@ Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are active low and may be asserted
-asynchronously. They enter on the west edge on M4, at y = 77.34 um and
-80.22 um. Each passes a two-flop synchronizer inside the block, and the SDC
+asynchronously. They enter on the west edge on M4, ``axi_rst_n`` at
+y = 86.56 um and ``rst_n`` at 91.16 um. Each passes a two-flop synchronizer inside the block, and the SDC
 bounds the wire from the pin to its first stage at one ``clk`` cycle, with no
 hold relation. ``rst_n`` must stay low for at least 16 ``clk`` cycles, and
 ``axi_rst_n`` for at least 8 ``axi_clk`` cycles, with the clocks running.
