@@ -7,7 +7,7 @@ SCAN_PORT_DB ?= build/amt_port/final.odb
 SCAN_TOP_DB ?= build/amt_top/final.odb
 SCAN_SRAM_MODEL := tb/fakeram_256x64.sv
 
-.PHONY: check-scan-amt_port check-scan-amt_top check-reset-x check-ref-depth check-lock-counters
+.PHONY: check-scan-amt_port check-scan-amt_top check-reset-x check-ref-depth check-lock-counters load-rates
 
 check-scan-amt_port:
 	python3 scripts/scan_shift/scan_shift.py --level amt_port --db $(SCAN_PORT_DB) \
@@ -27,3 +27,8 @@ check-ref-depth:
 
 check-lock-counters:
 	python3 scripts/lock_counters/lock_counters.py --out $(CHECKS_OUT)/lock_counters
+
+# Load rates of port 0's register groups and SRAMs over the bench's workload run, whose activity
+# sign-off's power figure rests on
+load-rates:
+	python3 scripts/load_rates/load_rates.py --out $(CHECKS_OUT)/load_rates

@@ -153,6 +153,82 @@ valid fits them too. The lane input registers (``u_lock*/input_block``,
 changing in half the cycles) and the status registers are port registers and
 stay ungated.
 
+Load rates in RTL
+-----------------
+
+``make load-rates`` (``scripts/load_rates``) runs the same workload test on
+the RTL with a monitor bound beside the bench and prints, for port 0, each
+register group's load rate (the share of cycles in which its load condition
+holds, or where the RTL has no single condition, in which its value changes)
+over the whole test and within the measurement run, and each SRAM's access
+rate. It ran on commit ``6671f88``'s RTL (6 minutes 45 seconds, niced):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Load, workload
+     - Load, in the run
+     - Gate that fits
+   * - Lock state of each lane
+     - 640
+     - 9.9%
+     - 10.0%
+     - The lane's block
+   * - Error counters of each lane
+     - 1,280
+     - 9.9%
+     - 10.0%
+     - The lane's error
+   * - Stamper slot block and skew
+     - 920
+     - 8.2%
+     - 10.0%
+     - The lane's block, the lane's hit
+   * - Reference ring entries
+     - 416
+     - 0.5%
+     - 0.6%
+     - The entry's write
+   * - Overflow counters and lane bases
+     - 980
+     - 0.2%
+     - 0.1%
+     - The lane's overflow, its first sample
+   * - Sampler's lane statistics (gated now)
+     - 2,580
+     - 0.5%
+     - 5.0%
+     - The lane's update
+   * - Readout words
+     - 296
+     - 4.0%
+     - 6.7%
+     - A request
+   * - Stage 0 lane inputs and status outputs
+     - 172
+     - 97% to 100%
+     - 100%
+     - None, port registers
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Access, workload
+     - Access, in the run
+   * - Histogram banks 0 to 4
+     - 5.1% to 5.4%
+     - 39.8% to 40.4%
+   * - Logger banks 0 and 1
+     - 1.7%
+     - 3.0%
+
+Within a run every histogram bank is accessed in about 40% of cycles, so on
+a long run at full rate its gate would save about 60% of its clock power,
+not the 95% of this workload.
+
 Estimated saving
 ----------------
 
@@ -163,7 +239,6 @@ of their 6.41 mW, 5.8 mW. Their share of the leaf buffers (5,164 of the 6,860
 flops on the main tree) moves behind the gates as well, about 4.5 mW of the
 6.62. Each gate costs about 0.4 uW. That gives about 10 mW for the partition
 and about 9 mW without the SRAMs, against release 1.1's targets of 30 mW and
-13 mW. In a long run at full rate the histogram banks are read and written for
-every sample, so there the SRAM gates would save much less than on this
-workload. The multiplexers that go are about 5,000 cells, most of the gap
+13 mW. Within a long run the histogram banks' gates would save much less (see
+above). The multiplexers that go are about 5,000 cells, most of the gap
 between the 59,803 routed cells and the logic the units need.
