@@ -560,3 +560,14 @@ altogether stops the check with an error, and ``make pin-table`` without
 ``PIN_RUN`` stops before writing. Written from M4's final DEF, the table has
 the same rows as from the LEF. Centres are compared as printed, to half a
 database unit, so any move of a pin edge shows.
+
+Load rates
+----------
+
+``make load-rates`` reads its simulation's log and stops on anything it
+cannot account for. Given copies of the log of its run on ``6671f88``
+(``--log``), it printed ``FAIL no "BENCH PASS" after the last TEST line`` with
+that line removed, ``FAIL 1 group instances missing from the log, 0
+unknown`` with one ``LOAD_GROUP`` line removed, and ``FAIL unread monitor
+line: LOAD_GROUP 0 0 x73 ...`` with a count made unreadable, each with exit
+status 1. The unchanged log passed.
