@@ -1051,6 +1051,30 @@ and scripts the run used.
      - 
      - 
      - 
+   * - M4
+     - both levels, both revisions
+     - Release design rebuilt on a new machine: make -j signoff RELEASE=1 from a clean clone; SIGNOFF PASS with the release bars on all four configurations, every own check passed; final stage figures and layout pictures equal to M3's (E11, X3, T17)
+     - ``6671f88``
+     - +6.7 (partition), +0.9 (top)
+     - 0
+     - +1.9 (FF, partition), +16.4 (FF, top)
+     - 
+     - 0
+     - 8,491 (partition), 370 (top)
+     - 59,803 (partition), 3,201 (top)
+     - 51.8% (partition), 51.7% (column)
+   * - H5
+     - both levels, both revisions
+     - make -j handoff on M4's build: every view of both revisions at both levels written and read back; the source of the pin table and of the integration notes' view figures
+     - ``6671f88``
+     - +0.8 (top, read back)
+     - 
+     - +16.4 (FF, top)
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -1081,6 +1105,8 @@ Records
 - ``signoff_m3.rst``: the release run (M3), ``make signoff`` with the release
   bars from a clean checkout of release 1.0, and the hand-off on its build
   (H4).
+- ``signoff_m4.rst``: the release design rebuilt from a clean clone on a new
+  machine (M4), its comparison with M3, and the hand-off on its build (H5).
 - ``power_baseline.rst``: the partition's power in release 1.0 by cell
   class, unit and register group (M4), and where clock gates fit.
 - ``release_notes.rst``: release 1.0, the runs behind its figures, the RTL
