@@ -56,7 +56,8 @@ early sign-off and floorplan check:
 Sign-off of both revisions at both levels from a clean checkout builds every
 layout to GDS, runs `signoff run` with the release bars on the four
 configurations and then the project's own checks. It fails on any failure
-that `signoff/pending` does not list, and it took 5 hours 11 minutes in M3:
+that `signoff/pending` does not list. It took 5 hours 11 minutes in M3 and
+4 hours 42 minutes in M4, on a newer machine with other work beside it:
 
     make -j signoff RELEASE=1
 
