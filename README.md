@@ -95,9 +95,18 @@ checks passed.
 
 Release 1.0.1 changes documents and scripts only and leaves release 1.0's
 layouts and sign-off results unchanged. Run M4 rebuilt the release design on
-this machine from a clean clone ([record](runs/signoff_m4.rst)) and gave the
-same routed partitions and tops, and the integration notes take their
-figures from it and from its hand-off views (H5).
+this machine from a clean clone of `6671f88` ([record](runs/signoff_m4.rst)),
+ended with `SIGNOFF PASS` under the release bars on all four configurations
+with the same counts, passed every own check and gave the same routed
+partitions and tops. The integration notes take their figures from it and
+from its hand-off views (H5), and the top's pin table
+([doc/amt_top_pins.csv](doc/amt_top_pins.csv)) comes from H5's LEF.
+
+Release 1.1, which gates the partition's clocks to cut its power, is in
+preparation: [runs/power_baseline.rst](runs/power_baseline.rst) gives release
+1.0's partition power by cell class and register group (`make
+power-breakdown`) and the registers' load rates (`make load-rates`). The RTL,
+layouts and sign-off above are still release 1.0's.
 
 ## Open
 
