@@ -569,9 +569,9 @@ Supplies, bumps and IR drop
 ---------------------------
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9
-straps, 1.6 um wide and running the full height of the die, every 54 um for
-each rail, with ``VDD`` at x = 12 + 54k um and ``VSS`` at x = 10 + 54k um
-for k = 0 to 25. The LEF also shows short pieces of the M1, M2, M6 and M8
+straps, 2 um wide and running the full height of the die, 224 for each rail
+every 6 um, with ``VDD`` centred at x = 7 + 6k um and ``VSS`` at x = 4 + 6k um
+for k = 0 to 223 (M4's final top). The LEF also shows short pieces of the M1, M2, M6 and M8
 rails and straps at the die's edges, which need no connection. Inside the
 block the partitions' supply pins are their M5 straps, 0.12 um wide in
 ``VDD`` and ``VSS`` pairs every 2.976 um, which the top's M6 mesh joins.
@@ -598,11 +598,14 @@ derives under "Power grid".
      - 64.5 and 150.5 um
      - 10 + 108k um
 
-With k = 0 to 12 this gives 52 bumps a rail, 54 um apart along the row and
-43 um across it, with the rails alternating in both directions. Each bump
-sits on one M9 strap of its rail, and sign-off feeds each strap at three
-points 6 um apart under the bump's 16 um pad, which are the power sources of
-the top's sign-off configuration. A different bump pitch changes the top's
+With k = 0 to 12, and only the bumps whose pad lies on the die, this gives
+50 bumps a rail (the columns at 66 + 108k and 64 + 108k end at k = 11), 54 um
+apart along the row and 43 um across it, with the rails alternating in both
+directions. Each bump's 16 um pad covers three M9 straps of its rail, and
+sign-off feeds each of them at three points 6 um apart, 450 points a rail,
+which are the power sources of the top's sign-off configuration
+(``signoff/amt_top_bumps.toml``, written by ``make amt_top-bumps``). A
+different bump pitch changes the top's
 drop, and the top must then be analysed again.
 
 The specification allows 3% of static drop on each rail. Because the drops

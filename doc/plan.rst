@@ -494,8 +494,9 @@ Power enters at bumps in an area array over the row, 54 um apart along it and
 bumps stand at x = 12 + 108k um on the rows at y = 21.5 and 107.5 um, and at
 x = 66 + 108k um on the rows at y = 64.5 and 150.5 um. VSS bumps stand at x =
 64 + 108k um on the first two rows and at x = 10 + 108k um on the other two.
-Each rail has 52 bumps. At sign-off's 314 mW (eight partitions at 39.1 mW and
-the top's own cells) a rail carries 449 mA, so a bump carries about 8.6 mA.
+Each rail has 50 bumps whose pads lie on the die. At sign-off's 314 mW (eight
+partitions at 39.1 mW and the top's own cells) a rail carries 449 mA, so a
+bump carries about 9.0 mA.
 
 The top's grid is built from the bumps down:
 
