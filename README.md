@@ -93,7 +93,7 @@ checks passed.
 | `amt_port` | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 31 passed |
 | `amt_top` | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed |
 
-Release 1.0.1 is commit `115ce6a`. It changes documents and scripts only
+Release 1.0.1 is commit `1d21b5a`. It changes documents and scripts only
 and leaves release 1.0's layouts and sign-off results unchanged. Run M4 rebuilt the release design on
 this machine from a clean clone of `6671f88` ([record](runs/signoff_m4.rst)),
 ended with `SIGNOFF PASS` under the release bars on all four configurations
