@@ -40,10 +40,33 @@ handoff-views-top-revb: | handoff-views-port-revb
 	  $(HANDOFF_MAKE) amt_top-views TOP_THREADS=$(HANDOFF_THREADS) TOP_BUILD=$(TOP_BUILD_REVB) \
 	  TOP_PORT_VIEWS=$(PORT_VIEWS_REVB) $(call handoff_keep,$(TOP_BUILD_REVB)) $(call handoff_keep,build/revb/amt_port))
 
+# pin table
+# The committed table of the top's signal pins is written from revision A's hand-off LEF, or
+# from the final DEF with PIN_VIEWS=build/amt_top/final.def. PIN_RUN names the run whose views
+# were read, for the table's head.
+PIN_TABLE := doc/amt_top_pins.csv
+PIN_VIEWS ?= build/amt_top/views/amt_top.lef
+PIN_PORT_LEF ?= build/amt_port/views/amt_port.lef
+pin_table = PIN_ACTION=$(1) PIN_VIEWS=$(2) PIN_TABLE=$(PIN_TABLE) PIN_PORT_LEF=$(PIN_PORT_LEF) PIN_RUN=$(PIN_RUN) \
+  openroad -no_init -exit scripts/pin_table.tcl
+
+.PHONY: pin-table check-pin-table
+
+pin-table:
+	@test -n "$(PIN_RUN)" || { echo "pin-table: give PIN_RUN, the run whose views are read"; exit 1; }
+	$(call pin_table,write,$(PIN_VIEWS))
+
+check-pin-table:
+	$(call pin_table,check,$(PIN_VIEWS))
+
 # read-back
 # The netlist, SPEF, SDC and, in the top, the partition's Liberty are timed in sta in each mode
 # and held to the final stage's slacks, the LEF and Liberty are read in OpenROAD against the final
-# DEF, and the GDS in KLayout. Every reading runs, and the step fails after the last if any failed.
+# DEF, and the GDS in KLayout. The top's LEF is also held to the committed pin table, which both
+# revisions share. Every reading runs, and the step fails after the last if any failed.
+# handoff_pins: level, views, log folder
+handoff_pins = $(if $(filter amt_top,$(1)),$(call pin_table,check,$(2)/amt_top.lef) > $(3)/pins.log 2>&1 \
+  || failed="$$failed pins";)
 # handoff_read: name, level, views, build folder, partition views (for the top)
 handoff_read = mkdir -p $(HANDOFF_OUT)/$(1) && failed="" && \
   for mode in func shift; do \
@@ -55,7 +78,8 @@ handoff_read = mkdir -p $(HANDOFF_OUT)/$(1) && failed="" && \
     openroad -no_init -exit scripts/read_back/layout.tcl > $(HANDOFF_OUT)/$(1)/layout.log 2>&1 || failed="$$failed layout"; \
   $(PYTHON_EXE) scripts/read_back/gds.py --level $(2) --gds $(3)/final.gds --def $(4)/final.def \
     > $(HANDOFF_OUT)/$(1)/gds.log 2>&1 || failed="$$failed gds"; \
-  grep -h -E '^(FAIL|Error|read_back|final stage|slack|outline)' $(HANDOFF_OUT)/$(1)/*.log; \
+  $(call handoff_pins,$(2),$(3),$(HANDOFF_OUT)/$(1)) \
+  grep -h -E '^(FAIL|Error|read_back|final stage|slack|outline|pins)' $(HANDOFF_OUT)/$(1)/*.log; \
   if [ -n "$$failed" ]; then echo "read-back of $(1) failed in$$failed, logs in $(HANDOFF_OUT)/$(1)"; exit 1; fi; \
   echo "read-back of $(1): every view read"
 

@@ -509,3 +509,65 @@ outside the design: on M2a's revision B top, Verilator's hierarchical build
 compiled the partition's library twice at once and the two builds collided
 on its precompiled header. The check now builds its C++ one job at a time
 (``runs/signoff_m2.rst``); the same database then passed.
+
+``scripts/power_breakdown.py`` reads a sign-off run's ``power/instances.tsv``
+and ``activity/activity.tcl`` and stops on any line it cannot read. On M4's
+partition run with a power field of line 5 replaced by ``n/a`` it printed
+``power_breakdown: .../power/instances.tsv:5: a power field is not a number``,
+with the last field of line 7 removed
+``power_breakdown: .../power/instances.tsv:7: 5 fields, expected 6``, and
+without the activity file it stopped with ``FileNotFoundError``, each with
+exit status 1. Its first run on the real activity file stopped at the file's
+closing loop (``unparsed line``), which it now takes as the file's end.
+
+Pin table
+---------
+
+``make check-pin-table`` holds ``doc/amt_top_pins.csv`` to a build's LEF of
+the top, and ``make handoff`` runs it in the read-back of both revisions'
+tops. It was run on the hand-off LEF of M4's build against a copy of the
+table in which ``lane_p3_1_block[0]`` was moved one M5 track (0.048 um) east::
+
+   make check-pin-table PIN_VIEWS=.../amt_top/views/amt_top.lef PIN_TABLE=pins_moved.csv
+   FAIL  pins moved: 1, lane_p3_1_block[0] (600.444 0.200) in the table, (600.396 0.200) in the views
+   read_back pins amt_top: FAIL, 1 failed against pins_moved.csv
+
+and make stopped with ``Error 1``. The read-back recipe of the top
+(``handoff_read`` in ``flow/handoff.mk``), run on M4's views with the same
+copy, read every other view and ended with ``read-back of amt_top failed in
+pins``. With the committed table, the LEF of both revisions passed (``read_back
+pins amt_top: PASS, the same 1507 pins as doc/amt_top_pins.csv``), and so
+did the whole read-back of ``amt_top`` and ``amt_top_revb``.
+
+Copies of the LEF with one fault each failed against the committed table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the LEF
+     - What the check printed
+   * - ``lane_p3_1_block[0]`` moved 0.048 um east
+     - ``pins moved: 1`` and ``pins ... at another pitch: 2`` (the pin and
+       ``lane_p3_1_block[1]``, 0.960 and 0.864 um)
+   * - ``lane_p3_1_block[0]`` removed
+     - ``pins missing from the views: 1, lane_p3_1_block[0]``
+   * - ``lane_p3_1_block[0]`` on M6
+     - ``pins on another layer: 1, lane_p3_1_block[0] M5 in the table, M6 in
+       the views``
+
+A table with a line of the wrong shape, without its column line, or missing
+altogether stops the check with an error, and ``make pin-table`` without
+``PIN_RUN`` stops before writing. Written from M4's final DEF, the table has
+the same rows as from the LEF. Centres are compared as printed, to half a
+database unit, so any move of a pin edge shows.
+
+Load rates
+----------
+
+``make load-rates`` reads its simulation's log and stops on anything it
+cannot account for. Given copies of the log of its run on ``6671f88``
+(``--log``), it printed ``FAIL no "BENCH PASS" after the last TEST line`` with
+that line removed, ``FAIL 1 group instances missing from the log, 0
+unknown`` with one ``LOAD_GROUP`` line removed, and ``FAIL unread monitor
+line: LOAD_GROUP 0 0 x73 ...`` with a count made unreadable, each with exit
+status 1. The unchanged log passed.
