@@ -48,3 +48,16 @@ clock-arrival:
 	  grep -E '^(FAIL|Error|slow|typ|fast|clock_arrival)' $$log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "clock-arrival: failed at$$failed, logs in $(ARRIVAL_REPORTS)"; exit 1; fi
+
+# Clock gates of the final partition: setup at SS and hold at FF at every gate's enable, and the
+# lane-state loop's setup slack (scripts/gate_enables.tcl)
+GATE_PORT_BUILD ?= build/amt_port
+GATE_THREADS ?= 2
+
+.PHONY: gate-enables
+
+gate-enables:
+	@log=$(abspath $(GATE_PORT_BUILD))/gate_enables.log; \
+	GATE_PORT_BUILD=$(abspath $(GATE_PORT_BUILD)) openroad -exit -no_init -threads $(GATE_THREADS) \
+	  scripts/gate_enables.tcl > $$log 2>&1; rc=$$?; \
+	grep -vE '^\[(INFO|WARNING)' $$log; exit $$rc
