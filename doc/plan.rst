@@ -625,6 +625,34 @@ builder is used, with the SRAM clock pins joined to the register tree after it
 is built. Port registers must lie within 30 ps of their mean arrival at every
 corner. The trees are built in the stage after placement.
 
+Inside a partition the tree builder puts the 161 register gates' clock pins on
+a tree of their own beside the free registers' tree, builds a branch under
+each gate, and adds delay buffers to balance the two. The flow then mends what
+it leaves (``flow/amt_port/cts.tcl``):
+
+- Every gate takes the tree buffers' LVT flavour and twice the RTL's drive
+  (``ICGx2``), and stands beside the first buffer of its branch, so that the
+  tree's buffers drive the wires. An ``ICGx1`` left to drive the wire to that
+  buffer had up to 363 ps of slew (run K3).
+- A gate whose registers lie on both sides of an SRAM column stands below the
+  SRAM rows with the buffers of its branch that drive buffers, as the
+  sampler's lane gates already did in release 1.0. In run K7 eight more gates
+  do: the histogram engine's grant and read stages, the logger's record and
+  read data, the readout words, and the sampler's visit, update and record
+  stages.
+- Tree cells that the builder placed over an SRAM move to their loads or
+  beside the column before the column split.
+- Each SRAM's gate, an ``ICGx4`` in LVT, takes the place of the leaf buffer
+  that release 1.0 put beside the SRAM's clock pin, and is fed one level above
+  the nearest free leaf, since it adds a stage of its own. Fed from the leaf's
+  own input, the SRAMs were clocked 40 to 80 ps after the registers' mean
+  (run K6).
+
+At the tree stage of run K7 the registers' insertion at SS was 336 ps on
+average, 283 to 417 ps, the SRAM clock pins 328 to 372 ps and the port
+registers 328 to 362 ps; release 1.0's tree (run M4) gave 314 ps, 243 to
+351 ps, 260 to 357 ps and 326 to 351 ps.
+
 The top's clock nets route on M6 and M7 only, so that the trunks do not fall
 to M4. The column's branch ends in a chain of delay stages sized at both
 corners against a partition's maximum clock path, and the routing stage trims

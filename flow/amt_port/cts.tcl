@@ -39,7 +39,7 @@ set sram_gate_names [lmap gate $sram_gates {$gate getName}]
 
 # The RTL's gates are the kit's smallest (ICGx1, regular Vt). At CTS a gate drives the wire to the
 # first buffer of its branch, and an SRAM's gate drives the SRAM's 25 fF clock pin itself: run
-# G14 had an ICGx1 with 24 fF of wire at 363 ps of slew and 158 ps of delay, and the SRAMs
+# K3 had an ICGx1 with 24 fF of wire at 363 ps of slew and 158 ps of delay, and the SRAMs
 # clocked 170 ps after the registers around them. Every gate takes the tree buffers' Vt, and the
 # SRAMs' gates four times the drive.
 set db [ord::get_db]
@@ -160,7 +160,7 @@ proc branch_sinks {net} {
 # Every other gate with one buffer as its load stands beside that buffer, so that the tree's
 # buffers drive the wires and the gate only its buffer's input. A gate whose registers lie on
 # both sides of a column, as the lane gates' do, is lowered with its branch below the SRAM rows
-# in the same way (run G15: the sampler's visit gate, at the column's edge, drove buffers on
+# in the same way (run K4: the sampler's visit gate, at the column's edge, drove buffers on
 # both sides over 24 fF, with 151 ps of slew).
 set spanning_gates {}
 foreach inst [$block getInsts] {
@@ -495,7 +495,7 @@ foreach pin $sram_clocks gate $sram_gates {
     }
   }
   # The gate and the SRAM's pin add a stage to the leaf's, so the gate is fed one level above
-  # the leaf's own input (run G16, fed from that input: SRAM clock pins 40 to 80 ps after the
+  # the leaf's own input (run K6, fed from that input: SRAM clock pins 40 to 80 ps after the
   # registers' mean at the slow corner).
   set feed [[$nearest findITerm A] getNet]
   foreach iterm [$feed getITerms] {
