@@ -484,10 +484,10 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition's core is sized from the synthesized cell area, taken 1.18
+The partition's core is sized from the synthesized cell area, taken 1.20
 times for scan, the clock tree and repair (run E4 grew by 1.16 with a smaller
-hold margin after routing), with taps at 1.15% of that area (E4) and the seven
-SRAMs, at 53%. The core is about square, so that eight partitions in one row
+hold margin after routing, and run K7, with the clock gates, by 1.187),
+with taps at 1.15% of that area (E4) and the seven SRAMs, at 53%. The core is about square, so that eight partitions in one row
 give the top its 8:1. Its height is the whole number of rows nearest the
 square's side that puts the SRAM pins on M4 tracks with the north SRAM row
 flush with the core's top edge. The pins, 0.5 um long, stand in a margin of

@@ -282,7 +282,12 @@ proc clock_root {net} {
 proc crossing_nets {block} {
   set crossing {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+    if {[net_crosses $net]} { lappend crossing $net }
+  }
+  return $crossing
+}
+proc net_crosses {net} {
+    if {[$net getSigType] ne "CLOCK"} { return 0 }
     set driver ""
     set points {}
     foreach iterm [$net getITerms] {
@@ -294,7 +299,7 @@ proc crossing_nets {block} {
       }
       lappend points [list $x $y]
     }
-    if {$driver eq ""} continue
+    if {$driver eq ""} { return 0 }
     lassign $driver driver_x driver_y
     foreach box $::columns {
       lassign $box x0 y0 x1 y1
@@ -313,13 +318,9 @@ proc crossing_nets {block} {
           set inside 1
         }
       }
-      if {$inside || ($west && $east)} {
-        lappend crossing $net
-        break
-      }
+      if {$inside || ($west && $east)} { return 1 }
     }
-  }
-  return $crossing
+    return 0
 }
 
 # The builder clusters sinks and places buffers without regard to the SRAM columns, so a tree
@@ -521,6 +522,118 @@ detailed_placement
 source $flow_dir/scan_order.tcl
 lassign [order_chains_by_leaf $block 8] chain_leaves chain_moves chain_buffers_removed
 
+# Gated branches against the registers' mean
+# The builder balances the gated branches against the free tree coarsely: at the tree stage of
+# run K7 the branches' mean arrivals at SS ranged from 283 to 417 ps around a mean of 336 ps,
+# and the readout words' gate, whose branch holds the port's lane_select registers, put them
+# 67 ps after the port registers' mean after routing, past sign-off's 50 ps. Each gate whose
+# branch's mean is more than 15 ps from all registers' mean moves its clock pin to the net of
+# the free tree, within 60 um, whose arrival best makes up the difference, allowing 0.15 ps
+# per um of new wire, if that halves its offset and the net then crosses no column. A net takes
+# at most three such gates: with no limit (run K8), one level-2 net took 20 and the port
+# registers below it came 20 ps later. Two rounds; buffers left without a load go.
+proc gate_root {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] { return "" }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return $driver }
+    if {![regexp {^(BUF|HB)} $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+proc pin_arrival {name} {
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
+}
+proc remove_unloaded_buffers {block} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+      set loads 0
+      foreach iterm [$output getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+      if {$loads || [llength [$output getBTerms]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+set ::clock_tree_built 1
+read_constraints $flow_dir/func.sdc
+set retapped {}
+set unloaded 0
+set tap_loads [dict create]
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set by_gate [dict create]
+  set all {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    lappend all $time
+    set gate [gate_root [[sta::sta_to_db_pin $pin] getNet]]
+    if {$gate ne ""} { dict lappend by_gate [$gate getName] $time }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set taps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![ungated $net]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend taps [list $net [pin_arrival [$driver getName]/Y] $x $y]
+    }
+  }
+  set moved 0
+  dict for {name times} $by_gate {
+    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    if {abs($offset) <= 15.0} continue
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    set old [$clock_pin getNet]
+    set target [expr {[pin_arrival $name/CLK] - $offset}]
+    lassign [$clock_pin getAvgXY] found gate_x gate_y
+    set ranked {}
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      if {$net eq $old} continue
+      set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+      if {$distance > 60.0} continue
+      set error [expr {abs($arrival + 0.15 * $distance - $target)}]
+      if {[dict exists $::tap_loads [$net getName]] && [dict get $::tap_loads [$net getName]] >= 3} continue
+      if {$error < abs($offset) / 2.0} { lappend ranked [list $error $net] }
+    }
+    foreach entry [lsort -real -index 0 $ranked] {
+      set net [lindex $entry 1]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      if {![net_crosses $net]} {
+        dict incr ::tap_loads [$net getName]
+        lappend retapped [format "%s: %+.1f ps, from %s to %s (%.1f ps off the aim)" $name $offset [$old getName] [$net getName] [lindex $entry 0]]
+        incr moved
+        break
+      }
+      $clock_pin disconnect
+      $clock_pin connect $old
+    }
+  }
+  incr unloaded [remove_unloaded_buffers $block]
+  puts "balancing round $round: mean $mean ps, [llength [dict keys $by_gate]] gated branches, $moved gates moved"
+  if {!$moved} break
+}
+foreach line $retapped { puts "  $line" }
+
 # Port budgets now count from the registers' mean clock arrival on the built tree, which the
 # SDC measures with wire parasitics in place.
 estimate_parasitics -placement
@@ -587,6 +700,7 @@ foreach inst [$block getInsts] {
 puts $summary [format "cells %d, clock buffers %d, hold buffers %d, SLVT cells %.1f%%" $cells $clock_buffers $hold_buffers \
   [expr {100.0 * $slvt / $cells}]]
 puts $summary "tree cells moved out of the SRAM columns $evicted, gates lowered below the SRAM rows for their branches [llength $spanning_gates], tree nets split at an SRAM column $split, tree nets crossing a column $crossing"
+puts $summary "gates moved to another tap of the free tree [llength $retapped], tree buffers left without a load removed $unloaded"
 puts $summary "scan chains in clock-leaf order: $chain_leaves leaves over 8 chains, $chain_moves flops moved in their chain,\
  $chain_buffers_removed buffers left without a load removed"
 

@@ -16,9 +16,10 @@ check_constraints
 set block [ord::get_db_block]
 proc um {value} { return [ord::dbu_to_microns $value] }
 
-# Core size. Routed cell area is taken as 1.18 times the synthesized area (scan flops, the clock
-# tree and repair: 1.16 at run E4, whose hold margin was smaller), taps as 1.15% of it (E4), SRAMs
-# are added, and the sum is 53% of the core.
+# Core size. Routed cell area is taken as 1.20 times the synthesized area (scan flops, the clock
+# tree and repair: 1.16 at run E4, whose hold margin was smaller; 1.187 at run K7, whose clock
+# gates' branches took more hold buffers, and whose core at 1.18 ended 53.2% full), taps as 1.15%
+# of it (E4), SRAMs are added, and the sum is 53% of the core.
 set cells 0
 set cell_area 0.0
 set macro_area 0.0
@@ -34,7 +35,7 @@ foreach inst [$block getInsts] {
     incr cells
   }
 }
-set routed_area [expr {1.18 * $cell_area}]
+set routed_area [expr {1.20 * $cell_area}]
 set tap_area [expr {0.0115 * $routed_area}]
 set core_area [expr {($routed_area + $tap_area + $macro_area) / 0.53}]
 
