@@ -648,10 +648,18 @@ it leaves (``flow/amt_port/cts.tcl``):
   own input, the SRAMs were clocked 40 to 80 ps after the registers' mean
   (run K6).
 
-At the tree stage of run K7 the registers' insertion at SS was 336 ps on
-average, 283 to 417 ps, the SRAM clock pins 328 to 372 ps and the port
-registers 328 to 362 ps; release 1.0's tree (run M4) gave 314 ps, 243 to
-351 ps, 260 to 357 ps and 326 to 351 ps.
+- Each gate whose branch's mean arrival is more than 15 ps from all
+  registers' mean then moves its clock pin to the free tree's net, within
+  60 um, whose arrival makes up the difference, at most three gates to a net,
+  in two rounds. Without this step (run K7) the branches' means spread from
+  283 to 417 ps, and after routing the readout words' branch, which holds the
+  port's ``lane_select`` registers, was 67 ps after the port registers' mean,
+  past sign-off's 50 ps.
+
+At the tree stage of run K9 (run K7's placement) the registers' insertion at
+SS was 335 ps on average, 306 to 401 ps, the SRAM clock pins 333 to 378 ps
+and the port registers 353 to 379 ps; release 1.0's tree (run M4) gave
+314 ps, 243 to 351 ps, 260 to 357 ps and 326 to 351 ps.
 
 The top's clock nets route on M6 and M7 only, so that the trunks do not fall
 to M4. The column's branch ends in a chain of delay stages sized at both
