@@ -98,7 +98,7 @@ $(REVB_PORT)/start.spef: $(call REVB_SUM,$(REVB_START) $(PORT_FLOW)/extract.tcl)
 # and wires against the start. An attempt that ends with status 3 names nets for the next one.
 REVB_ROUTE_ATTEMPTS := 4
 $(REVB_PORT)/11_eco.odb: $(call REVB_SUM,$(REVB_START) $(REVB_START_SPEF) $(REVB_PORT)/synth_netlist.txt \
-  $(PORT_FLOW)/revb_eco.tcl $(PORT_FLOW)/revb_route.tcl $(PORT_FLOW)/route_attempt.tcl $(PORT_FLOW)/revb_check.tcl $(PORT_FLOW)/eco_state.tcl \
+  $(PORT_FLOW)/revb_eco.tcl $(PORT_FLOW)/revb_route.tcl $(PORT_FLOW)/route_attempt.tcl $(PORT_FLOW)/fixed_wires.tcl $(PORT_FLOW)/revb_check.tcl $(PORT_FLOW)/eco_state.tcl \
   $(PORT_FLOW)/hold_report.tcl $(PORT_FLOW)/port_paths.tcl \
   $(PORT_FLOW)/eco_patch.py) $(REVB_SESSION)
 	rm -f $@ $(REVB_PORT)/11_eco_placed.odb $(REVB_PORT)/11_eco_routed.odb $(REVB_PORT)/logs/revb_route_*.log

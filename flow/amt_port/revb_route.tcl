@@ -34,11 +34,13 @@ proc round_nets {names} {
   return $kept
 }
 
-# Clock tree wires kept aside
-# The router reroutes kept nets where it works at a fault, and on E8, whose three faults between
-# scan_en's pin and the M5 straps it cannot remove, it moved a stub of clknet_leaf_200_clk_regs in
-# run X2. Each clock net's wires are copied here into a wire of no net, and put back after the
-# route where they changed.
+# Clock tree wires held fixed
+# The router reroutes kept nets where it works at a fault. It moved a stub of
+# clknet_leaf_200_clk_regs on E8 in run X2, and on the gated tree it moved clknet_leaf_21_clk_regs
+# and clknet_3_5_0_u_hist/grant_clk aside for the patch's nets; putting the old wires back after
+# the route then shorted them to those nets. Each clock net's wire is therefore rewritten as FIXED,
+# which the router keeps and routes around, and a copy of it is kept in a wire of no net.
+source $flow_dir/fixed_wires.tcl
 set held_wires {}
 dict for {name entry} $nets_before {
   if {[lindex $entry 0] ne "CLOCK"} continue
@@ -47,6 +49,7 @@ dict for {name entry} $nets_before {
   set copy [odb::dbWire_create $block]
   $copy append [$net getWire]
   dict set held_wires $name $copy
+  rewrite_wire $net FIXED
 }
 
 # The router can stop with DRT-1231 (a pin without an access point) on a net that the round did
@@ -85,35 +88,24 @@ if {[llength $names]} {
   error "detailed routing after the patch left [expr {$violations - $kept_faults}] violations on nets of the round"
 }
 
-# Clock nets that the router changed get their wires back, and the checker then looks at each
-# one's box for a fault on it.
-proc wire_shapes {wire} {
-  set shapes {}
-  for {set index 0} {$index < [$wire count]} {incr index} { lappend shapes [$wire getOpcode $index] [$wire getData $index] }
-  return $shapes
-}
-set restored {}
+# Clock wires back as they were
+# A clock wire whose shapes differ from its copy is an error, since its new shapes were never
+# checked against the round's nets. The others get their copies back, as routed wires with the
+# start's encoding.
+set changed_clocks {}
 dict for {name copy} $held_wires {
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL" && [wire_shapes [$net getWire]] eq [wire_shapes $copy]} continue
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {[$net getWire] eq "NULL" || [lsort [wire_paths [$net getWire]]] ne [lsort [wire_paths $copy]]} {
+    lappend changed_clocks $name
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
   [odb::dbWire_create $net] append $copy
-  lappend restored $name
 }
 dict for {name copy} $held_wires { odb::dbWire_destroy $copy }
-set restored_faults 0
-foreach name $restored {
-  set box [[$block findNet $name] getTermBBox]
-  set margin [ord::microns_to_dbu 1.0]
-  drt::check_drc -box [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]] -output_file $report_dir/11_eco_clock_drc.rpt
-  set channel [open $report_dir/11_eco_clock_drc.rpt]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*srcs:} $line] && [string first "net:$name " "$line "] >= 0} { incr restored_faults }
-  }
-  close $channel
+if {[llength $changed_clocks]} {
+  error "the router changed the fixed wires of [llength $changed_clocks] clock nets, first [lindex $changed_clocks 0]"
 }
-if {$restored_faults} { error "clock nets given back their wires ([join $restored]) have $restored_faults faults" }
 
 # fillers back in
 set changed {}
@@ -136,7 +128,7 @@ check_placement -verbose
 set summary [open $report_dir/11_eco_summary.txt a]
 puts $summary "detailed route clean on the round's nets, router violations among kept nets alone $kept_faults,\
  nets that earlier attempts added [llength $ripped], fillers placed again $fill_placed"
-puts $summary "clock nets whose wires the router changed and that got them back [llength $restored] ([join $restored]), faults on them 0"
+puts $summary "clock nets held fixed through the route [dict size $held_wires], changed by the router 0"
 puts $summary [format "runtime of the route %d s" [expr {[clock seconds] - $start}]]
 close $summary
 write_db $build_dir/11_eco_routed.odb
