@@ -340,3 +340,83 @@ name. E11 has no fault at ``scan_en``'s pin and no slew pin, so the two
 
 The scan shift check has not run on X3; it passed on E11 (8 chains of 1,180
 flops), and the round adds no flop and changes no chain net.
+
+On the gated partition, X4
+--------------------------
+
+On the clock-gating line the round ran on a revision A final partition built
+from ``c3fbc80`` (the tree of run G17), and its sign-off found two shorts
+and five spacing markers beside the new cells, all between a clock net and a
+net of the round:
+
+.. code-block:: text
+
+   fail rules/Short/M2: clknet_3_5_0_u_hist/grant_clk and eco_revb_net23_Y at 82.517 147.375 um
+   fail rules/Short/M4: clknet_leaf_21_clk_regs and u_hist/_01033_ at 82.701 149.724 um
+   fail shorts: 2 shorts: clknet_leaf_21_clk_regs to u_hist/_01033_, clknet_3_5_0_u_hist/grant_clk to eco_revb_net23_Y
+
+The detailed router took the clock nets for ordinary routed nets. It moved
+parts of ``clknet_3_5_0_u_hist/grant_clk`` and ``clknet_leaf_21_clk_regs``
+to make room for the round's nets and ended with no violation. The route
+stage then gave both clock nets their old wires back, which overlapped the
+signal wires laid in their place. Its check of those two nets, the checker
+run over each net's pin box, wrote an empty report, and it would also have
+missed a marker on ``clknet_3_5_0_u_hist\/grant_clk``, which it matched by
+the database's spelling of the name. Why the checker found neither short was
+not looked into, since the check is gone.
+
+The route stage now rewrites every clock net's wire as FIXED before the
+route (``flow/amt_port/fixed_wires.tcl``), so that the router keeps it and
+routes around it. After the route each clock wire is compared with its copy
+shape by shape, and the copy goes back in as the start's routed wire. A
+clock wire whose shapes changed stops the stage. The rewrite and the
+comparison were seen to fail on a wire with one path removed and on a wire
+with a junction. X4 is the round with this change on the same start,
+``make build/revb/amt_port/final.odb`` with the start's final database and
+SPEF named outside the revision A build. The patch was the same 27 cells,
+and the route was clean at its first attempt:
+
+.. code-block:: text
+
+   detailed route clean on the round's nets, router violations among kept nets alone 0, nets that earlier attempts added 0, fillers placed again 313848
+   clock nets held fixed through the route 1851, changed by the router 0
+   ECO cells, added, moved, resized or removed, 29 of at most 200
+   clock and supply nets 1853, with changed wires 0, clock leaves joined by new flops 0
+
+``signoff run signoff/amt_port_revb.toml --only routing,lvs,clocks -j 4``
+passed ``routing`` and ``lvs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Round before the change
+     - X4
+   * - Shorts (routing and lvs)
+     - 2
+     - 0
+   * - Spacing and end-of-line markers
+     - 5
+     - 0
+   * - Nets with changed wires
+     - 90
+     - 97
+   * - Clock nets whose wires the router moved
+     - 2
+     - 0
+   * - Worst clock slew at TT (ps)
+     - 95.7
+     - 95.7
+
+``clocks`` still fails on the slew at ``u_logger/read_bank$_DFFE_PP_/CLK``,
+95.7 ps against 60 ps. The miss is revision A's. Its tree stage hung that
+register on the level-three net ``clknet_3_2__leaf_clk_regs`` beside ten leaf
+buffers, about 80 um from the net's driver, and revision A's own sign-off
+from the same start reports the same pin at the same slew. The round keeps
+the clock tree as routed, so the repair belongs to the tree stage. Whether
+the tree of run K9 still leaves a register on a level-three net has not
+been checked. The port skew misses of the same check are also revision A's.
+A second run with ``--only frozen,goals`` passed ``frozen`` (ports, pins,
+outline and clock tree as in the start). ``goals`` counted 29 changed cells
+and then stopped on the die area, which only a check outside that run
+measures. No other check ran on X4, and no views or top were built from it.
