@@ -211,6 +211,48 @@ proc tree_cell_output {inst} {
   if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} { return "" }
   return $output
 }
+# A cell placed at a point beside a column can still reach into it, since its box and pins lie
+# up and right of its origin (run K10's first try: a split buffer placed at the centre of its two
+# registers, just below a column, had its output pin inside it, and the split loop moved it to
+# the same point on every round). Such a cell moves to the nearest place beside or below the
+# column, by the sum of distances to its net's pins, keeping the side of every column that its
+# pins lie on.
+proc place_clear {inst x y points {sides ""}} {
+  $inst setLocation $x $y
+  set step [ord::microns_to_dbu 1.0]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set hit ""
+    foreach column $::columns {
+      lassign $column x0 y0 x1 y1
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+      set hit $column
+      break
+    }
+    if {$hit eq ""} return
+    lassign $hit x0 y0 x1 y1
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach candidate [list [list [expr {$x0 - $width - $step}] $y] [list [expr {$x1 + $step}] $y] \
+                          [list $x [expr {$y0 - $height - $step}]]] {
+      lassign $candidate cx cy
+      set here [column_sides [expr {$cx + $width / 2}] [expr {$cy + $height / 2}]]
+      if {"I" in $here || ($sides ne "" && ![sides_agree $sides $here])} continue
+      set cost 0
+      foreach point $points { set cost [expr {$cost + abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}] }
+      if {$best eq "" || $cost < $best} {
+        set best $cost
+        set target [list $cx $cy]
+      }
+    }
+    if {$best eq ""} { set target [list $x [expr {$y0 - $height - $step}]] }
+    $inst setLocation {*}$target
+  }
+  error "[$inst getName] could not be placed clear of the SRAM columns"
+}
+
 proc evict_tree_cells {block} {
   set moved 0
   set cells {}
@@ -256,7 +298,7 @@ proc evict_tree_cells {block} {
         }
       }
     }
-    $inst setLocation $target_x $target_y
+    place_clear $inst $target_x $target_y $points
     incr moved
   }
   return $moved
@@ -343,6 +385,7 @@ foreach inst [$block getInsts] {
   lappend tree_buffers [list $inst {*}[clock_root $output]]
 }
 set split 0
+set last_state ""
 for {set round 0} {$round < 200} {incr round} {
   set deepest ""
   foreach net [crossing_nets $block] {
@@ -355,6 +398,10 @@ for {set round 0} {$round < 200} {incr round} {
   }
   if {$deepest eq ""} break
   set net $deepest
+  # The same net with its driver where the last round left it would come back on every round.
+  set state [list [$net getName] [[[$net getFirstOutput] getInst] getLocation]]
+  if {$state eq $last_state} { error "split loop makes no progress on [$net getName]" }
+  set last_state $state
   set groups {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -410,7 +457,9 @@ for {set round 0} {$round < 200} {incr round} {
     if {$first} {
       lassign [[$driver findITerm Y] getAvgXY] found x y
       set here [column_sides $x $y]
-      if {![sides_agree $sides $here] || "I" in $here} { $driver setLocation $centre_x $centre_y }
+      if {![sides_agree $sides $here] || "I" in $here} {
+        place_clear $driver $centre_x $centre_y [lmap iterm $members {lrange [$iterm getAvgXY] 1 2}] $sides
+      }
       set first 0
       continue
     }
@@ -436,7 +485,7 @@ for {set round 0} {$round < 200} {incr round} {
       $iterm disconnect
       $iterm connect $branch
     }
-    $buffer setLocation $centre_x $centre_y
+    place_clear $buffer $centre_x $centre_y [lmap iterm $members {lrange [$iterm getAvgXY] 1 2}] $sides
     $buffer setPlacementStatus PLACED
     puts "[$net getName] (depth $deepest_depth): [llength $members] pins moved to clkbuf_split_$split, fed from [$feed getName]"
     lappend tree_buffers [list $buffer $deepest_root $deepest_depth]
