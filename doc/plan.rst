@@ -656,10 +656,15 @@ it leaves (``flow/amt_port/cts.tcl``):
   port's ``lane_select`` registers, was 67 ps after the port registers' mean,
   past sign-off's 50 ps.
 
-At the tree stage of run K9 (run K7's placement) the registers' insertion at
-SS was 335 ps on average, 306 to 401 ps, the SRAM clock pins 333 to 378 ps
-and the port registers 353 to 379 ps; release 1.0's tree (run M4) gave
-314 ps, 243 to 351 ps, 260 to 357 ps and 326 to 351 ps.
+- A tree cell that the split or the move out of a column places beside a
+  column moves clear of it by its whole box, keeping the side of each column
+  that its pins lie on, since its origin alone left a split buffer's output
+  pin inside a column (run K10's first try).
+
+At the tree stage of run K10 the registers' insertion at SS was 352 ps on
+average, 323 to 396 ps (skew 72 ps), the SRAM clock pins 369 to 412 ps and
+the port registers 340 to 374 ps; release 1.0's tree (run M4) gave 314 ps,
+243 to 351 ps (skew 108 ps), 260 to 357 ps and 326 to 351 ps.
 
 The top's clock nets route on M6 and M7 only, so that the trunks do not fall
 to M4. The column's branch ends in a chain of delay stages sized at both

@@ -571,3 +571,14 @@ that line removed, ``FAIL 1 group instances missing from the log, 0
 unknown`` with one ``LOAD_GROUP`` line removed, and ``FAIL unread monitor
 line: LOAD_GROUP 0 0 x73 ...`` with a count made unreadable, each with exit
 status 1. The unchanged log passed.
+
+Clock-gate enables
+------------------
+
+``make gate-enables`` times every clock gate's enable of a final partition
+to the gate's own clock pin and the lane-state loop. Given a build folder
+without ``final.odb`` it stopped with ``final.odb is missing`` and exit status
+1. On M4's release 1.0 partition, before the loop's register names of release
+1.0 were added to its pattern, it printed ``FAIL  no lane-state register found`` and failed, and
+with the pattern it passed: 20 gates, worst enable setup +33.3 ps at SS and
+hold +110.6 ps at FF, lane-state loop +425.9 ps.
