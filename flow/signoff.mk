@@ -13,8 +13,9 @@ SIGNOFF_PORT_THREADS := 8
 SIGNOFF_THREADS := 4
 
 # make signoff RELEASE=1 runs the four sign-off runs with the release bars (signoff run --release),
-# under which an item listed in signoff/pending fails too.
-SIGNOFF_RUN = signoff run $(1) -j $(SIGNOFF_THREADS)$(if $(filter 1,$(RELEASE)), --release)
+# under which an item listed in signoff/pending fails too. RECORD=1 writes each run's main figures
+# into runs/signoff.csv (signoff run --record), after a change that moves them.
+SIGNOFF_RUN = signoff run $(1) -j $(SIGNOFF_THREADS)$(if $(filter 1,$(RELEASE)), --release)$(if $(filter 1,$(RECORD)), --record)
 
 # One step: its folder of logs and results, its name, the steps whose products it needs and its
 # command, with its output in FOLDER/NAME.log. A step whose inputs failed is not run and counts as
