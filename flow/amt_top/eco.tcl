@@ -96,7 +96,65 @@ foreach net [$block getNets] {
 }
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
+
+# scan_en chain guides
+# The column's clock nets route on M6 and M7 alone, and its delay stages stand packed at the west
+# end of the north strip, so the global router starts with overflow there. Its rip-up then took
+# scan_en_north_0 down the gap west of port 0, through the south strip and up the next channel,
+# 600 um of guides for pins 92 um apart (run T18). A first route without rip-up gives each chain
+# net its direct path, and a net that the full route takes past the chain's bound below gets
+# those guides back before the detailed route.
+proc guide_length {net} {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    incr length [expr {max([$box dx], [$box dy])}]
+  }
+  return $length
+}
+
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set chain_nets {}
+foreach net [$block getNets] {
+  if {[string match scan_en_north_* [$net getName]]} { lappend chain_nets $net }
+}
+global_route -congestion_iterations 0 -allow_congestion
+set direct_guides {}
+foreach net $chain_nets {
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  }
+  dict set direct_guides [$net getName] $guides
+}
+
 global_route -congestion_iterations 50 -verbose -congestion_report_file $report_dir/eco_congestion.rpt
+set guide_line "scan_en chain guides"
+foreach net $chain_nets {
+  set length [guide_length $net]
+  set span [pin_span $net]
+  if {$length > 1.25 * $span + 20 * $dbu} {
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    foreach guide [dict get $direct_guides [$net getName]] {
+      odb::dbGuide_create $net {*}$guide
+    }
+    append guide_line [format ", %s %.1f um taken back to %.1f um" [$net getName] \
+      [expr {$length / double($dbu)}] [expr {[guide_length $net] / double($dbu)}]]
+  }
+}
+puts $summary $guide_line
 detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [detailed_route_num_drvs]
 
@@ -124,20 +182,11 @@ proc routed_length {net} {
   return $length
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set detours {}
 set chain_line "scan_en chain routed"
 foreach net [$block getNets] {
   if {![string match scan_en_north_* [$net getName]]} continue
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set span [expr {[pin_span $net] / double($dbu)}]
   set length [expr {[routed_length $net] / double($dbu)}]
   append chain_line [format ", %s %.1f um (pins %.1f um)" [$net getName] $length $span]
   if {$length > 1.25 * $span + 20} { lappend detours [$net getName] }
