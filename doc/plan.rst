@@ -569,6 +569,12 @@ south strip of two rows holds the buffers of the lane and status ports, each
 directly below its partition pin. ``clk`` enters on the north edge above the
 middle of the die and ``scan_out`` leaves on the east edge.
 
+The ``scan_en`` repeater chain is dont_touch, so no repair can shorten a net
+that the router takes the long way. The repair stage therefore keeps each
+chain net on the guides of a global route without rip-up whenever the full
+route would stretch it past 1.25 times its pins' half-perimeter plus 20 um,
+and it stops if a routed chain net is still longer than that.
+
 At 53% the top's 1,058 cells would fill a column 2.4 um wide. Such a column
 overflowed at global route and pushed wires to M5 and M7, so the column is
 7.29 um wide with full-height rows, and its own utilization is 17.7%. That

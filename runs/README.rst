@@ -1075,6 +1075,18 @@ and scripts the run used.
      - 
      - 
      - 
+   * - T18
+     - ``amt_top``
+     - Repair stage alone on the clock-gating line's routed top, four threads; ``scan_en_north_0`` 93.7 um routed against 577.0 um
+     - ``178f9e1``
+     - +10.4 (extracted)
+     - 0
+     - +9.8 (FF, extracted)
+     - 0
+     - 0
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -1140,6 +1152,9 @@ Records
   E8's views (T14) and the top on the rebuilt partition (T15).
 - ``amt_top_pass4.rst``: the ``scan_en`` chain's detour in T15 and its fix,
   the top on E10's final views (T16) and its sign-off (ST16).
+- ``amt_top_pass6.rst``: the ``scan_en`` chain's detour in the repair stage
+  on the clock-gating line and the chain's guides taken from a route without
+  rip-up (T18).
 - ``amt_port_revb_eco.rst``: revision B's ECO round on the routed partition,
   its trial on R7 (X1) and its runs on E8 (X2), with the sign-off of revision
   B's partition (SB1).
@@ -1174,4 +1189,5 @@ Layout pictures
        `amt_top_grid.rst <amt_top_grid.rst>`__,
        `amt_top_pass3.rst <amt_top_pass3.rst>`__,
        `amt_top_pass4.rst <amt_top_pass4.rst>`__,
-       `amt_top_pass5.rst <amt_top_pass5.rst>`__
+       `amt_top_pass5.rst <amt_top_pass5.rst>`__,
+       `amt_top_pass6.rst <amt_top_pass6.rst>`__
