@@ -377,6 +377,87 @@ proc net_crosses {net} {
 set evicted [evict_tree_cells $block]
 set evicted [expr {$evicted + [evict_tree_cells $block]}]
 puts "tree cells moved out of the SRAM columns: $evicted"
+
+# Far loads of the free tree's lower nets
+# The builder's clusters can leave a net of the free tree that feeds leaf buffers and registers
+# with a few loads far from its driver. In run K10 one such net ran 188 um from below the SRAM
+# rows to three leaf buffers in the west pocket, 82 um away, with 51 ps of wire delay and 158 ps
+# of slew at their inputs, and the 12 port registers behind them came 53 ps after the port
+# registers' mean at SS. Loads more than 60 um from the driver, with every load within 25 um of
+# them, get a buffer of the driver's master at their centre, fed from the driver's input net, so
+# that they keep the net's depth.
+proc free_tree_lower {net} {
+  if {[$net getSigType] ne "CLOCK" || [lindex [clock_root $net] 0] ne "clk"} { return 0 }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+      set driver $inst
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match ICG* $master]} { return 0 }
+    if {[string match BUF* $master]} {
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} { return 0 }
+      }
+    }
+  }
+  return [expr {$driver ne ""}]
+}
+set far_limit [ord::microns_to_dbu 60.0]
+set far_reach [ord::microns_to_dbu 25.0]
+set far_split 0
+foreach net [$block getNets] {
+  if {![free_tree_lower $net]} continue
+  while 1 {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    set loads {}
+    set farthest ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      lappend loads [list $iterm $x $y]
+      if {$distance > $far_limit && ($farthest eq "" || $distance > [lindex $farthest 3])} {
+        set farthest [list $iterm $x $y $distance]
+      }
+    }
+    if {$farthest eq ""} break
+    lassign $farthest far_iterm far_x far_y
+    set members {}
+    foreach load $loads {
+      lassign $load iterm x y
+      if {abs($x - $far_x) + abs($y - $far_y) <= $far_reach} { lappend members $load }
+    }
+    if {[llength $members] == [llength $loads]} break
+    set sum_x 0
+    set sum_y 0
+    foreach load $members {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set points [lmap load $members {lrange $load 1 2}]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_far_$far_split]
+    set branch [odb::dbNet_create $block clknet_far_$far_split]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $branch
+    foreach load $members {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    place_clear $buffer [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $points \
+      [column_sides $far_x $far_y]
+    $buffer setPlacementStatus PLACED
+    puts "[$net getName]: [llength $members] loads up to [format %.1f [ord::dbu_to_microns [lindex $farthest 3]]] um away moved to clkbuf_far_$far_split"
+    incr far_split
+  }
+}
+
 set tree_buffers {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -748,7 +829,7 @@ foreach inst [$block getInsts] {
 }
 puts $summary [format "cells %d, clock buffers %d, hold buffers %d, SLVT cells %.1f%%" $cells $clock_buffers $hold_buffers \
   [expr {100.0 * $slvt / $cells}]]
-puts $summary "tree cells moved out of the SRAM columns $evicted, gates lowered below the SRAM rows for their branches [llength $spanning_gates], tree nets split at an SRAM column $split, tree nets crossing a column $crossing"
+puts $summary "tree cells moved out of the SRAM columns $evicted, gates lowered below the SRAM rows for their branches [llength $spanning_gates], tree nets split at an SRAM column $split, tree nets crossing a column $crossing, far loads given a buffer of their own $far_split"
 puts $summary "gates moved to another tap of the free tree [llength $retapped], tree buffers left without a load removed $unloaded"
 puts $summary "scan chains in clock-leaf order: $chain_leaves leaves over 8 chains, $chain_moves flops moved in their chain,\
  $chain_buffers_removed buffers left without a load removed"

@@ -111,10 +111,11 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 {*}$limits
 set setup_cells [expr {[llength [$block getInsts]] - $old_cells - $design_cells - $slew_buffers}]
 
 # Port paths keep 10 ps of hold for flat timing in the top, which moves them with the top's
-# clock insertion. Other paths keep 3 ps for the error of the changed nets' estimate; in run
-# E10 the repair's 15 ps came out at 16.6 ps after the route.
+# clock insertion. Other paths keep 10 ps too for the error of the changed nets' estimate: in
+# run E10 the repair's 15 ps came out at 16.6 ps after the route, but in run K10 a repair to
+# 3.9 ps at 3 ps came out at -4.0 ps on a scan input between two gated branches.
 set names_before_hold [instance_names $block]
-repair_hold_by_class {SI 3 D 3 SRAM 3 other 3 port 10} {*}$limits
+repair_hold_by_class {SI 10 D 10 SRAM 10 other 10 port 10} {*}$limits
 set buffers [expr {[llength [$block getInsts]] - $old_cells - $design_cells - $slew_buffers - $setup_cells}]
 set hold_kinds [hold_buffer_kinds $block $names_before_hold]
 
