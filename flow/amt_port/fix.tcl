@@ -79,6 +79,59 @@ for {set round 0} {$round < 500} {incr round} {
 }
 set after [timing_line "after [llength $swapped] flavour swaps"]
 
+# Last hold misses
+# A repair to 10 ps on the repair stage's estimate came out at -6.4 ps on a scan input between
+# two gated branches (run K11). The worst hold path's data stage with a slower twin takes it
+# (SLVT to LVT, LVT to RVT, the launching flop too), while setup at SS keeps 2 ps, since
+# sign-off's setup slack has come within 1 ps of the flow's.
+proc slower_flavour {master} {
+  if {[string match *_ASAP7_75t_SL $master]} { return [regsub {_SL$} $master _L] }
+  if {[string match *_ASAP7_75t_L $master]} { return [regsub {_L$} $master _R] }
+  return ""
+}
+proc setup_slack {} { return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] }
+set setup_floor [expr {min(2.0, [setup_slack])}]
+set hold_swaps {}
+set hold_tried [dict create]
+for {set round 0} {$round < 100} {incr round} {
+  set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 1 -slack_max 0.0]
+  if {![llength $paths]} break
+  set path [lindex $paths 0]
+  set best ""
+  set best_delay 0.0
+  # The path starts at the launching flop's output, whose delay counts from the clock edge.
+  set previous 0.0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      set slower [slower_flavour $master]
+      set delay [expr {$arrival - $previous}]
+      if {$slower ne "" && ![dict exists $hold_tried [$inst getName]]
+          && [[ord::get_db] findMaster $slower] ne "NULL" && $delay > $best_delay} {
+        set best [list $inst $master $slower]
+        set best_delay $delay
+      }
+    }
+    set previous $arrival
+  }
+  if {$best eq ""} break
+  lassign $best inst master slower
+  dict set hold_tried [$inst getName] 1
+  replace_cell [$inst getName] $slower
+  if {[setup_slack] < $setup_floor} {
+    replace_cell [$inst getName] $master
+    puts "hold swap put back for setup: [$inst getName] $master -> $slower"
+    continue
+  }
+  lappend hold_swaps "[$inst getName] $master -> $slower"
+}
+set after_hold [timing_line "after [llength $hold_swaps] swaps for hold"]
+lassign [hold_slacks] hold_floor port_hold_floor
+set port_hold_floor [expr {min(10.0, $port_hold_floor)}]
+
 # Port registers' clock arrival
 # Sign-off holds every register on a port path within 50 ps of their mean at SS. Leaves at the
 # east edge's request outputs came up to 58 ps early (run S5). An early register's leaf buffer
@@ -94,12 +147,12 @@ proc arrival_band {} {
   set times [lmap inst $::port_flops {clock_arrival $inst}]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set early {}
-  set late 0
+  set late {}
   set worst 0.0
   foreach inst $::port_flops time $times {
     set worst [expr {max($worst, abs($time - $mean))}]
     if {$time < $mean - $::arrival_band} { lappend early $inst }
-    if {$time > $mean + $::arrival_band} { incr late }
+    if {$time > $mean + $::arrival_band} { lappend late $inst }
   }
   return [list $mean $worst $early $late]
 }
@@ -109,15 +162,10 @@ proc net_driver {net} {
   }
   return ""
 }
-proc slower_flavour {master} {
-  if {[string match *_ASAP7_75t_SL $master]} { return [regsub {_SL$} $master _L] }
-  if {[string match *_ASAP7_75t_L $master]} { return [regsub {_L$} $master _R] }
-  return ""
-}
 set arrival_band 45.0
-lassign [arrival_band] mean worst early
-set band_before [format "port registers %d, clock arrival at SS %.1f ps on average, worst offset %.1f ps, %d early" \
-  [llength $port_flops] $mean $worst [llength $early]]
+lassign [arrival_band] mean worst early late
+set band_before [format "port registers %d, clock arrival at SS %.1f ps on average, worst offset %.1f ps, %d early, %d late" \
+  [llength $port_flops] $mean $worst [llength $early] [llength $late]]
 set clock_swaps {}
 set tried [dict create]
 for {set round 0} {$round < 40 && [llength $early]} {incr round} {
@@ -136,17 +184,55 @@ for {set round 0} {$round < 40 && [llength $early]} {incr round} {
   set slower [slower_flavour $master]
   if {$slower eq "" || [[ord::get_db] findMaster $slower] eq "NULL"} continue
   replace_cell [$candidate getName] $slower
-  lassign [arrival_band] new_mean new_worst new_early late
-  if {$late || [hold_short] || [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0.0} {
+  lassign [arrival_band] new_mean new_worst new_early new_late
+  if {[llength $new_late] > [llength $late] || [hold_short] || [setup_slack] < 0.0} {
     replace_cell [$candidate getName] $master
     continue
   }
   lappend clock_swaps "[$candidate getName] $master -> $slower"
   set early $new_early
 }
-lassign [arrival_band] mean worst early
-set band_after [format "port registers %d, clock arrival at SS %.1f ps on average, worst offset %.1f ps, %d early" \
-  [llength $port_flops] $mean $worst [llength $early]]
+
+# Late port registers
+# In run K11 the registers behind five leaves of the east edge's request and response ports came
+# 45 to 57 ps after the mean at SS. A late register's leaf buffer takes its SLVT twin, with the
+# same footprint, and then that buffer's driver; a swap that takes another port register out of
+# the band or setup or hold under its floor is put back.
+proc faster_flavour {master} {
+  if {[string match *_ASAP7_75t_R $master]} { return [regsub {_R$} $master _L] }
+  if {[string match *_ASAP7_75t_L $master]} { return [regsub {_L$} $master _SL] }
+  return ""
+}
+lassign [arrival_band] mean worst early late
+set tried [dict create]
+for {set round 0} {$round < 40 && [llength $late]} {incr round} {
+  set candidate ""
+  foreach flop $late {
+    set buffer [net_driver [[$flop findITerm CLK] getNet]]
+    while {$buffer ne "" && [dict exists $tried [$buffer getName]]} {
+      set input [$buffer findITerm A]
+      set buffer [expr {$input eq "NULL" ? "" : [net_driver [$input getNet]]}]
+    }
+    if {$buffer ne ""} { set candidate $buffer; break }
+  }
+  if {$candidate eq ""} break
+  dict set tried [$candidate getName] 1
+  set master [[$candidate getMaster] getName]
+  set faster [faster_flavour $master]
+  if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL"} continue
+  replace_cell [$candidate getName] $faster
+  lassign [arrival_band] new_mean new_worst new_early new_late
+  if {[llength $new_early] > [llength $early] || [hold_short] || [setup_slack] < 0.0} {
+    replace_cell [$candidate getName] $master
+    continue
+  }
+  lappend clock_swaps "[$candidate getName] $master -> $faster"
+  set late $new_late
+}
+
+lassign [arrival_band] mean worst early late
+set band_after [format "port registers %d, clock arrival at SS %.1f ps on average, worst offset %.1f ps, %d early, %d late" \
+  [llength $port_flops] $mean $worst [llength $early] [llength $late]]
 set after_clock [timing_line "after [llength $clock_swaps] clock buffer swaps"]
 
 set summary [open $report_dir/12_fix_summary.txt w]
@@ -155,6 +241,9 @@ puts $summary "flavour swaps [llength $swapped], swaps put back for hold [dict s
  paths with no cell left to swap [llength $unmended] [lrange $unmended 0 4]"
 foreach line $swapped { puts $summary "  $line" }
 puts $summary $after
+puts $summary "swaps for hold [llength $hold_swaps]"
+foreach line $hold_swaps { puts $summary "  $line" }
+puts $summary $after_hold
 puts $summary $band_before
 puts $summary "clock buffer swaps [llength $clock_swaps]"
 foreach line $clock_swaps { puts $summary "  $line" }
