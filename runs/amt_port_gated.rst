@@ -173,3 +173,72 @@ The same net held ``u_logger/read_bank`` directly in run K7, where it gave
 sign-off's only slew miss (95.7 ps at TT). The tree stage now gives loads of
 the free tree's lower nets that stand more than 60 um from their driver a
 buffer of their own at the same depth, fed from the driver's input net.
+
+Run K11
+-------
+
+K11 repeats K10 from the clock tree, with the far loads' buffers in the tree
+stage and 10 ps of hold on every class in the repair stage. The tree stage
+gave four far-load buffers, on three level-3 nets of the free tree, and
+fewer hold buffers than K10 (1,958 against 3,009), since the SRAM clock pins
+now come within 28 ps of each other at SS:
+
+.. code-block:: text
+
+   far loads given a buffer of their own 4
+   slow: 9461 registers, insertion 351.9 ps on average, 315.9 to 388.7 ps, skew 72.7 ps
+   slow: 170 port registers at 348.0 to 375.0 ps, -4.0 to +23.0 ps from the mean
+   slow: SRAM clock pins at 352.2 to 379.5 ps
+   hold repaired with margins of SI 9, SRAM 12, port 17, D 18, other 18 ps, slow setup -0.7 ps (TNS -0.7 ps), ... fast ... hold 6.4 ps (TNS 0.0 ps)
+   routed, slow setup -10.5 ps (TNS -37.4 ps), hold 15.5 ps (TNS 0.0 ps), fast setup 72.9 ps (TNS 0.0 ps), hold -7.9 ps (TNS -37.3 ps)
+   repaired, with the changed nets estimated, slow setup 11.5 ps (TNS 0.0 ps), ... fast ... hold 10.0 ps (TNS 0.0 ps)
+   repaired and routed, slow setup 4.1 ps (TNS 0.0 ps), hold 23.4 ps (TNS 0.0 ps), fast setup 120.0 ps (TNS 0.0 ps), hold -6.4 ps (TNS -6.4 ps)
+   port registers 329, clock arrival at SS 360.0 ps on average, worst offset 57.2 ps, 0 early, 11 late
+
+The two misses came back in another place. The repair stage's 10 ps at
+``u_logger/access_read_data[20]/SI``, fed from ``u_regs/lane_int_count[6]``
+through three RVT hold buffers, came out at -6.4 ps; its capture clock comes
+through the logger's answer gate and a level-2 net with 97.8 ps of delay at
+FF. Eleven port registers of the east edge's request and response ports, on
+five leaves of the free tree, came 45 to 57 ps after the mean. Rather than
+build the tree a third time, the last-fix stage on the routed database was
+given two more steps, both of which swap a cell for a twin of the same
+footprint, so that no wire changes:
+
+- the worst hold path's slowest data stage with a slower twin takes it, while
+  setup at SS keeps 2 ps; here the launching flop went from LVT to RVT;
+- a late port register's leaf buffer, and then that buffer's driver, takes
+  its SLVT twin, and the swap is put back if another port register falls out
+  of the 45 ps band or setup or hold under its floor.
+
+.. code-block:: text
+
+   swaps for hold 1
+     u_regs/lane_int_count\[6\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R
+   after 1 swaps for hold, slow setup 6.1 ps (TNS 0.0 ps), ... fast ... hold 4.6 ps (TNS 0.0 ps)
+   clock buffer swaps 5
+     clkbuf_leaf_60_clk_regs BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+     clkbuf_leaf_56_clk_regs BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+     clkbuf_leaf_54_clk_regs BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+     clkbuf_3_6__f_clk_regs BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+     clkbuf_leaf_47_clk_regs BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+   port registers 329, clock arrival at SS 359.3 ps on average, worst offset 40.7 ps, 0 early, 0 late
+
+The clock buffers are sped up, not slowed, but the tree itself still does not
+hold the port registers within the band: five of its buffers need a
+different flavour after routing. The final database has +6.1 ps of setup at
+SS and +4.6 ps of hold at FF, with no pin over the slew limit at either
+corner.
+
+``make gate-enables`` on K11's final partition:
+
+.. code-block:: text
+
+   clock gates: 168, enables timed: 168
+   enable setup at SS: worst 14.9 ps at u_hist/g_base[16].u_gate/u_icg/ENA, median 155.7 ps
+   enable hold at FF: worst 89.3 ps at u_lock0/g_lane[0].u_gate/u_icg/ENA, median 150.3 ps
+   lane-state loop: 660 registers, worst setup slack at SS 483.3 ps, u_lock1/g_lane[1].next_block[0]$_SDFF_PP0_/QN -> u_lock1/g_lane[1].next_block[13]$_SDFF_PP0_/D
+   gate enables: pass
+
+The lane-state loop keeps 483.3 ps at SS against 425.9 ps on release 1.0's
+partition (M4), so the enables did not lengthen it.
