@@ -667,10 +667,21 @@ it leaves (``flow/amt_port/cts.tcl``):
   that its pins lie on, since its origin alone left a split buffer's output
   pin inside a column (run K10's first try).
 
-At the tree stage of run K10 the registers' insertion at SS was 352 ps on
-average, 323 to 396 ps (skew 72 ps), the SRAM clock pins 369 to 412 ps and
-the port registers 340 to 374 ps; release 1.0's tree (run M4) gave 314 ps,
-243 to 351 ps (skew 108 ps), 260 to 357 ps and 326 to 351 ps.
+- Loads of the free tree's lower nets that stand more than 60 um from their
+  driver, with every load within 25 um of them, get a buffer of their own at
+  the same depth, fed from the driver's input net. In run K10 one level-3 net
+  ran 188 um from below the SRAM rows to three leaf buffers in the west
+  pocket, and the port registers behind them came 53 ps after the mean.
+
+At the tree stage of run K11 the registers' insertion at SS was 352 ps on
+average, 316 to 389 ps (skew 73 ps), the SRAM clock pins 352 to 380 ps and
+the lane and status port registers 348 to 375 ps; release 1.0's tree (run M4)
+gave 314 ps, 243 to 351 ps (skew 108 ps), 260 to 357 ps and 326 to 351 ps.
+After routing, the last-fix stage gives the leaf buffers of port registers
+that come more than 45 ps after the port registers' mean at SS, and then
+those buffers' drivers, their SLVT twin, which has the same footprint. In
+K11 five buffers took it, and the worst port register went from 57.2 to
+40.7 ps off the mean.
 
 The top's clock nets route on M6 and M7 only, so that the trunks do not fall
 to M4. The column's branch ends in a chain of delay stages sized at both
