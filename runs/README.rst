@@ -1075,10 +1075,46 @@ and scripts the run used.
      - 
      - 
      - 
+   * - K7
+     - ``amt_port``
+     - Partition with the clock gates, from synthesis to sign-off; utilization and port register arrival missed
+     - ``c3fbc80``
+     - +5.5
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 8,317
+     - 57,791
+     - 53.2%
+   * - K10
+     - ``amt_port``
+     - Core at 1.20 times the synthesized area, from the floorplan to the final database; 12 port registers 53.6 ps late, hold -4.0 ps at FF
+     - ``e987482``
+     - +8.8
+     - 0
+     - -4.0 (FF)
+     - 0
+     - 0
+     - 
+     - 
+     - 
+   * - K11
+     - ``amt_port``
+     - K10's placement from the clock tree, far loads buffered, 10 ps hold in the repair stage, hold and late-port swaps in the last fix
+     - ``617bab4``
+     - +6.1
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 
+     - 
+     - 
    * - T18
      - ``amt_top``
      - Repair stage alone on the clock-gating line's routed top, four threads; ``scan_en_north_0`` 93.7 um routed against 577.0 um
-     - ``178f9e1``
+     - ``3e24a54``
      - +10.4 (extracted)
      - 0
      - +9.8 (FF, extracted)
@@ -1152,6 +1188,8 @@ Records
   E8's views (T14) and the top on the rebuilt partition (T15).
 - ``amt_top_pass4.rst``: the ``scan_en`` chain's detour in T15 and its fix,
   the top on E10's final views (T16) and its sign-off (ST16).
+- ``amt_port_gated.rst``: the partition's clock tree with the clock gates
+  (K1 to K11), K7's sign-off misses and the last-fix stage's swaps.
 - ``amt_top_pass6.rst``: the ``scan_en`` chain's detour in the repair stage
   on the clock-gating line and the chain's guides taken from a route without
   rip-up (T18).
@@ -1178,6 +1216,7 @@ Layout pictures
        `amt_port_pass5.rst <amt_port_pass5.rst>`__,
        `amt_port_pass6.rst <amt_port_pass6.rst>`__,
        `amt_port_pass7.rst <amt_port_pass7.rst>`__,
+       `amt_port_gated.rst <amt_port_gated.rst>`__,
        `signoff_amt_port_s4.rst <signoff_amt_port_s4.rst>`__,
        `signoff_amt_port_s1.rst <signoff_amt_port_s1.rst>`__
    * - ``amt_top``

@@ -345,7 +345,7 @@ On the gated partition, X4
 --------------------------
 
 On the clock-gating line the round ran on a revision A final partition built
-from ``c3fbc80`` (the tree of run G17), and its sign-off found two shorts
+from ``c3fbc80`` (the tree of run K7), and its sign-off found two shorts
 and five spacing markers beside the new cells, all between a clock net and a
 net of the round:
 

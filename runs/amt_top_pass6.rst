@@ -57,7 +57,7 @@ Run T18
 -------
 
 T18 is the repair stage alone, repeated on a copy of the clock-gating line's
-``route.odb`` and partition views, with the repair stage of ``178f9e1``, four
+``route.odb`` and partition views, with the repair stage of ``3e24a54``, four
 threads::
 
    TOP_BUILD=$PWD/build/amt_top PORT_VIEWS=$PWD/build/amt_port/views \
