@@ -1207,7 +1207,8 @@ Layout pictures
      - Picture
      - Records
    * - ``amt_port``
-     - `Placed <amt_port_placed.png>`__, `routed E11 <amt_port_routed.png>`__
+     - `Placed <amt_port_placed.png>`__, `routed E11 <amt_port_routed.png>`__,
+       `routed K11 <amt_port_routed_k11.png>`__
      - `amt_port_placement.rst <amt_port_placement.rst>`__,
        `amt_port_cts.rst <amt_port_cts.rst>`__,
        `amt_port_route.rst <amt_port_route.rst>`__,
