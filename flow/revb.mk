@@ -113,13 +113,20 @@ $(REVB_PORT)/11_eco.odb: $(call REVB_SUM,$(REVB_START) $(REVB_START_SPEF) $(REVB
 	done
 	$(call revb_stage,$(PORT_FLOW)/revb_check.tcl)
 
-# Final database, DEF, GDS and SPEF, by revision A's final stage. Revision B has no last-fix
-# stage, so the final stage reads the ECO round's database under that stage's name.
+# Last setup and hold misses, by revision A's last-fix stage. The round's own estimate of the
+# histogram's read-stage paths came out up to 221 ps better than the route (run K11's round:
+# +203.7 ps estimated, -17.8 ps extracted), so flavour swaps mend them on the routed round.
+# The port registers' band is revision A's on the same tree, so the stage's clock swaps find
+# nothing to do, and sign-off's frozen check would show one if they did.
+$(REVB_PORT)/12_fix.odb: $(call REVB_SUM,$(REVB_PORT)/11_eco.odb $(PORT_FLOW)/fix.tcl $(PORT_FLOW)/extract.tcl $(PORT_FLOW)/hold_report.tcl $(PORT_FLOW)/port_paths.tcl) $(REVB_SESSION)
+	rm -f $@
+	$(call revb_stage,$(PORT_FLOW)/fix.tcl)
+
+# Final database, DEF, GDS and SPEF, by revision A's final stage
 REVB_FINAL := $(addprefix $(REVB_PORT)/final.,odb def gds spef)
-$(REVB_FINAL) &: $(call REVB_SUM,$(REVB_PORT)/11_eco.odb $(PORT_FLOW)/final.tcl) $(REVB_SESSION)
+$(REVB_FINAL) &: $(call REVB_SUM,$(REVB_PORT)/12_fix.odb $(PORT_FLOW)/final.tcl) $(REVB_SESSION)
 	@mkdir -p $(REVB_PORT)/logs
 	rm -f $(REVB_FINAL)
-	ln -sfn 11_eco.odb $(REVB_PORT)/12_fix.odb
 	PORT_BUILD=$(REVB_PORT) PORT_THREADS=$(REVB_THREADS) $(OPENROAD) -no_init -exit $(PORT_FLOW)/final.tcl > $(REVB_PORT)/logs/final.log 2>&1 \
 	  || { rm -f $(REVB_FINAL); tail -n 30 $(REVB_PORT)/logs/final.log; exit 1; }
 
