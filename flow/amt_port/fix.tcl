@@ -133,7 +133,7 @@ lassign [hold_slacks] hold_floor port_hold_floor
 set port_hold_floor [expr {min(10.0, $port_hold_floor)}]
 
 # Port registers' clock arrival
-# Sign-off holds every register on a port path within 50 ps of their mean at SS. Leaves at the
+# Sign-off holds every register on a port path within 50 ps of the registers' mean at SS. Leaves at the
 # east edge's request outputs came up to 58 ps early (run S5). An early register's leaf buffer
 # takes its next slower flavour, with the same footprint, and then that buffer's driver; a swap
 # that takes another port register out of the band or setup or hold under its floor is put back.
@@ -142,10 +142,18 @@ proc clock_arrival {inst} {
   set vertex [lindex [[sta::find_pin "[$inst getName]/CLK"] vertices] 0]
   return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
 }
+# Sign-off measures the port registers against the mean of every register's arrival (its clock
+# latency), which in run K11 lay 10 ps before the port registers' own mean.
+set all_flops {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] || [$inst findITerm CLK] eq "NULL"} continue
+  lappend all_flops $inst
+}
 proc arrival_band {} {
   sta::worst_slack_cmd max
+  set all [lmap inst $::all_flops {clock_arrival $inst}]
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
   set times [lmap inst $::port_flops {clock_arrival $inst}]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set early {}
   set late {}
   set worst 0.0
@@ -164,7 +172,7 @@ proc net_driver {net} {
 }
 set arrival_band 45.0
 lassign [arrival_band] mean worst early late
-set band_before [format "port registers %d, clock arrival at SS %.1f ps on average, worst offset %.1f ps, %d early, %d late" \
+set band_before [format "port registers %d, every register's clock arrival at SS %.1f ps on average, worst offset %.1f ps, %d early, %d late" \
   [llength $port_flops] $mean $worst [llength $early] [llength $late]]
 set clock_swaps {}
 set tried [dict create]
@@ -231,7 +239,7 @@ for {set round 0} {$round < 40 && [llength $late]} {incr round} {
 }
 
 lassign [arrival_band] mean worst early late
-set band_after [format "port registers %d, clock arrival at SS %.1f ps on average, worst offset %.1f ps, %d early, %d late" \
+set band_after [format "port registers %d, every register's clock arrival at SS %.1f ps on average, worst offset %.1f ps, %d early, %d late" \
   [llength $port_flops] $mean $worst [llength $early] [llength $late]]
 set after_clock [timing_line "after [llength $clock_swaps] clock buffer swaps"]
 
