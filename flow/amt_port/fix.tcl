@@ -204,8 +204,9 @@ for {set round 0} {$round < 40 && [llength $early]} {incr round} {
 # Late port registers
 # In run K11 the registers behind five leaves of the east edge's request and response ports came
 # 45 to 57 ps after the mean at SS. A late register's leaf buffer takes its SLVT twin, with the
-# same footprint, and then that buffer's driver; a swap that takes another port register out of
-# the band or setup or hold under its floor is put back.
+# same footprint, and then that buffer's driver, but no buffer higher up, since those clock most
+# registers and move the mean with them; a swap that takes another port register out of the
+# band or setup or hold under its floor is put back.
 proc faster_flavour {master} {
   if {[string match *_ASAP7_75t_R $master]} { return [regsub {_R$} $master _L] }
   if {[string match *_ASAP7_75t_L $master]} { return [regsub {_L$} $master _SL] }
@@ -216,12 +217,13 @@ set tried [dict create]
 for {set round 0} {$round < 40 && [llength $late]} {incr round} {
   set candidate ""
   foreach flop $late {
-    set buffer [net_driver [[$flop findITerm CLK] getNet]]
-    while {$buffer ne "" && [dict exists $tried [$buffer getName]]} {
-      set input [$buffer findITerm A]
-      set buffer [expr {$input eq "NULL" ? "" : [net_driver [$input getNet]]}]
+    set leaf [net_driver [[$flop findITerm CLK] getNet]]
+    set input [$leaf findITerm A]
+    set parent [expr {$input eq "NULL" ? "" : [net_driver [$input getNet]]}]
+    foreach buffer [list $leaf $parent] {
+      if {$buffer ne "" && ![dict exists $tried [$buffer getName]]} { set candidate $buffer; break }
     }
-    if {$buffer ne ""} { set candidate $buffer; break }
+    if {$candidate ne ""} break
   }
   if {$candidate eq ""} break
   dict set tried [$candidate getName] 1
