@@ -102,15 +102,47 @@ partitions and tops. The integration notes take their figures from it and
 from its hand-off views (H5), and the top's pin table
 ([doc/amt_top_pins.csv](doc/amt_top_pins.csv)) comes from H5's LEF.
 
-Release 1.1, which gates the partition's clocks to cut its power, is in
-preparation: [runs/power_baseline.rst](runs/power_baseline.rst) gives release
-1.0's partition power by cell class and register group (`make
-power-breakdown`) and the registers' load rates (`make load-rates`). The RTL,
-layouts and sign-off above are still release 1.0's.
+Release 1.1, which puts the partition's registers and SRAMs behind clock
+gates to cut its power, is in preparation, and this branch's head carries
+its RTL, flows and records. It is not signed off, so the results above stay
+release 1.0's, and a build of this head gives release 1.1's design, not
+release 1.0's: release 1.0 and 1.0.1 build from their commits.
+[runs/power_baseline.rst](runs/power_baseline.rst) gives release 1.0's
+partition power by cell class and register group (`make power-breakdown`)
+and the registers' load rates (`make load-rates`), which chose the gates.
+[runs/amt_port_gated.rst](runs/amt_port_gated.rst) records the partition's
+clock tree with the gates (runs K1 to K11), and
+[runs/signoff_m5.rst](runs/signoff_m5.rst) the sign-off run M5 on K11's
+build at commit `617bab4`, with both partitions and the top rebuilt from
+the gated RTL:
+
+| Figure | Release 1.0 (M3, M4) | Release 1.1 so far (M5) |
+| --- | --- | --- |
+| Partition power at TT, bench `workload` | 39.26 mW (SRAMs 19.74 mW) | 8.44 mW (SRAMs 1.70 mW) |
+| Partition cells, synthesized and routed | 59,489 and 59,803 | 54,873 and 57,362 |
+| Partition outline | 26,489 um2, 51.8% used | 25,765 um2, 52.4% used |
+| Partition setup at SS, hold at FF (sign-off) | +6.7 ps, +1.9 ps | +6.1 ps, +4.6 ps |
+| Partition clock tree skew at SS (tree stage) | 108 ps | 73 ps |
+| Partition port registers from the registers' mean at SS | 39.7 ps | 50.4 ps, past sign-off's 50 ps |
+| Revision B ECO | 27 cells | 29 cells and one SLVT swap in its last-fix stage |
+| Top outline | 1,348.1 x 171.5 um, 7.86:1 | 1,329.6 x 169.3 um, 7.85:1, channels 4.37 um |
+| Top setup at SS in the flow's final stage | +0.8 ps | +0.7 ps, with +14.3 ps of hold at FF |
+
+The [integration notes](doc/integration.rst) and the pin table still
+describe release 1.0.1's build.
 
 ## Open
 
-Nothing stands in `signoff/pending`. These weaknesses and estimates remain:
+Nothing stands in `signoff/pending`. Release 1.1 is open on these items
+([M5's record](runs/signoff_m5.rst)):
+
+- Both partitions fail sign-off's `clocks` on three registers of the east edge's response port, 0.4 ps past the 50 ps from the registers' mean at SS, after the last-fix stage's SLVT leaf swaps; the tree does not bring that edge in by itself.
+- The last-fix stage changed after M5 (every register's mean as sign-off measures it, leaf and parent only); its trial on K11 left 50.1 ps, and no partition has been built with it.
+- The top's sign-off, flat timing and the hand-off views of release 1.1 are not yet recorded, and no clean release run of it has been made.
+- The bench's runs take 47 s in the partition's sign-off and 51 s in revision B's, against sign-off's advised 40 s.
+- The clock-tree stage resizes the RTL's `ICGx1` gates to `ICGx2` and `ICGx4` in LVT.
+
+Of release 1.0 these weaknesses and estimates remain:
 
 - Partition hold is +1.9 ps at FF by design, which rests on flat timing removing the common clock path's pessimism ([hold margins record](runs/amt_port_pass7.rst#margins), "Margins").
 - Setup has +0.9 ps to spare in the top and flat, with the lane inputs of ports 4 to 7 next ([top on E11's views](runs/amt_top_pass5.rst#the-build), "The build").
