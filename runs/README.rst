@@ -1111,6 +1111,18 @@ and scripts the run used.
      - 
      - 
      - 
+   * - M5
+     - both levels, both revisions
+     - make -j signoff RECORD=1 on K11's build with the gated RTL; partitions SIGNOFF FAIL on port register arrival only (50.4 ps at SS, 50 allowed); revision B's step run again by hand after its last-fix stage was added
+     - ``617bab4``
+     - +6.1 (partition), +0.7 (top, flow)
+     - 0
+     - +4.6 (FF, partition), +14.3 (FF, top, flow)
+     - 
+     - 0
+     - 8,258 (partition)
+     - 57,362 (partition)
+     - 52.4% (partition), 52.1% (column)
    * - T18
      - ``amt_top``
      - Repair stage alone on the clock-gating line's routed top, four threads; ``scan_en_north_0`` 93.7 um routed against 577.0 um
@@ -1188,6 +1200,8 @@ Records
   E8's views (T14) and the top on the rebuilt partition (T15).
 - ``amt_top_pass4.rst``: the ``scan_en`` chain's detour in T15 and its fix,
   the top on E10's final views (T16) and its sign-off (ST16).
+- ``signoff_m5.rst``: the sign-off run M5 on the gated partition K11 and
+  its top, with the partitions' one miss.
 - ``amt_port_gated.rst``: the partition's clock tree with the clock gates
   (K1 to K11), K7's sign-off misses and the last-fix stage's swaps.
 - ``amt_top_pass6.rst``: the ``scan_en`` chain's detour in the repair stage
