@@ -2,34 +2,34 @@ name,figure,value
 amt_port,bench_dropped_blocks,0
 amt_port,bench_revisit_cycles,20
 amt_port,bench_sample_rate_pct,100
-amt_port,cell_area_um2,8491.38
-amt_port,core_area_um2,26051.7
-amt_port,die_area_um2,26489.5
+amt_port,cell_area_um2,8258.18
+amt_port,core_area_um2,25333.3
+amt_port,die_area_um2,25765
 amt_port,excepted_endpoints,0
 amt_port,exceptions,2
-amt_port,hold_slack_ns,0.001894
+amt_port,hold_slack_ns,0.004583
 amt_port,period_ns,1
-amt_port,power_mw,39.2617
-amt_port,setup_slack_ns,0.006695
-amt_port,synth_cells,59489
-amt_port,timed_endpoints,39108
-amt_port,wire_length_um,466591
+amt_port,power_mw,8.438
+amt_port,setup_slack_ns,0.006082
+amt_port,synth_cells,54873
+amt_port,timed_endpoints,39488
+amt_port,wire_length_um,459753
 amt_port_revb,bench_dropped_blocks,0
 amt_port_revb,bench_revisit_cycles,20
 amt_port_revb,bench_sample_rate_pct,100
-amt_port_revb,cell_area_um2,8493.32
-amt_port_revb,core_area_um2,26051.7
-amt_port_revb,die_area_um2,26489.5
-amt_port_revb,eco_cells_changed,27
+amt_port_revb,cell_area_um2,8260.37
+amt_port_revb,core_area_um2,25333.3
+amt_port_revb,die_area_um2,25765
+amt_port_revb,eco_cells_changed,29
 amt_port_revb,excepted_endpoints,0
 amt_port_revb,exceptions,2
-amt_port_revb,hold_slack_ns,0.001894
+amt_port_revb,hold_slack_ns,0.007841
 amt_port_revb,period_ns,1
-amt_port_revb,power_mw,39.2629
-amt_port_revb,setup_slack_ns,0.006731
-amt_port_revb,synth_cells,59062
-amt_port_revb,timed_endpoints,39108
-amt_port_revb,wire_length_um,466761
+amt_port_revb,power_mw,8.44014
+amt_port_revb,setup_slack_ns,0.005958
+amt_port_revb,synth_cells,54906
+amt_port_revb,timed_endpoints,39488
+amt_port_revb,wire_length_um,460562
 amt_top,bench_dropped_blocks,0
 amt_top,bench_revisit_cycles,20
 amt_top,bench_sample_rate_pct,100

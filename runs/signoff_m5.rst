@@ -30,7 +30,7 @@ The partitions
      - ``SIGNOFF FAIL``, 27 passed
      - ``clocks``: port register arrival
    * - ``amt_port_revb``
-     - ``SIGNOFF FAIL``, see below
+     - ``SIGNOFF FAIL``, 29 passed
      - ``clocks``: port register arrival
 
 .. code-block:: text
@@ -88,3 +88,10 @@ against release 1.0's 39.26 mW (M4):
 
 The bench's runs took 47 s in the partition's sign-off and 51 s in revision
 B's, against sign-off's advice of 40 s; the bench check passes.
+
+The partitions' rows of ``runs/signoff.csv`` are M5's (written by
+``--record``); the top's rows are still release 1.0's, since the top's
+sign-off runs of M5 had not ended when this record was written. The top's
+build passed its flow checks and floorplan check (outline 1,329.6 x
+169.3 um, 7.85:1, channels 4.37 um, column 52.1% used), and its final stage
+read +0.7 ps of setup at SS and +14.3 ps of hold at FF.
