@@ -49,7 +49,10 @@ held them to 45 ps of the port registers' own mean, 359.3 ps, but sign-off
 measures against every register's mean, its clock latency, which lay 10 ps
 earlier. The stage now measures against every register's mean and swaps
 only a leaf buffer and its driver. Tried on a copy of K11's routed database
-(K11b), it made six swaps and left the worst port register at 50.1 ps, so
+(K11b), it made six swaps and left the worst port register at 50.1 ps.
+Sign-off's ``clocks`` check on K11b read the same (``0.050129 ns (at most
+0.05), u_regs/rsp_out_rdata[8]$_DFF_P_/CLK at 0.3997, mean 0.3496; 2 of 329
+port registers over``), so the stage's figure now agrees with sign-off's, and
 the miss stays until the tree itself brings the east edge's registers in.
 Their clock comes down two long upper-level nets of the free tree
 (``clknet_1_1_0_clk_regs`` and ``clknet_2_3_0_clk_regs``, 18.8 and 29.8 ps

@@ -103,8 +103,8 @@ from its hand-off views (H5), and the top's pin table
 ([doc/amt_top_pins.csv](doc/amt_top_pins.csv)) comes from H5's LEF.
 
 Release 1.1, which puts the partition's registers and SRAMs behind clock
-gates to cut its power, is in preparation, and this branch's head carries
-its RTL, flows and records. It is not signed off, so the results above stay
+gates to cut its power, is in preparation, and main's head carries its
+RTL, flows and records. It is not signed off, so the results above stay
 release 1.0's, and a build of this head gives release 1.1's design, not
 release 1.0's: release 1.0 and 1.0.1 build from their commits.
 [runs/power_baseline.rst](runs/power_baseline.rst) gives release 1.0's
