@@ -92,9 +92,21 @@ against release 1.0's 39.26 mW (M4):
 The bench's runs took 47 s in the partition's sign-off and 51 s in revision
 B's, against sign-off's advice of 40 s; the bench check passes.
 
-The partitions' rows of ``runs/signoff.csv`` are M5's (written by
-``--record``); the top's rows are still release 1.0's, since the top's
-sign-off runs of M5 had not ended when this record was written. The top's
-build passed its flow checks and floorplan check (outline 1,329.6 x
-169.3 um, 7.85:1, channels 4.37 um, column 52.1% used), and its final stage
-read +0.7 ps of setup at SS and +14.3 ps of hold at FF.
+The top
+-------
+
+Both top runs ended in ``SIGNOFF FAIL`` with 28 checks passed, each failing
+only ``levels``, which fails a top whose partition's own report fails. Their
+figures are in ``runs/signoff.csv`` with the partitions' (``--record``).
+
+.. code-block:: text
+
+   SIGNOFF FAIL amt_top (not signed off): 28 passed; failed: levels; ...
+   figures: ... synth_cells=1039 die_area_um2=2.251e+05 core_area_um2=2.251e+05 cell_area_um2=370.45 wire_length_um=29850 power_mw=69.104 period_ns=1 setup_slack_ns=0.000743 hold_slack_ns=0.014284 ...
+
+The top's setup slack at SS is +0.7 ps and hold at FF +14.3 ps; its power,
+eight gated partitions and the top's own cells, is 69.1 mW against release
+1.0's 314 mW. The outline is 1,329.6 x 169.3 um (7.85:1) with 4.37 um
+channels and the column 52.1% used, and the floorplan checks of both
+revisions passed. Scan shift and flat timing on the top had not ended when
+this record was written.

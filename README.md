@@ -126,7 +126,8 @@ the gated RTL:
 | Partition port registers from the registers' mean at SS | 39.7 ps | 50.4 ps, past sign-off's 50 ps |
 | Revision B ECO | 27 cells | 29 cells and one SLVT swap in its last-fix stage |
 | Top outline | 1,348.1 x 171.5 um, 7.86:1 | 1,329.6 x 169.3 um, 7.85:1, channels 4.37 um |
-| Top setup at SS in the flow's final stage | +0.8 ps | +0.7 ps, with +14.3 ps of hold at FF |
+| Top setup at SS, hold at FF (sign-off) | +0.9 ps, +16.4 ps | +0.7 ps, +14.3 ps; 28 checks passed, `levels` failed on the partition's miss |
+| Top power | 314 mW | 69.1 mW |
 
 The [integration notes](doc/integration.rst) and the pin table still
 describe release 1.0.1's build.
@@ -138,7 +139,7 @@ Nothing stands in `signoff/pending`. Release 1.1 is open on these items
 
 - Both partitions fail sign-off's `clocks` on three registers of the east edge's response port, 0.4 ps past the 50 ps from the registers' mean at SS, after the last-fix stage's SLVT leaf swaps; the tree does not bring that edge in by itself.
 - The last-fix stage changed after M5 (every register's mean as sign-off measures it, leaf and parent only); its trial on K11 left 50.1 ps, and no partition has been built with it.
-- The top's sign-off, flat timing and the hand-off views of release 1.1 are not yet recorded, and no clean release run of it has been made.
+- The top's scan shift and flat timing checks, the hand-off views and a clean release run of release 1.1 have not been recorded.
 - The bench's runs take 47 s in the partition's sign-off and 51 s in revision B's, against sign-off's advised 40 s.
 - The clock-tree stage resizes the RTL's `ICGx1` gates to `ICGx2` and `ICGx4` in LVT.
 
