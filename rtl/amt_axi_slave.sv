@@ -33,6 +33,7 @@ module amt_axi_slave (
   output logic        axi_rvalid,
   input  logic        axi_rready,
 
+  input  logic        core_reset,
   input  logic        core_ready,
   output logic        request_pending,
   output logic        request_write,
@@ -51,6 +52,8 @@ module amt_axi_slave (
 
   logic write_accept;
   logic read_accept;
+  logic write_taken;
+  logic read_taken;
   logic idle;
   logic start_write;
   logic start_read;
@@ -74,9 +77,13 @@ module amt_axi_slave (
     end
   end
 
-  assign axi_awready = write_accept;
-  assign axi_wready = write_accept;
-  assign axi_arready = read_accept;
+  // A core reset withdraws a ready that is already up, so that the transfer
+  // waits for the clear after the reset instead of meeting the reset.
+  assign write_taken = write_accept && !core_reset;
+  assign read_taken = read_accept && !core_reset;
+  assign axi_awready = write_taken;
+  assign axi_wready = write_taken;
+  assign axi_arready = read_taken;
 
   // Local errors
   assign write_error = axi_wstrb != 4'b1111 || axi_awaddr[19:16] > TOP_SELECT;
@@ -86,9 +93,9 @@ module amt_axi_slave (
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
       request_pending <= 1'b0;
-    end else if (write_accept) begin
+    end else if (write_taken) begin
       request_pending <= !write_error;
-    end else if (read_accept) begin
+    end else if (read_taken) begin
       request_pending <= !read_error;
     end else if (response_valid) begin
       request_pending <= 1'b0;
@@ -96,13 +103,13 @@ module amt_axi_slave (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (write_accept) begin
+    if (write_taken) begin
       request_write <= 1'b1;
       request_top <= axi_awaddr[19:16] == TOP_SELECT;
       request_port <= axi_awaddr[18:16];
       request_addr <= axi_awaddr[15:2];
       request_wdata <= axi_wdata;
-    end else if (read_accept) begin
+    end else if (read_taken) begin
       request_write <= 1'b0;
       request_top <= axi_araddr[19:16] == TOP_SELECT;
       request_port <= axi_araddr[18:16];
@@ -117,7 +124,7 @@ module amt_axi_slave (
     if (axi_reset) begin
       axi_bvalid <= 1'b0;
       axi_bresp <= RESPONSE_OKAY;
-    end else if (write_accept && write_error) begin
+    end else if (write_taken && write_error) begin
       axi_bvalid <= 1'b1;
       axi_bresp <= RESPONSE_SLVERR;
     end else if (core_write_done) begin
@@ -135,7 +142,7 @@ module amt_axi_slave (
     if (axi_reset) begin
       axi_rvalid <= 1'b0;
       axi_rresp <= RESPONSE_OKAY;
-    end else if (read_accept && read_error) begin
+    end else if (read_taken && read_error) begin
       axi_rvalid <= 1'b1;
       axi_rresp <= RESPONSE_SLVERR;
     end else if (core_read_done) begin
@@ -147,7 +154,7 @@ module amt_axi_slave (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (read_accept && read_error) begin
+    if (read_taken && read_error) begin
       axi_rdata <= '0;
     end else if (core_read_done) begin
       axi_rdata <= response_error ? '0 : response_rdata;

@@ -322,10 +322,10 @@ module amt_lock
     else begin
       update_valid <= decode_valid;
       update_select <= decode_select;
-      update_bip3 <= |(event_bip3 & decode_select);
-      update_bip7 <= |(event_bip7 & decode_select);
-      update_marker_error <= |(event_marker & decode_select);
-      update_loss <= |(event_loss & decode_select);
+      update_bip3 <= !run_clear_start && |(event_bip3 & decode_select);
+      update_bip7 <= !run_clear_start && |(event_bip7 & decode_select);
+      update_marker_error <= !run_clear_start && |(event_marker & decode_select);
+      update_loss <= !run_clear_start && |(event_loss & decode_select);
     end
   end
 

@@ -27,16 +27,16 @@ module amt_logger (
 );
 
   // Pointer, wrap count and record register
-  // The record that closes at the clear's first edge belongs to the run before, and is dropped.
-  // The record register shares the pointer's gate and also loads at a reset or a run start, when
-  // store_valid stays low.
+  // A record that arrives with the run start is the old run's last one: it is stored at the old
+  // run's pointer while the pointer returns to 0. The record register shares the pointer's gate
+  // and also loads at a reset or a run start without a record, when store_valid stays low.
   logic        record_taken;
   logic        record_clk;
   logic        store_valid;
   logic [8:0]  store_index;
   logic [63:0] store_data;
 
-  assign record_taken = record_valid && !run_clear_start && !clearing;
+  assign record_taken = record_valid && !clearing;
 
   amt_clock_gate u_record_gate (
     .clk         (clk),

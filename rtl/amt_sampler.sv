@@ -66,6 +66,7 @@ module amt_sampler
   logic [23:0] interval_position;
   logic        interval_tick;
   logic [31:0] interval_following;
+  logic        interval_begins;
   logic [19:0] close_pending;
 
   assign interval_tick = run_active && interval_position >= interval_last;
@@ -79,7 +80,9 @@ module amt_sampler
     end
   end
 
-  // Ticks are at least 32 visits apart, so the incremented interval number is always ready
+  // Ticks are at least 32 visits apart, so the incremented interval number is always ready.
+  // A tick comes at an interval's last visit; the count takes the next interval at that
+  // interval's first visit, so a run that stops at a tick counts no interval that never began.
   always_ff @(posedge clk) begin
     interval_following <= interval_number + 32'd1;
   end
@@ -98,13 +101,17 @@ module amt_sampler
       run_cycles <= 32'd0;
       interval_position <= 24'd0;
       interval_number <= 32'd0;
+      interval_begins <= 1'b0;
       close_pending <= 20'd0;
     end
     else begin
       run_cycles <= run_cycles + 32'(run_cycles != 32'hFFFF_FFFF);
+      interval_begins <= interval_tick;
+      if (interval_begins) begin
+        interval_number <= interval_following;
+      end
       if (interval_tick) begin
         interval_position <= 24'd0;
-        interval_number <= interval_following;
         close_pending <= 20'hF_FFFF;
       end
       else begin
@@ -352,12 +359,13 @@ module amt_sampler
   assign record_max = read_int_count == 16'd0 ? 13'd0 : saturate_skew(read_int_max);
   assign record_number = interval_number[9:0] - 10'd1;
 
+  // The visit at the clear's first edge belongs to the run before and writes no record.
   always_ff @(posedge clk) begin
     if (rst) begin
       record_valid <= 1'b0;
     end
     else begin
-      record_valid <= taken_visit && taken_close;
+      record_valid <= taken_visit && taken_close && !run_clear_start;
     end
   end
 

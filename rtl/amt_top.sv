@@ -262,6 +262,7 @@ module amt_top (
     .axi_rresp       (axi_rresp),
     .axi_rvalid      (axi_rvalid),
     .axi_rready      (axi_rready),
+    .core_reset      (core_reset),
     .core_ready      (core_ready),
     .request_pending (slave_pending),
     .request_write   (slave_write),
