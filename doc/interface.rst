@@ -176,12 +176,13 @@ the same block of the PCS lane stream, so their capture edges give the skew.
 BIP3 is computed over every block from the previous marker, included, up to
 the current one, not included, as IEEE 802.3 Table 82-4 assigns the bits: BIP3
 bit ``i`` is the XOR of bits ``8k + 2 + i`` of each block for ``k`` = 0 to 7,
-and bits 3 and 4 also take the two sync header bits 0 and 1. At a locked
-lane's expected marker, a received BIP3 that differs from the computed value
-increments ``BIP3_ERRORS``, and a received BIP7 that differs from the
-complement of the computed value increments ``BIP7_ERRORS``. The marker that
-makes a lane tentative starts the computation, and neither it nor the marker
-that locks the lane is checked.
+and bits 3 and 4 also take the two sync header bits 0 and 1. Where a locked
+lane's expected position holds its own valid marker, a received BIP3 that
+differs from the computed value increments ``BIP3_ERRORS``, and a received
+BIP7 that differs from the complement of the computed value increments
+``BIP7_ERRORS``. The computation restarts at every expected position, whatever
+block it holds. The marker that makes a lane tentative starts the computation,
+and neither it nor the marker that locks the lane is checked.
 
 A virtual lane whose locked PCS lane number equals that of another locked
 lane sets its bit in ``DUPLICATES``.
@@ -194,8 +195,8 @@ until the run stops, whenever there is no valid reference, the port selects
 the lowest-numbered locked virtual lane whose PCS lane number equals the
 ``REF_LANE`` value latched at run start. The reference stays selected until it
 loses lock. Then ``REF_LOST`` is set, the ring and every held slot are
-emptied, and the next selection is made. The block with which the reference
-loses lock is not stored, so no lookup or visit finds it.
+emptied, and, until the run stops, the next selection is made. The block with
+which the reference loses lock is not stored, so no lookup or visit finds it.
 
 Every reference block is stored in a ring of ``REF_DEPTH`` entries (16, 32
 or 64, a parameter of ``amt_port``; 16 in this design) at its block index
@@ -226,7 +227,8 @@ one block further ahead of the other lanes at every cycle.
 
 The reference's own blocks give a finished skew of 0. Each lane has one held
 slot, and a finished skew replaces any earlier finished skew in it. A lane
-that holds a leading block takes no other block until that one is resolved.
+that holds a leading block takes no other block, and neither looks one up
+nor counts it in ``OUT_OF_SPAN``, until that one is resolved.
 
 Skew is taken only while a reference is valid, and already during the clear,
 so that the slots are full when the run becomes active. A block after which
@@ -273,7 +275,9 @@ While a run is active, the port visits one lane per cycle in the order 0 to
 19, starting with lane 0. A visit of lane ``v`` at edge T takes the newest
 finished skew that lies in the slot before edge T, that is, from a block taken
 at edge T-4 or earlier. Its slot is then empty, unless a new skew arrives at
-edge T, which stays for the next visit. A leading block taken at edge T-3,
+edge T, which stays for the next visit. After a loss of lock at edge E, of the
+lane or of the reference, a visit at E+3 still takes a finished skew from the
+slot, and visits from E+4 on find it empty. A leading block taken at edge T-3,
 while the visit at T resolves the lane's held leading block, is not kept, and
 one taken at T-2 or later finds the slot empty. A visit that finds a leading
 block looks it up in the ring again, and finds every reference block taken at
@@ -465,12 +469,14 @@ Runs
 ----
 
 A run starts on a rising level of ``run_start`` or a write of 1 to
-``RUN_CONTROL`` bit 0, and stops on a write of 1 to ``RUN_CONTROL`` bit 1.
-The top issues run commands to the ports at least 16 cycles apart and only
-when every port reports that it is not clearing. A command asked for earlier
-waits, and a later one replaces a waiting one. A start also waits while a
-port access is outstanding, and from the moment a start waits until the ports
-have finished its clear, the top accepts no transfer.
+``RUN_CONTROL`` bit 0, and stops on a write of 1 to ``RUN_CONTROL`` bit 1. The
+top takes a ``RUN_CONTROL`` write at the ``clk`` edge after its handshake. It
+issues run commands to the ports at least 16 cycles apart and only when every
+port reports that it is not clearing. A command is issued to the ports ten
+cycles before it acts, and waits until then. A command asked for earlier
+waits, and a later one replaces a waiting one. A start also waits while a port
+access is outstanding, and from the moment a start waits until the ports have
+finished its clear, the top accepts no transfer.
 
 A write of ``REF_LANE`` or ``BIN_SHIFT`` that is answered before the clear
 starts is therefore taken by it, and any later one waits until the clear has
@@ -567,14 +573,17 @@ write to it or to a read-only register is ignored, both with OKAY.
      - RW
      - 65536
      - Bits 23:0, visits per interval. A write whose bits 23:0 are below 32
-       sets 32
+       sets 32. A write during a run applies to the interval in progress.
+       If the port takes the write at edge W, that interval ends at its
+       visit numbered ``INTERVAL`` - 1 (its first visit counted as 0), or at
+       the visit at W+2 if that one has passed
    * - 0x0018
      - ``PORT_STATUS``
      - R
      - 0
      - Bit 0 running, bit 1 clearing, bit 2 reference valid, bit 3
        ``REF_LOST`` (set when the reference loses lock), bits 8:4 the
-       reference's virtual lane
+       reference's virtual lane, or the last one while none is valid
    * - 0x001C
      - ``LOCKED``
      - R
@@ -584,8 +593,8 @@ write to it or to a read-only register is ignored, both with OKAY.
      - ``DUPLICATES``
      - R
      - 0
-     - Bits 19:0, set while a lane shares its PCS lane number, held until
-       run start
+     - Bits 19:0, set while a lane shares its PCS lane number, from the lock
+       state before each edge's blocks, held until run start
    * - 0x0024
      - ``ALARMS``
      - R
@@ -610,7 +619,7 @@ write to it or to a read-only register is ignored, both with OKAY.
      - ``INTERVAL_NUMBER``
      - R
      - 0
-     - Ticks since run start
+     - Intervals begun after the first, since run start
    * - 0x1000 + 0x40 v
      - lane ``v`` block
      - 
@@ -639,8 +648,8 @@ write to it or to a read-only register is ignored, both with OKAY.
      - ``LANE_STATUS``
      - R
      - 0
-     - Bit 0 locked, bit 1 tentative, bits 12:8 PCS lane number, bit 16
-       base valid
+     - Bit 0 locked, bit 1 tentative, bits 12:8 PCS lane number while
+       tentative or locked, else 0, bit 16 base valid
    * - 0x04
      - ``BIP3_ERRORS``
      - R
@@ -786,12 +795,16 @@ Resets
 stay low for at least 16 ``clk`` cycles (8 ``axi_clk`` cycles). They can be
 asserted in any order and at any time.
 
-A core reset returns every ``clk`` register to its reset value, starts a
-clear of all seven SRAMs of every port, and completes any AXI transfer in
-flight with SLVERR. No transfer and no run command is accepted until every
-port reports that its clear is done. The first transfer is accepted by the
-``axi_clk`` edge 280 ``clk`` cycles after ``rst_n`` rises (within one
-``axi_clk`` cycle).
+A core reset returns every ``clk`` register to its reset value, starts a clear
+of all seven SRAMs of every port, and completes any AXI transfer in flight
+with SLVERR. The top's registers are core registers: a core reset returns them
+to their reset values and an AXI reset keeps them. No transfer is accepted
+until every port reports that its clear is done. A run start that rises during
+that clear waits for its end, and a level already high when the core leaves
+reset starts nothing. A transfer presented while the core is in reset, or
+during that clear, waits and is taken after the clear. The first transfer is
+accepted by the ``axi_clk`` edge 280 ``clk`` cycles after ``rst_n`` rises
+(within one ``axi_clk`` cycle).
 
 An AXI reset returns the AXI slave to idle and drops any transfer in flight
 without a response. The core side keeps the transfer, and the slave accepts
