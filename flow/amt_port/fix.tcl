@@ -104,7 +104,7 @@ for {set round 0} {$round < 100} {incr round} {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
-    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+    if {[get_property $pin direction] eq "output"} {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set master [[$inst getMaster] getName]
       set slower [slower_flavour $master]
@@ -134,9 +134,12 @@ set port_hold_floor [expr {min(10.0, $port_hold_floor)}]
 
 # Port registers' clock arrival
 # Sign-off holds every register on a port path within 50 ps of the registers' mean at SS. Leaves at the
-# east edge's request outputs came up to 58 ps early (run S5). An early register's leaf buffer
-# takes its next slower flavour, with the same footprint, and then that buffer's driver; a swap
-# that takes another port register out of the band or setup or hold under its floor is put back.
+# east edge's request outputs came up to 58 ps early (run S5), and in run K11 the registers behind
+# five leaves of the east edge's request and response ports came 45 to 57 ps late, fed over two long
+# upper nets of the tree. An early register's clock buffers, from its leaf up, take their next slower
+# flavour with the same footprint, and a late register's their next faster one. A swap is kept only
+# when it lowers the worst offset or brings a register into the band, without taking another one
+# out on the other side or setup or hold under its floor.
 set port_flops [lmap inst [port_registers] {sta::sta_to_db_inst $inst}]
 proc clock_arrival {inst} {
   set vertex [lindex [[sta::find_pin "[$inst getName]/CLK"] vertices] 0]
@@ -170,75 +173,50 @@ proc net_driver {net} {
   }
   return ""
 }
-set arrival_band 45.0
-lassign [arrival_band] mean worst early late
-set band_before [format "port registers %d, every register's clock arrival at SS %.1f ps on average, worst offset %.1f ps, %d early, %d late" \
-  [llength $port_flops] $mean $worst [llength $early] [llength $late]]
-set clock_swaps {}
-set tried [dict create]
-for {set round 0} {$round < 40 && [llength $early]} {incr round} {
-  set candidate ""
-  foreach flop $early {
-    set buffer [net_driver [[$flop findITerm CLK] getNet]]
-    while {$buffer ne "" && [dict exists $tried [$buffer getName]]} {
-      set input [$buffer findITerm A]
-      set buffer [expr {$input eq "NULL" ? "" : [net_driver [$input getNet]]}]
-    }
-    if {$buffer ne ""} { set candidate $buffer; break }
-  }
-  if {$candidate eq ""} break
-  dict set tried [$candidate getName] 1
-  set master [[$candidate getMaster] getName]
-  set slower [slower_flavour $master]
-  if {$slower eq "" || [[ord::get_db] findMaster $slower] eq "NULL"} continue
-  replace_cell [$candidate getName] $slower
-  lassign [arrival_band] new_mean new_worst new_early new_late
-  if {[llength $new_late] > [llength $late] || [hold_short] || [setup_slack] < 0.0} {
-    replace_cell [$candidate getName] $master
-    continue
-  }
-  lappend clock_swaps "[$candidate getName] $master -> $slower"
-  set early $new_early
-}
-
-# Late port registers
-# In run K11 the registers behind five leaves of the east edge's request and response ports came
-# 45 to 57 ps after the mean at SS. A late register's leaf buffer takes its SLVT twin, with the
-# same footprint, and then that buffer's driver, but no buffer higher up, since those clock most
-# registers and move the mean with them; a swap that takes another port register out of the
-# band or setup or hold under its floor is put back.
 proc faster_flavour {master} {
   if {[string match *_ASAP7_75t_R $master]} { return [regsub {_R$} $master _L] }
   if {[string match *_ASAP7_75t_L $master]} { return [regsub {_L$} $master _SL] }
   return ""
 }
-lassign [arrival_band] mean worst early late
-set tried [dict create]
-for {set round 0} {$round < 40 && [llength $late]} {incr round} {
-  set candidate ""
-  foreach flop $late {
-    set leaf [net_driver [[$flop findITerm CLK] getNet]]
-    set input [$leaf findITerm A]
-    set parent [expr {$input eq "NULL" ? "" : [net_driver [$input getNet]]}]
-    foreach buffer [list $leaf $parent] {
-      if {$buffer ne "" && ![dict exists $tried [$buffer getName]]} { set candidate $buffer; break }
+proc band_swaps {side flavour} {
+  set swaps {}
+  set tried [dict create]
+  lassign [arrival_band] mean worst early late
+  for {set round 0} {$round < 40} {incr round} {
+    set outside [expr {$side eq "early" ? $early : $late}]
+    set candidate ""
+    foreach flop $outside {
+      set buffer [net_driver [[$flop findITerm CLK] getNet]]
+      while {$buffer ne "" && [dict exists $tried [$buffer getName]]} {
+        set input [$buffer findITerm A]
+        set buffer [expr {$input eq "NULL" ? "" : [net_driver [$input getNet]]}]
+      }
+      if {$buffer ne ""} { set candidate $buffer; break }
     }
-    if {$candidate ne ""} break
+    if {$candidate eq ""} break
+    dict set tried [$candidate getName] 1
+    set master [[$candidate getMaster] getName]
+    set twin [$flavour $master]
+    if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+    replace_cell [$candidate getName] $twin
+    lassign [arrival_band] new_mean new_worst new_early new_late
+    set opposite [expr {$side eq "early" ? [llength $new_late] > [llength $late] : [llength $new_early] > [llength $early]}]
+    set remaining [llength [expr {$side eq "early" ? $new_early : $new_late}]]
+    set progress [expr {$new_worst < $worst - 0.01 || $remaining < [llength $outside]}]
+    if {!$progress || $opposite || $new_worst > $worst || [hold_short] || [setup_slack] < 0.0} {
+      replace_cell [$candidate getName] $master
+      continue
+    }
+    lappend swaps "[$candidate getName] $master -> $twin"
+    lassign [list $new_mean $new_worst $new_early $new_late] mean worst early late
   }
-  if {$candidate eq ""} break
-  dict set tried [$candidate getName] 1
-  set master [[$candidate getMaster] getName]
-  set faster [faster_flavour $master]
-  if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL"} continue
-  replace_cell [$candidate getName] $faster
-  lassign [arrival_band] new_mean new_worst new_early new_late
-  if {[llength $new_early] > [llength $early] || [hold_short] || [setup_slack] < 0.0} {
-    replace_cell [$candidate getName] $master
-    continue
-  }
-  lappend clock_swaps "[$candidate getName] $master -> $faster"
-  set late $new_late
+  return $swaps
 }
+set arrival_band 45.0
+lassign [arrival_band] mean worst early late
+set band_before [format "port registers %d, every register's clock arrival at SS %.1f ps on average, worst offset %.1f ps, %d early, %d late" \
+  [llength $port_flops] $mean $worst [llength $early] [llength $late]]
+set clock_swaps [concat [band_swaps early slower_flavour] [band_swaps late faster_flavour]]
 
 lassign [arrival_band] mean worst early late
 set band_after [format "port registers %d, every register's clock arrival at SS %.1f ps on average, worst offset %.1f ps, %d early, %d late" \
