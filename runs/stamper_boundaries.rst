@@ -1,5 +1,5 @@
 Run start, half-spacing lead and the reference's loss at a visit
-===============================================================
+================================================================
 
 The ``skew_burst`` record left two cases in which the bench and the model
 disagreed with the design at a boundary of the stamper, and no run reached

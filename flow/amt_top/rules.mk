@@ -111,12 +111,7 @@ $(TOP_FINAL) &: $(call TOP_SUM,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl $(TOP_
 # the SDC of each mode. Each view is written again when the content of one of its inputs changes,
 # which the md5 stamps under sums/ track.
 TOP_HANDOFF = $(TOP_BUILD)/views
-TOP_SUM = $(patsubst %,$(TOP_BUILD)/sums/%.md5,$(1))
 TOP_TIMED = $(call TOP_SUM,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_FLOW)/load.tcl)
-
-$(TOP_BUILD)/sums/%.md5: % port-force
-	@mkdir -p $(dir $@)
-	@md5sum $* | cmp -s - $@ || md5sum $* > $@
 
 $(TOP_HANDOFF)/amt_top.lef: $(call TOP_SUM,$(TOP_BUILD)/final.odb $(TOP_FLOW)/abstract.tcl)
 	rm -f $@
