@@ -219,6 +219,7 @@ class PortModel:
         self.visits = 0
         self.interval_cycles = 0
         self.interval_number = 0
+        self.interval_begins = False
         self.stats = [LaneStatistics() for _ in range(LANES)]
         self.drift = [0] * DRIFT_ENTRIES
         self.drift_pointer = 0
@@ -477,6 +478,10 @@ class PortModel:
         self.visits += 1
         statistics = self.stats[lane]
 
+        if self.interval_begins:
+            self.interval_number = (self.interval_number + 1) & MASK32
+            self.interval_begins = False
+
         if statistics.close_pending:
             self.close_interval(lane, statistics)
 
@@ -502,13 +507,15 @@ class PortModel:
             if self.trace:
                 self.sample_log.append((edge, lane, skew))
 
+        # The tick comes at an interval's last visit, and the next interval is counted at its
+        # first visit, so a run that stops at a tick counts no interval that never began.
         self.interval_cycles += 1
         if self.interval_cycles >= self.interval:
             self.interval_cycles = 0
             for other in self.stats:
                 other.close_pending = True
                 other.close_number = self.interval_number
-            self.interval_number = (self.interval_number + 1) & MASK32
+            self.interval_begins = True
 
     def ring_as_visited(self, index, edge):
         """Ring entry of index and the reference's next index, with its block of edge - 3."""
@@ -587,6 +594,7 @@ class PortModel:
         self.visits = 0
         self.interval_cycles = 0
         self.interval_number = 0
+        self.interval_begins = False
         for statistics in self.stats:
             statistics.clear()
         self.increments = []

@@ -883,6 +883,26 @@ def test_drift_ring_wraps_and_restarts_at_run_start():
     assert model.drift_record(7) >> 49 == (25 << 5) | 19
 
 
+def test_interval_is_counted_at_its_first_visit():
+    # The tick comes at visit 39, the last of interval 0, and interval 1 begins with visit
+    # 40, so a run that stops at the tick counts no interval that never began.
+    model, traffic = lagging_port(100)
+    model.write("INTERVAL", 40)
+    tick = FIRST_VISIT + 39
+    run(model, traffic, tick + 1, {START: "start"})
+    assert model.read("INTERVAL_NUMBER") == 0
+    run(model, traffic, tick + 2)
+    assert model.read("INTERVAL_NUMBER") == 1
+    assert model.drift_record(0) >> 49 == (0 << 5) | 0
+
+    model, traffic = lagging_port(100)
+    model.write("INTERVAL", 40)
+    run(model, traffic, tick + 100, {START: "start", tick: "stop"})
+    assert model.read("RUN_CYCLES") == 40
+    assert model.read("INTERVAL_NUMBER") == 0
+    assert model.read("DRIFT_POINTER") == 0
+
+
 def find_record(model, lane, interval):
     for entry in range(512):
         record = model.drift_record(entry)
