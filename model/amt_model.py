@@ -263,8 +263,9 @@ class PortModel:
         ref_lane = self.ref_lane_register if starting else None
         self.capture_queue.append(CaptureEdge(edge, captures, starting, in_run, ref_lane))
 
+        # A start that ends an active run takes the place of the old run's visit at its edge.
         self.resolved_lane = None
-        if was_active:
+        if was_active and not starting:
             self.visit(edge)
 
         if self.capture_queue[0].edge == edge - SKEW_PIPELINE:

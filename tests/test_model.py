@@ -903,6 +903,25 @@ def test_interval_is_counted_at_its_first_visit():
     assert model.read("DRIFT_POINTER") == 0
 
 
+def test_start_that_ends_a_run_drops_the_record_of_the_visit_at_its_first_edge():
+    # Visits 40 to 59 close interval 0 of lanes 0 to 19. A start at visit 50 replaces lane
+    # 10's closing visit, so that record is never written, while lane 9's record of the
+    # visit before stays at index 9 and the pointer returns to 0.
+    model, traffic = lagging_port(100)
+    model.write("INTERVAL", 40)
+    restart = FIRST_VISIT + 50
+    run(model, traffic, restart + 1, {START: "start", restart: "start"})
+    assert model.read("DRIFT_POINTER") == 0
+    assert model.drift_record(9) >> 49 == (0 << 5) | 9
+    assert model.drift_record(10) == 0
+    assert model.read("SAMPLES", lane=10) == 0
+
+    # the new run's interval 0 closes with visits 40 to 59 from index 0 on
+    run(model, traffic, restart + 257 + 50)
+    assert model.read("DRIFT_POINTER") == 10
+    assert model.drift_record(10) == 0
+
+
 def find_record(model, lane, interval):
     for entry in range(512):
         record = model.drift_record(entry)
