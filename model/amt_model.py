@@ -601,6 +601,17 @@ class PortModel:
         self.increments = []
         self.drift_pointer = 0
         self.drift_wraps = 0
+        self.end_lookups()
+
+    def end_lookups(self):
+        """Blocks that the stamper has still to handle count for no run, since their run has ended.
+
+        At a start these are the old run's blocks of C-2 and C-1, whose statistics the clear has
+        emptied. The new run's blocks begin at C.
+        """
+        for pending in self.capture_queue:
+            if not pending.clear:
+                pending.in_run = False
 
     # registers
 

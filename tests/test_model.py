@@ -477,6 +477,35 @@ def test_run_start_before_any_lane_is_locked():
     assert model.read("SAMPLES", lane=15) > 0
 
 
+@pytest.mark.parametrize("offset", [3, 2, 1, 0])
+def test_blocks_before_the_clear_count_no_out_of_span_in_the_new_run(offset):
+    # Lane 10 lags by 200 cycles, beyond the 16 entries, so each of its blocks counts out
+    # of span. A start that ends the run at 4,260 + offset takes its block of 4,260 at
+    # C - offset. That block belongs to the old run even when the stamper handles it after
+    # the clear's first edge, and the new run's ring is not full for 160 cycles.
+    model, traffic = lagging_port(200, depth=16)
+    restart = 4260 + offset
+    run(model, traffic, restart, {START: "start"})
+    assert model.read("OUT_OF_SPAN", lane=10) > 0
+    run(model, traffic, restart + 150, {restart: "start"})
+    assert model.read("OUT_OF_SPAN", lane=10) == 0
+
+
+@pytest.mark.parametrize("clear", [5120, 5121])
+def test_lock_errors_and_bad_tags_of_the_edge_before_the_clear_stay_in_the_old_run(clear):
+    # Lane 0's marker 512, with bad BIP3 and BIP7, and a bad tag on bus 1 are taken at
+    # 5,120. They count in a run whose clear starts at that edge and not in one whose
+    # clear starts an edge later.
+    model = port()
+    traffic = Traffic([LaneSource(0, 0, SHORT, bad_bip3=(512,), bad_bip7=(512,)),
+                       LaneSource(13, 13, SHORT, tag=3, count=1, timing=lambda number: 5120)])
+    run(model, traffic, clear + 10, {START: "start", clear: "start"})
+    counted = 1 if clear == 5120 else 0
+    assert model.read("BIP3_ERRORS", lane=0) == counted
+    assert model.read("BIP7_ERRORS", lane=0) == counted
+    assert model.read("BAD_TAGS") == counted << 16
+
+
 @pytest.mark.parametrize("depth", [32, 64])
 @pytest.mark.parametrize("spacing", [16384, 320])
 def test_lag_across_the_marker_wrap(depth, spacing):
