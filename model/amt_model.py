@@ -277,6 +277,7 @@ class PortModel:
             self.start_clear(edge)
         elif stopping:
             self.active = False
+            self.end_lookups()
         elif self.clearing and edge == self.clear_start + 256:
             self.clearing = False
             self.active = True
@@ -606,8 +607,8 @@ class PortModel:
     def end_lookups(self):
         """Blocks that the stamper has still to handle count for no run, since their run has ended.
 
-        At a start these are the old run's blocks of C-2 and C-1, whose statistics the clear has
-        emptied. The new run's blocks begin at C.
+        These are the blocks of the last three edges: at a stop, those taken after L-3, and at a
+        start, the old run's blocks of C-2 and C-1. The new run's blocks begin at C.
         """
         for pending in self.capture_queue:
             if not pending.clear:

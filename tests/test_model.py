@@ -506,6 +506,19 @@ def test_lock_errors_and_bad_tags_of_the_edge_before_the_clear_stay_in_the_old_r
     assert model.read("BAD_TAGS") == counted << 16
 
 
+@pytest.mark.parametrize("offset", [4, 3, 2, 1, 0])
+def test_out_of_span_counts_blocks_up_to_three_edges_before_the_last_visit(offset):
+    # A stop makes edge L the last visit, and OUT_OF_SPAN then counts only the blocks
+    # taken at L-3 or earlier. Lane 10's block of 4,260, out of span like every block of
+    # its 200-cycle lag, is taken at L - offset.
+    model, traffic = lagging_port(200, depth=16)
+    stop = 4260 + offset
+    run(model, traffic, 4260, {START: "start"})
+    counted = model.read("OUT_OF_SPAN", lane=10)
+    run(model, traffic, stop + 100, {stop: "stop"})
+    assert model.read("OUT_OF_SPAN", lane=10) == counted + (1 if offset >= 3 else 0)
+
+
 @pytest.mark.parametrize("depth", [32, 64])
 @pytest.mark.parametrize("spacing", [16384, 320])
 def test_lag_across_the_marker_wrap(depth, spacing):
