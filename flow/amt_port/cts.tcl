@@ -652,16 +652,18 @@ detailed_placement
 source $flow_dir/scan_order.tcl
 lassign [order_chains_by_leaf $block 8] chain_leaves chain_moves chain_buffers_removed
 
-# Gated branches against the registers' mean
-# The builder balances the gated branches against the free tree coarsely: at the tree stage of
-# run K7 the branches' mean arrivals at SS ranged from 283 to 417 ps around a mean of 336 ps,
-# and the readout words' gate, whose branch holds the port's lane_select registers, put them
-# 67 ps after the port registers' mean after routing, past sign-off's 50 ps. Each gate whose
-# branch's mean is more than 15 ps from all registers' mean moves its clock pin to the net of
-# the free tree, within 60 um, whose arrival best makes up the difference, allowing 0.15 ps
-# per um of new wire, if that halves its offset and the net then crosses no column. A net takes
-# at most three such gates: with no limit (run K8), one level-2 net took 20 and the port
-# registers below it came 20 ps later. Two rounds; buffers left without a load go.
+# Gated branches against the free tree
+# The builder balances the gated branches against the free tree coarsely: at the tree stage of run
+# K7 the branches' mean arrivals at SS ranged from 283 to 417 ps around a mean of 336 ps, and the
+# readout words' gate, whose branch holds the port's lane_select registers, put them 67 ps after the
+# port registers' mean after routing, past sign-off's 50 ps. The aim is the free tree's own
+# registers, which hold the lane and status ports: aimed at every register's mean instead (run L1),
+# most gated branches stayed early, and the port registers came 25 to 45 ps after that mean before
+# routing. Each gate whose branch's mean is more than 15 ps from the aim moves its clock pin to the
+# net of the free tree, within 60 um, whose arrival best makes up the difference, allowing 0.15 ps
+# per um of new wire, if that halves its offset and the net then crosses no column. A net takes at
+# most three such gates: with no limit (run K8), one level-2 net took 20 and the port registers
+# below it came 20 ps later. Two rounds; buffers left without a load go.
 proc gate_root {net} {
   while {1} {
     foreach bterm [$net getBTerms] { return "" }
@@ -706,14 +708,13 @@ set tap_loads [dict create]
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set by_gate [dict create]
-  set all {}
+  set free {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     set time [sta::time_sta_ui [dict get $corners slow]]
-    lappend all $time
     set gate [gate_root [[sta::sta_to_db_pin $pin] getNet]]
-    if {$gate ne ""} { dict lappend by_gate [$gate getName] $time }
+    if {$gate ne ""} { dict lappend by_gate [$gate getName] $time } else { lappend free $time }
   }
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
   set taps {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![ungated $net]} continue
