@@ -3610,13 +3610,17 @@ module amt_tb;
         fail("a core reset alone dropped a transfer");
       end
 
-      // the first access after the reset
+      // The first access after the reset. A read that waited through a core
+      // reset was itself the first transfer taken after it.
       if (axi_done && !axi_dropped && axi_result_redge >= edge_now - 1) begin
         step(1);
       end
       word = $urandom_range(0, W_INTERVAL);
       port = $urandom_range(0, PORTS - 1);
-      if (core) begin
+      if (core && !axi_dropped && axi_result_raccept > core_rise_edge) begin
+        judge_first_access(core_rise_edge, axi_result_raccept);
+        read_port(port, 4 * word);
+      end else if (core) begin
         check_first_access(core_rise_edge, port_address(port, 4 * word));
       end else begin
         read_port(port, 4 * word);
