@@ -54,15 +54,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=lock_standard +seed=2",
+      "+tests=lock_standard:2,start_drift:14",
       "+test=lock_errors +seed=3",
       "+test=skew_lead +seed=4",
       "+test=runs +seed=5",
       "+test=core_reset +seed=6",
-      "+tests=axi_reset:7,increment_writes:13",
+      "+tests=axi_reset:7,increment_writes:13,reset_accept:17,stop_interval:15",
       "+test=reset_sweep +seed=8",
       "+test=hist_access +seed=9",
-      "+test=skew_sweep +seed=10",
+      "+tests=skew_sweep:10,start_counters:16",
       "+tests=skew_burst:11,ref_loss:12",
       "+test=lane_events +seed=12"
     ]

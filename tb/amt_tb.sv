@@ -462,6 +462,8 @@ module amt_tb;
   int stray_other [PORTS][LANES];
   longint suppress_until [PORTS];
   int bad_tag_percent [PORTS];
+  longint tx_stop [PORTS][LANES];
+  longint bad_tag_edge [PORTS][2];
   longint frame_base [PORTS];
   int frame_lag [PORTS][LANES];
   int frame_slot [PORTS][2][10];
@@ -628,7 +630,7 @@ module amt_tb;
     if (tx_mode[port] == DUE_MODE) begin
       /*verilator unroll_disable*/
       for (int candidate = 10 * bus; candidate < 10 * bus + 10; candidate++) begin
-        if (tx_active[port][candidate] && tx_due[port][candidate] <= capture) begin
+        if (tx_active[port][candidate] && tx_due[port][candidate] <= capture && tx_sequence[port][candidate] < tx_stop[port][candidate]) begin
           if (best < 0) begin
             best = candidate;
           end else if (tx_priority[port][candidate] && !tx_priority[port][best]) begin
@@ -759,6 +761,9 @@ module amt_tb;
         if (lane >= 0) begin
           tag = lane;
           block = next_block(port, lane, capture);
+        end else if (capture == bad_tag_edge[port][bus]) begin
+          tag = (bus == 0) ? 15 : 5;
+          block = random_data_block();
         end else if (bad_tag_percent[port] > 0 && capture >= suppress_until[port] && $urandom_range(0, 99) < bad_tag_percent[port]) begin
           tag = (bus == 0) ? $urandom_range(10, 31) : $urandom_range(0, 21);
           if (bus == 1 && tag >= 10) begin
@@ -2143,9 +2148,12 @@ module amt_tb;
       frame_reference[port] = -1;
       frame_jitter[port] = 0;
       frame_base[port] = 0;
+      bad_tag_edge[port][0] = -1;
+      bad_tag_edge[port][1] = -1;
       /*verilator unroll_disable*/
       for (int lane = 0; lane < LANES; lane++) begin
         tx_active[port][lane] = 0;
+        tx_stop[port][lane] = NEVER;
         tx_pcs[port][lane] = lane;
         tx_sequence[port][lane] = 0;
         tx_first_marker[port][lane] = 3;
@@ -5319,6 +5327,420 @@ module amt_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Run starts, stops and resets at chosen edges
+  // ---------------------------------------------------------------
+
+  // the lane sends at its period until its next block would be marker number marker
+  function automatic void send_until_marker(int port, int lane, int marker);
+    tx_stop[port][lane] = tx_first_marker[port][lane] + longint'(marker) * gen_spacing[port];
+  endfunction
+
+  // the lane's next block alone, taken at the given edge
+  function automatic void send_at(int port, int lane, longint clock_edge);
+    tx_stop[port][lane] = tx_sequence[port][lane] + 1;
+    tx_due[port][lane] = clock_edge;
+    tx_active[port][lane] = 1;
+  endfunction
+
+  task automatic wait_stopped(logic [PORTS-1:0] ports, logic [LANES-1:0] lanes, int limit);
+    longint started;
+    bit done;
+    started = edge_now;
+    done = 0;
+    while (!done) begin
+      done = 1;
+      /*verilator unroll_disable*/
+      for (int port = 0; port < PORTS; port++) begin
+        /*verilator unroll_disable*/
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (ports[port] && lanes[lane] && tx_sequence[port][lane] < tx_stop[port][lane]) begin
+            done = 0;
+          end
+        end
+      end
+      if (edge_now > started + limit) begin
+        fail("lanes did not reach their markers in time");
+        finish_bench();
+      end
+      step(1);
+    end
+  endtask
+
+  task automatic expect_read(logic [19:0] address, logic [31:0] mask, logic [31:0] want, string name);
+    logic [31:0] data;
+    axi_read(address, data);
+    if ((data & mask) != want) begin
+      fail($sformatf("%s reads %h, want %h under mask %h", name, data, want, mask));
+    end
+  endtask
+
+  // closing visits of a run whose last visit is last
+  function automatic int closing_visits(longint last, int interval);
+    int count;
+    count = 0;
+    /*verilator unroll_disable*/
+    for (longint first = interval; first <= last; first += interval) begin
+      count += int'(((last < first + 19) ? last : first + 19) - first + 1);
+    end
+    return count;
+  endfunction
+
+  // interval number and lane of a drift record, both halves read
+  task automatic check_record(int port, int record, int number, int lane);
+    logic [31:0] lower;
+    logic [31:0] upper;
+    axi_read(drift_address(port, record, 0), lower);
+    axi_read(drift_address(port, record, 1), upper);
+    if (upper[31:22] != number || upper[21:17] != lane) begin
+      fail($sformatf("port %0d DRIFT[%0d] reads %h%h, want the record of lane %0d closing interval %0d",
+                     port, record, upper, lower, lane, number));
+    end
+  endtask
+
+  // Drift records at run starts that end an active run. Port 0 has every
+  // lane locked, one block per lane every 10 cycles and INTERVAL 40. Run 2
+  // clears from visit 100 of run 1, right after lane 19's closing visit 99,
+  // and run 3 from visit 91 of run 2, a closing visit of lane 11. The record
+  // of the visit before each clear goes to the old run's pointer, the visit
+  // at the clear writes none, and run 3 writes its own records from index 0
+  // until it stops between its visits 59 and 80. Lanes 15 and 13 lag beyond
+  // the ring's span and send a block one edge before run 2's and run 3's
+  // clear, and lane 10 counts outside the histogram at the visit before run
+  // 3's clear.
+  task automatic test_start_drift();
+    int lag [LANES];
+    longint base;
+    longint start;
+    longint clear;
+    longint stop;
+    longint last;
+    logic [31:0] data;
+    begin_test();
+    random_pcs(0);
+    axi_write(port_address(0, 4 * W_SPACING), 256);
+    axi_write(port_address(0, 4 * W_REF_LANE), tx_pcs[0][0]);
+    axi_write(port_address(0, 4 * W_INTERVAL), 40);
+    base = edge_now + 4;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      lag[lane] = lane % 10 + 10 * $urandom_range(0, 4);
+    end
+    lag[0] = 0;
+    lag[13] = 163;
+    lag[15] = 165;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      due_lane(0, lane, 10, base + lag[lane]);
+    end
+    wait_locked(8'h01, '1, 4000);
+    step(12);
+
+    // run 1, its visit 99 at an edge where lane 15 sends
+    start = edge_now + 2;
+    while (modulo(start + 11 + 257 + 99 - (base + 5), 10) != 0) begin
+      start++;
+    end
+    start_at(start, start);
+    clear = start + 11;
+
+    // run 2 clears at visit 100 of run 1
+    start_at(clear + 257 + 100 - 11, start);
+    clear = start + 11;
+
+    // Lane 10 lags 70 cycles more once run 2 has its base, so that its
+    // visit 90 counts outside the histogram.
+    step_until(clear + 257 + 12);
+    tx_due[0][10] = tx_due[0][10] + 70;
+
+    // run 3 clears at visit 91 of run 2, after lane 13 sends at visit 90
+    start_at(clear + 257 + 91 - 11, start);
+    clear = start + 11;
+    step_until(clear + 257 + 50);
+    axi_run_command(2, stop);
+    conclude_run(stop);
+    last = run_last[run_count - 1] - (clear + 257);
+    if (last < 59 || last > 79) begin
+      fail($sformatf("run 3 stopped at visit %0d, not between its visits 59 and 79", last));
+    end
+
+    // pointer and records of the three runs
+    expect_read(port_address(0, 4 * W_DRIFT_POINTER), '1, closing_visits(last, 40), "port 0 DRIFT_POINTER");
+    check_record(0, 0, 0, 0);
+    check_record(0, 19, 0, 19);
+    check_record(0, 20, 1, 0);
+    check_record(0, 30, 1, 10);
+    check_record(0, 39, 1, 19);
+
+    // statistics of the lanes that were busy one edge before run 3's clear
+    expect_read(lane_address(0, 10, L_OVERFLOW), '1, 0, "port 0 lane 10 OVERFLOW");
+    read_lane_words(0, 10, 16'h7de0);
+    read_hist_range(0, 10, 63, 65);
+    read_lane_words(0, 13, 16'h0580);
+    read_lane_words(0, 15, 16'h0500);
+    read_port_registers(0);
+    judge_everything();
+  endtask
+
+  // INTERVAL_NUMBER after stops whose last visit is 389, 391 and 393, with
+  // INTERVAL 49 in ports 0 and 7. Visit 392 begins interval 8, so a stop at
+  // visit 391, the last of interval 7, leaves 7. A written stop is taken a
+  // fixed number of cycles after its write is accepted. The first stop
+  // measures that delay and is aimed with a guess of one cycle, and is
+  // repeated if the guess was wrong. Each start is placed so that its stop's
+  // write is accepted at an edge of axi_clk.
+  task automatic test_stop_interval();
+    int targets [$];
+    int target;
+    int delay;
+    bit guessed;
+    longint latency;
+    longint accept_phase;
+    longint start;
+    longint wanted;
+    longint accept;
+    longint last;
+    begin_test();
+    axi_write(port_address(0, 4 * W_INTERVAL), 49);
+    axi_write(port_address(7, 4 * W_INTERVAL), 49);
+    latency = axi_result_waccept - axi_result_start;
+    accept_phase = axi_result_waccept;
+    targets = '{389, 391, 393};
+    while (targets.size() > 0) begin
+      target = targets.pop_front();
+      guessed = command_delay < 0;
+      delay = guessed ? 1 : int'(command_delay);
+      start = edge_now + 4;
+      while (modulo(start + 257 + target - delay - accept_phase, 2) != 0) begin
+        start++;
+      end
+      start_at(start, start);
+      wanted = start + 257 + target - delay;
+      step_until(wanted - latency - 1);
+      axi_command_begin(2, accept);
+      axi_command_end();
+      latency = axi_result_waccept - axi_result_start;
+      accept_phase = accept;
+      conclude_run(accept);
+      last = run_last[run_count - 1] - (run_clear[run_count - 1] + 257);
+      $display("stop aimed at visit %0d, last visit %0d", target, last);
+      /*verilator unroll_disable*/
+      for (int port = 0; port < PORTS; port += PORTS - 1) begin
+        expect_read(port_address(port, 4 * W_INTERVAL_NUMBER), '1, 32'(last / 49),
+                    $sformatf("port %0d INTERVAL_NUMBER after last visit %0d", port, last));
+      end
+      if (last != target) begin
+        if (guessed) begin
+          targets.push_front(target);
+        end else begin
+          fail($sformatf("stop aimed at visit %0d, last visit %0d", target, last));
+        end
+      end
+    end
+    judge_everything();
+  endtask
+
+  // Lock error counters at run starts. A lane's expected marker is a wrong
+  // block taken two edges before the clear's first edge C, one edge before
+  // it, or at it, and only the one at C counts in the new run. For the pin
+  // start lanes 1 to 3 take data blocks in place of their markers at C-2,
+  // C-1 and C, lane 11 takes a marker with both parities wrong at C-1, lane
+  // 12 one with a wrong BIP7 at C, and bus 1 a bad tag at C-2. For the
+  // written start the reference, lane 10, misses its fourth marker in a row
+  // at C-1 and loses lock there, lane 5 locks to the same PCS lane at C-2,
+  // lane 4 takes a wrong BIP3 at C, and bad tags come on bus 0 at C-1 and on
+  // bus 1 at C. The new run then has lane 5 as reference, no duplicate, no
+  // REF_LOST and no lock loss. Ports 0 and 7 take the same blocks.
+  task automatic test_start_counters();
+    localparam logic [PORTS-1:0] USED = 8'h81;
+    longint base;
+    longint start;
+    longint clear;
+    longint accept;
+    longint stop;
+    begin_test();
+    base = edge_now + 60;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port += PORTS - 1) begin
+      random_pcs(port);
+      tx_pcs[port][5] = tx_pcs[port][10];
+      axi_write(port_address(port, 4 * W_SPACING), 256);
+      axi_write(port_address(port, 4 * W_REF_LANE), tx_pcs[port][10]);
+      /*verilator unroll_disable*/
+      for (int item = 0; item < 3; item++) begin
+        due_lane(port, 1 + item, 3, base + item);
+        send_until_marker(port, 1 + item, 2);
+        set_plan(port, 1 + item, 2, NO_MARKER, 0);
+        due_lane(port, 10 + item, 3, base + item);
+        send_until_marker(port, 10 + item, (item == 0) ? 5 : 2);
+      end
+      set_plan(port, 11, 2, BOTH_BAD, 0);
+      set_plan(port, 12, 2, BIP7_BAD, 0);
+      /*verilator unroll_disable*/
+      for (int marker = 2; marker <= 5; marker++) begin
+        set_plan(port, 10, marker, NO_MARKER, 0);
+      end
+      set_plan(port, 4, 2, BIP3_BAD, 0);
+    end
+    wait_stopped(USED, 20'h0180e, 2000);
+
+    // pin start
+    start = edge_now + 4;
+    clear = start + 11;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port += PORTS - 1) begin
+      send_at(port, 1, clear - 2);
+      send_at(port, 2, clear - 1);
+      send_at(port, 3, clear);
+      send_at(port, 11, clear - 1);
+      send_at(port, 12, clear);
+      bad_tag_edge[port][1] = clear - 2;
+
+      // the reference sends back to back after the clear's first edge, and
+      // lanes 4 and 5 take turns on bus 0
+      tx_period[port][10] = 1;
+      tx_due[port][10] = clear + 1;
+      due_lane(port, 4, 1, clear + 1);
+      send_until_marker(port, 4, 2);
+      due_lane(port, 5, 1, clear + 2);
+      send_until_marker(port, 5, 1);
+    end
+    start_at(start, start);
+    step_until(clear + 257);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port += PORTS - 1) begin
+      expect_read(lane_address(port, 1, L_MARKERS), '1, 0, $sformatf("port %0d lane 1 MARKER_ERRORS, marker missed at C-2", port));
+      expect_read(lane_address(port, 2, L_MARKERS), '1, 0, $sformatf("port %0d lane 2 MARKER_ERRORS, marker missed at C-1", port));
+      expect_read(lane_address(port, 3, L_MARKERS), '1, 1, $sformatf("port %0d lane 3 MARKER_ERRORS, marker missed at C", port));
+      expect_read(lane_address(port, 11, L_BIP3), '1, 0, $sformatf("port %0d lane 11 BIP3_ERRORS, wrong at C-1", port));
+      expect_read(lane_address(port, 11, L_BIP7), '1, 0, $sformatf("port %0d lane 11 BIP7_ERRORS, wrong at C-1", port));
+      expect_read(lane_address(port, 12, L_BIP7), '1, 1, $sformatf("port %0d lane 12 BIP7_ERRORS, wrong at C", port));
+      expect_read(port_address(port, 4 * W_BAD_TAGS), '1, 0, $sformatf("port %0d BAD_TAGS, bad tag at C-2", port));
+      read_lane_words(port, 11, 16'h0009);
+      read_lane_words(port, 12, 16'h000b);
+    end
+
+    // stop, then a written start once lanes 4, 5 and 10 wait at their markers
+    axi_run_command(2, stop);
+    conclude_run(stop);
+    wait_stopped(USED, 20'h00430, 2000);
+    axi_command_begin(1, accept);
+    clear = accept + command_delay + 11;
+    add_run(clear);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port += PORTS - 1) begin
+      send_at(port, 5, clear - 2);
+      send_at(port, 10, clear - 1);
+      send_at(port, 4, clear);
+      bad_tag_edge[port][0] = clear - 1;
+      bad_tag_edge[port][1] = clear;
+    end
+    axi_command_end();
+    step_until(clear + 257);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port += PORTS - 1) begin
+      expect_read(lane_address(port, 10, L_MARKERS), '1, 0, $sformatf("port %0d lane 10 MARKER_ERRORS, fourth missed marker at C-1", port));
+      expect_read(lane_address(port, 10, L_LOSSES), '1, 0, $sformatf("port %0d lane 10 LOCK_LOSSES, lock lost at C-1", port));
+      expect_read(lane_address(port, 10, L_STATUS), 32'h1, 0, $sformatf("port %0d lane 10 LANE_STATUS", port));
+      expect_read(lane_address(port, 5, L_STATUS), 32'h1, 1, $sformatf("port %0d lane 5 LANE_STATUS", port));
+      expect_read(lane_address(port, 4, L_BIP3), '1, 1, $sformatf("port %0d lane 4 BIP3_ERRORS, wrong at C", port));
+      expect_read(port_address(port, 4 * W_PORT_STATUS), 32'h1ff, 32'h055, $sformatf("port %0d PORT_STATUS, reference lost at C-1", port));
+      expect_read(port_address(port, 4 * W_DUPLICATES), '1, 0, $sformatf("port %0d DUPLICATES, shared from C-2 to C-1", port));
+      expect_read(port_address(port, 4 * W_BAD_TAGS), '1, 32'h0001_0000, $sformatf("port %0d BAD_TAGS, bad tags at C-1 and C", port));
+      read_port(port, 4 * W_LOCKED);
+    end
+    judge_everything();
+  endtask
+
+  // a transfer that the AXI master presents at the next edge, without waiting
+  function automatic void transfer_go(int kind, logic [19:0] address, logic [31:0] data);
+    axi_kind = kind;
+    axi_request_waddr = address;
+    axi_request_raddr = address;
+    axi_request_wdata = data;
+    axi_request_wstrb = 4'hf;
+    axi_request_delay = 0;
+    axi_done = 0;
+    axi_go = 1;
+  endfunction
+
+  // Transfers presented around a core reset, with the slave idle and the
+  // core running. R is the first edge that samples rst_n low. A read or a
+  // write of port 7 is first seen valid at edges R-1 to R+2, with R at both
+  // phases of axi_clk, and reads and writes take turns over the phases. A
+  // transfer taken up to edge R+2 meets the reset and is answered with
+  // SLVERR. Any other one waits for the clear after the reset, is the first
+  // transfer taken after it, and is answered normally.
+  task automatic test_reset_accept();
+    int kind;
+    int valid_after;
+    int odd;
+    int taken_after;
+    longint reset_edge;
+    longint accept;
+    logic [1:0] response;
+    logic [19:0] address;
+    logic [31:0] data;
+    real offset;
+    begin_test();
+    address = port_address(7, 4 * W_ALARM_HIGH);
+    /*verilator unroll_disable*/
+    for (int point = 0; point < 8; point++) begin
+      valid_after = point / 2 - 1;
+      odd = point % 2;
+      kind = modulo(valid_after + odd, 2);
+      data = 32'h0000_1200 + point;
+      offset = pin_offset();
+
+      // rst_n falls after edge F, so R is F+1, and a transfer set going
+      // after edge G is first seen valid at edge G+2
+      if (modulo(edge_now + ((valid_after <= 1) ? 2 - valid_after : 1) - odd, 2) != 0) begin
+        step(1);
+      end
+      if (valid_after <= 1) begin
+        transfer_go(kind, address, data);
+        step(1 - valid_after);
+        core_reset_fall(offset);
+      end else begin
+        core_reset_fall(offset);
+        step(valid_after - 1);
+        transfer_go(kind, address, data);
+      end
+      reset_edge = core_fall_edge + 1;
+      step_until(core_fall_edge + 16);
+      core_reset_rise(offset);
+      transfer_wait(400);
+      accept = (kind == 0) ? axi_result_raccept : axi_result_waccept;
+      response = (kind == 0) ? axi_result_rresp : axi_result_bresp;
+      taken_after = int'(accept - reset_edge);
+      $display("%s seen valid %0d edges after R, R %s: taken %0d edges after R, answered %0d", (kind == 0) ? "read" : "write",
+               int'(axi_result_start + 1 - reset_edge), (reset_edge % 2 == 1) ? "odd" : "even", taken_after, response);
+      if (axi_result_start + 1 - reset_edge != valid_after || reset_edge % 2 != odd) begin
+        fail("transfer not presented at the planned edge");
+      end
+      if (axi_dropped) begin
+        fail("transfer around a core reset dropped");
+      end else if (taken_after <= 2) begin
+        if (response != SLVERR) begin
+          fail($sformatf("transfer taken %0d edges after R answered %0d, want SLVERR", taken_after, response));
+        end
+      end else if (accept < core_rise_edge + 279) begin
+        fail($sformatf("transfer taken %0d edges after R, in the core reset or its clear, answered %0d", taken_after, response));
+      end else begin
+        judge_first_access(core_rise_edge, accept);
+        if (response != OKAY) begin
+          fail($sformatf("transfer taken after the clear answered %0d", response));
+        end else if (kind == 0 && axi_result_rdata != 32'h7fff) begin
+          fail($sformatf("read taken after the clear returned %h, want 00007fff", axi_result_rdata));
+        end else if (kind == 1) begin
+          model_write(address, data, axi_result_bedge);
+          read_port(7, 4 * W_ALARM_HIGH);
+        end
+      end
+      step_until(core_rise_edge + 290);
+    end
+  endtask
+
+  // ---------------------------------------------------------------
   // Test selection
   // ---------------------------------------------------------------
 
@@ -5482,6 +5904,10 @@ module amt_tb;
       "skew_burst": watchdog_edge = 40000;
       "lane_events": watchdog_edge = 40000;
       "ref_loss": watchdog_edge = 20000;
+      "start_drift": watchdog_edge = 8000;
+      "stop_interval": watchdog_edge = 6000;
+      "start_counters": watchdog_edge = 6000;
+      "reset_accept": watchdog_edge = 5000;
       default: watchdog_edge = 1000;
     endcase
     case (test_name)
@@ -5500,6 +5926,10 @@ module amt_tb;
       "skew_burst": test_skew_burst();
       "lane_events": test_lane_events();
       "ref_loss": test_ref_loss();
+      "start_drift": test_start_drift();
+      "stop_interval": test_stop_interval();
+      "start_counters": test_start_counters();
+      "reset_accept": test_reset_accept();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
