@@ -700,6 +700,13 @@ are joined from the M5 straps that cross them. The 3% static drop is shared as
 typical corner's 0.7 V, and covers everything from the bumps down to the
 partitions' M5 pins and to the rails of the top's own cells.
 
+The drop is worked out from the power over the bench workload's full-rate
+stretch, the 1,200 cycles of sampling after the run start's clear, which the
+bench prints as ``full_rate_start_ns`` and ``full_rate_end_ns``. The whole run
+is 20,032 cycles, most of them readout after the stop, and over it the
+histogram banks are enabled in about 5% of cycles, against about 40% at full
+rate (each bank is read and written once in every five cycles).
+
 Power enters at bumps in an area array over the row, 54 um apart along it and
 43 um apart across it, with VDD and VSS alternating in both directions. VDD
 bumps stand at x = 12 + 108k um on the rows at y = 21.5 and 107.5 um, and at

@@ -11,6 +11,13 @@ gds = "build/amt_port/final.gds"
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
+# Power and static drop are taken over the workload's full-rate stretch, the 1,200 cycles after
+# the run start's clear, which the bench prints as two figures. Over the whole run the banks are
+# idle for most of the time.
+[power]
+from_ns = "full_rate_start_ns"
+to_ns = "full_rate_end_ns"
+
 # modes
 [[mode]]
 name = "func"

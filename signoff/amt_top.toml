@@ -22,6 +22,11 @@ lef = "$port_views/amt_port.lef"
 gds = "$port_views/final.gds"
 lib = { slow = "$port_views/amt_port_slow.lib", typical = "$port_views/amt_port_typ.lib", fast = "$port_views/amt_port_fast.lib" }
 
+# Power and drop over the workload's full-rate stretch, as in the partition's own run
+[power]
+from_ns = "full_rate_start_ns"
+to_ns = "full_rate_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/amt_top/func.sdc"]

@@ -2559,12 +2559,15 @@ module amt_tb;
     // run
     start_at(start_edge_for(edge_now + 2, base, 5), start);
     clear = start + 11;
+    step_until(clear + 257);
+    $display("FIGURE full_rate_start_ns %0.3f", $realtime);
     step_until(clear + 257 + 200);
     read_port(0, 4 * W_PORT_STATUS);
     read_port(0, 4 * W_RUN_CYCLES);
     read_lane_words(0, 5, 16'h0180);
     read_hist_range(0, 5, 62, 66);
     step_until(clear + 257 + 1200);
+    $display("FIGURE full_rate_end_ns %0.3f", $realtime);
     axi_run_command(2, stop);
     conclude_run(stop);
 
