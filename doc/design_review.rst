@@ -121,10 +121,15 @@ table.
      - Floorplan check
    * - R14
      - Sign-off adds ``macro_mw`` to the Liberty's SRAM power, which would have
-       counted 4.7 mW per SRAM
+       counted 4.7 mW per SRAM while every SRAM took the clock in every cycle.
+       With each SRAM's clock gated on its enable, the Liberty's figure fell to
+       0.24 mW per SRAM over the workload, below the specification's 2 mW
      - Moderate
-     - ``macro_mw`` is not set, and the Liberty's 2.69 mW is used
-     - Sign-off configuration
+     - ``macro_mw`` adds 2 mW to each SRAM's Liberty power on the workload's
+       full-rate stretch, so each SRAM counts at least 2 mW in the partition's
+       power and drop
+     - Sign-off's ``power`` and ``ir`` checks, with the goal
+       ``macro_power_mw`` of at least 14 mW in a partition
    * - R15
      - A channel row of 1 um cannot hold the H-tree's buffers
      - Moderate

@@ -428,12 +428,14 @@ project's own behavioural model writes plainly and is named as the macro's
 model at both levels. The design uses read data only in the cycle after a
 read.
 
-The Liberty gives each macro 2.69 mW of clock power at 1 GHz, above the
-specification's 2 mW per SRAM. The IR-drop analysis uses the Liberty's figure,
-so it is conservative by that margin. The Liberty charges this power on every
-clock edge, whether the macro is enabled or not, so each macro's clock is gated
-on its enable inside the wrapper (see "Clock gates"). A bank then draws it only
-in the cycles in which it is accessed.
+The Liberty gives each macro 2.69 mW of clock power at 1 GHz and charges it
+on every clock edge, whether the macro is enabled or not, so each macro's clock
+is gated on its enable inside the wrapper (see "Clock gates"). A bank then
+draws that power only in the cycles in which it is accessed, which leaves the
+Liberty's figure below the specification's 2 mW per SRAM. The power and IR-drop
+analysis therefore adds 2 mW to each macro's Liberty power on the workload, so
+every SRAM counts at least 2 mW in the partition. The Liberty's own share is
+margin on top of the 2 mW.
 
 Sizes
 -----

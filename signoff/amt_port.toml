@@ -18,6 +18,15 @@ model = ["tb/fakeram_256x64.sv"]
 from_ns = "full_rate_start_ns"
 to_ns = "full_rate_end_ns"
 
+# The specification's drop assumes 2 mW per SRAM. Sign-off adds this to each macro's own Liberty
+# power on the workload, which the clock gate in the wrapper keeps low, so each counts at least 2 mW.
+macro_mw.fakeram_256x64 = 2.0
+
+# seven SRAMs at 2 mW or more
+[[goal]]
+figure = "macro_power_mw"
+min = 14
+
 # modes
 [[mode]]
 name = "func"
