@@ -127,9 +127,10 @@ table.
      - Moderate
      - ``macro_mw`` adds 2 mW to each SRAM's Liberty power on the workload's
        full-rate stretch, so each SRAM counts at least 2 mW in the partition's
-       power and drop
-     - Sign-off's ``power`` and ``ir`` checks, with the goal
-       ``macro_power_mw`` of at least 14 mW in a partition
+       power and drop. Each top counts every partition at the power of its own
+       revision's partition run
+     - Sign-off's ``power`` and ``ir`` checks at both levels, with the goal
+       ``macro_power_mw`` of at least 14 mW in a partition and 112 mW in a top
    * - R15
      - A channel row of 1 um cannot hold the H-tree's buffers
      - Moderate

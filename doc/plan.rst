@@ -434,8 +434,9 @@ is gated on its enable inside the wrapper (see "Clock gates"). A bank then
 draws that power only in the cycles in which it is accessed, which leaves the
 Liberty's figure below the specification's 2 mW per SRAM. The power and IR-drop
 analysis therefore adds 2 mW to each macro's Liberty power on the workload, so
-every SRAM counts at least 2 mW in the partition. The Liberty's own share is
-margin on top of the 2 mW.
+every SRAM counts at least 2 mW in the partition. A top counts each partition
+at the power of that partition's own sign-off run, so the same holds there. The
+Liberty's own share is margin on top of the 2 mW.
 
 Sizes
 -----
@@ -936,6 +937,10 @@ top's own logic, placement and wiring do not change, so ``make amt_top-revb``
 copies revision A's top database from before its final stage and runs the
 top's final stage on it with revision B's views, which streams revision B's
 partition layout into the top's GDS.
+Sign-off counts each partition of a top at the power of its own revision's
+partition run, whose report the top's configuration names and which must have
+judged the GDS that the top reads. Revision B's top is therefore signed off
+after revision B's partition run, on the views written from that run's layout.
 
 Note that the signatures only find the patch. The proof that the layout does
 what revision B's RTL does is sign-off's equivalence check against the new

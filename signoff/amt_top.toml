@@ -5,6 +5,7 @@ related_clocks = [["clk", "axi_clk"]]
 
 [vars]
 port_views = "build/amt_port/views"
+port_report = "build/signoff/amt_port/report.json"
 top_build = "build/amt_top"
 
 [files]
@@ -16,16 +17,25 @@ gds = "$top_build/final.gds"
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
+# Each partition counts in power and drop with the power of its own sign-off run, which sign-off
+# takes only from a report on this very GDS. Without a named report it searches build/signoff, and
+# where it finds none it counts the partitions at nothing, with a note alone.
 [[macro]]
 name = "amt_port"
 lef = "$port_views/amt_port.lef"
 gds = "$port_views/final.gds"
 lib = { slow = "$port_views/amt_port_slow.lib", typical = "$port_views/amt_port_typ.lib", fast = "$port_views/amt_port_fast.lib" }
+report = "$port_report"
 
 # Power and drop over the workload's full-rate stretch, as in the partition's own run
 [power]
 from_ns = "full_rate_start_ns"
 to_ns = "full_rate_end_ns"
+
+# eight partitions, each with seven SRAMs at 2 mW or more
+[[goal]]
+figure = "macro_power_mw"
+min = 112
 
 [[mode]]
 name = "func"
