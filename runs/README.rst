@@ -1201,7 +1201,8 @@ Records
 - ``amt_top_pass4.rst``: the ``scan_en`` chain's detour in T15 and its fix,
   the top on E10's final views (T16) and its sign-off (ST16).
 - ``signoff_m5.rst``: the sign-off run M5 on the gated partition K11 and
-  its top, with the partitions' one miss.
+  its top, with the partitions' one miss, and revision B's top, which
+  counted its partitions at nothing.
 - ``amt_port_gated.rst``: the partition's clock tree with the clock gates
   (K1 to K11), K7's sign-off misses and the last-fix stage's swaps.
 - ``amt_top_pass6.rst``: the ``scan_en`` chain's detour in the repair stage

@@ -110,3 +110,34 @@ eight gated partitions and the top's own cells, is 69.1 mW against release
 channels and the column 52.1% used, and the floorplan checks of both
 revisions passed. Scan shift and flat timing on the top had not ended when
 this record was written.
+
+Revision B's top power
+----------------------
+
+Revision B's top recorded ``power_mw`` 1.59982 against revision A's 69.1036,
+with the same top netlist and partitions of 8.44 mW. Revision A's figure is
+the top's own 1.6 mW and eight partitions at 8.438 mW, so revision B's top
+counted its partitions at nothing, and its power and drop results do not
+stand.
+
+Sign-off counts a hardened partition at the ``power_mw`` of the partition's
+own run, and takes that run from a report (by default any under
+``build/signoff``) whose inputs hold the very GDS that the top reads. Where it
+finds none, it counts the partition at nothing, says so only in a note, and
+fails ``levels`` with "no run of its own has judged this GDS". Revision B's
+partition sign-off step was stopped after seven minutes, and a run empties its
+folder first, so ``build/signoff/amt_port_revb`` held no report when the
+graph's revision B top step ran after it. The partition run made later by hand
+judged a GDS written after the last-fix stage. So revision B's ``levels``
+failure came from the missing run, not from the partition's clocks miss as
+read above. The two top configurations and design files differ only in
+their paths, and the views are built alike, so revision A's top found its
+partition's report only because its partition step had finished.
+
+Each top's configuration now names its own revision's partition report
+(``port_report``, ``build/signoff/amt_port/report.json`` and
+``build/signoff/amt_port_revb/report.json``), so a missing report stops
+``power``, ``ir`` and ``levels`` with an error. A goal of at least 112 mW on
+``macro_power_mw`` (eight partitions, each with seven SRAMs at 2 mW or more)
+fails a top whose named report judged another GDS. Neither top has been run
+with these settings, since no top layout exists on this machine.

@@ -127,7 +127,14 @@ the gated RTL:
 | Revision B ECO | 27 cells | 29 cells and one SLVT swap in its last-fix stage |
 | Top outline | 1,348.1 x 171.5 um, 7.86:1 | 1,329.6 x 169.3 um, 7.85:1, channels 4.37 um |
 | Top setup at SS, hold at FF (sign-off) | +0.9 ps, +16.4 ps | +0.7 ps, +14.3 ps; 28 checks passed, `levels` failed on the partition's miss |
-| Top power | 314 mW | 69.1 mW |
+| Top power | 314 mW | 69.1 mW (revision B's 1.60 mW counted no partition) |
+
+M5's power and drop rest on the whole 20,032-cycle `workload` run and on the
+Liberty's own SRAM power, 0.24 mW an SRAM behind its clock gate. Since M5,
+sign-off takes power and static drop over the run's 1,200 full-rate cycles
+after the clear, and adds the specification's 2 mW to each SRAM, at both
+levels and in both revisions. Each top's configuration names its own
+revision's partition run, whose power every partition copy counts with.
 
 The [integration notes](doc/integration.rst) and the pin table still
 describe release 1.0.1's build.
@@ -142,6 +149,8 @@ Nothing stands in `signoff/pending`. Release 1.1 is open on these items
 - The top's scan shift and flat timing checks, the hand-off views and a clean release run of release 1.1 have not been recorded.
 - The bench's runs take 47 s in the partition's sign-off and 51 s in revision B's, against sign-off's advised 40 s.
 - The clock-tree stage resizes the RTL's `ICGx1` gates to `ICGx2` and `ICGx4` in LVT.
+- Revision B's top in M5 counted its eight partitions at nothing (`power_mw` 1.60 mW against revision A's 69.1 mW), so its power and drop results do not stand ([M5's record](runs/signoff_m5.rst#revision-bs-top-power), "Revision B's top power").
+- Power and static drop with 2 mW an SRAM over the full-rate cycles have not been run on any layout yet, at either level. The partition's `power_mw` moves with them, so the next `make signoff` runs with `RECORD=1`, which also records the bench's two new figures.
 
 Of release 1.0 these weaknesses and estimates remain:
 
