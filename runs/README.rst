@@ -1211,6 +1211,9 @@ Records
 - ``amt_port_revb_eco.rst``: revision B's ECO round on the routed partition,
   its trial on R7 (X1) and its runs on E8 (X2), with the sign-off of revision
   B's partition (SB1).
+- ``power_window.rst``: power and drop over the workload's full-rate cycles
+  with 2 mW an SRAM, the bench's window figures and trial W1 on a placed
+  partition.
 
 Layout pictures
 ---------------

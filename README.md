@@ -150,7 +150,7 @@ Nothing stands in `signoff/pending`. Release 1.1 is open on these items
 - The bench's runs take 47 s in the partition's sign-off and 51 s in revision B's, against sign-off's advised 40 s.
 - The clock-tree stage resizes the RTL's `ICGx1` gates to `ICGx2` and `ICGx4` in LVT.
 - Revision B's top in M5 counted its eight partitions at nothing (`power_mw` 1.60 mW against revision A's 69.1 mW), so its power and drop results do not stand ([M5's record](runs/signoff_m5.rst#revision-bs-top-power), "Revision B's top power").
-- Power and static drop with 2 mW an SRAM over the full-rate cycles have not been run on any layout yet, at either level. The partition's `power_mw` moves with them, so the next `make signoff` runs with `RECORD=1`, which also records the bench's two new figures.
+- Power and static drop with 2 mW an SRAM over the full-rate cycles have not been run on any routed layout yet, at either level ([power window record](runs/power_window.rst)). The histogram banks are enabled in about 40% of the window's cycles, against 1.7 to 5.4% over the whole run. The partition's `power_mw` moves with them, so the next `make signoff` runs with `RECORD=1`, which also records the bench's two new figures.
 
 Of release 1.0 these weaknesses and estimates remain:
 
