@@ -663,7 +663,10 @@ lassign [order_chains_by_leaf $block 8] chain_leaves chain_moves chain_buffers_r
 # net of the free tree, within 60 um, whose arrival best makes up the difference, allowing 0.15 ps
 # per um of new wire, if that halves its offset and the net then crosses no column. A net takes at
 # most three such gates: with no limit (run K8), one level-2 net took 20 and the port registers
-# below it came 20 ps later. Two rounds; buffers left without a load go.
+# below it came 20 ps later. The SRAMs' gates are branches too, with the SRAM's clock pin as their
+# mean: six of the seven hung on one late level-2 net in run L3, at up to 64 ps after the aim, and
+# global routing's hold repair then took setup to -67 ps on the histogram banks' write data. Two
+# rounds; buffers left without a load go.
 proc gate_root {net} {
   while {1} {
     foreach bterm [$net getBTerms] { return "" }
@@ -715,6 +718,9 @@ for {set round 0} {$round < 2} {incr round} {
     if {$gate ne ""} { dict lappend by_gate [$gate getName] $time } else { lappend free $time }
   }
   set mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  foreach pin $sram_clocks gate $sram_gates {
+    dict set by_gate [$gate getName] [pin_arrival [$pin getName]]
+  }
   set taps {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![ungated $net]} continue
