@@ -1135,6 +1135,66 @@ and scripts the run used.
      - 
      - 
      - 
+   * - L1
+     - ``amt_port``
+     - Synthesis to global route on the repaired RTL; port registers +25 to +45 ps from the mean at the tree stage; stopped at global route
+     - ``f6bf067``
+     - -41.0 (global route, after hold repair)
+     - -394.6
+     - +7.7 (FF)
+     - 
+     - 
+     - 
+     - 58,346 (tree stage)
+     - 
+   * - L2
+     - ``amt_port``
+     - Tree stage alone on L1's placement, gated branches aimed at the free tree; port registers -7.8 to +13.1 ps
+     - ``55d5e92``
+     - +10.0 (tree stage)
+     - 0
+     - +10.0 (FF)
+     - 
+     - 
+     - 
+     - 57,670
+     - 
+   * - L3
+     - ``amt_port``
+     - make -j signoff RECORD=1 with L2's tree; global route stopped at its bar after hold repair on late SRAM clocks
+     - ``55d5e92``
+     - -67.1 (global route, after hold repair)
+     - -552.7
+     - -9.2 (FF)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - L4
+     - ``amt_port``
+     - Trial of the tree and global-route stages on L1's placement, SRAM gates balanced with the others
+     - ``5e0f346``
+     - +4.0 (global route, after hold repair)
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - L5
+     - ``amt_port``
+     - Trial as L4, every SRAM gate fed one level higher instead
+     - uncommitted change to ``55d5e92``
+     - -4.2 (global route, after hold repair)
+     - -4.2
+     - +7.8 (FF)
+     - 0
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -1203,6 +1263,8 @@ Records
 - ``signoff_m5.rst``: the sign-off run M5 on the gated partition K11 and
   its top, with the partitions' one miss, and revision B's top, which
   counted its partitions at nothing.
+- ``amt_port_repairs.rst``: the partition on the repaired RTL, the tree's
+  aim for the gated branches and the SRAM gates (L1 to L5).
 - ``amt_port_gated.rst``: the partition's clock tree with the clock gates
   (K1 to K11), K7's sign-off misses and the last-fix stage's swaps.
 - ``amt_top_pass6.rst``: the ``scan_en`` chain's detour in the repair stage

@@ -24,9 +24,11 @@ printed the same window::
 
    figures: bench_full_rate_start_ns=3841 bench_full_rate_end_ns=5041 bench_sample_rate_pct=100 bench_revisit_cycles=20 bench_dropped_blocks=0
 
-In all three, ``reset_sweep`` failed, as it does on main without these
-changes (``ERROR edge 731: first transfer after the core reset
-taken 311 cycles after rst_n rose, want 280 within one axi_clk cycle``).
+In all three, ``reset_sweep`` failed, as it did without these changes
+(``ERROR edge 731: first transfer after the core reset taken 311 cycles
+after rst_n rose, want 280 within one axi_clk cycle``). The test judged the
+wrong transfer once the AXI slave held a read through the reset, and
+``63a5cf0`` mends it.
 
 W1 is ``signoff run signoff/amt_port.toml --only power`` on a copy of a placed
 partition (``8_detail_place.odb`` of a build of the same RTL), since no routed
