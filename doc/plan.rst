@@ -657,13 +657,18 @@ it leaves (``flow/amt_port/cts.tcl``):
   own input, the SRAMs were clocked 40 to 80 ps after the registers' mean
   (run K6).
 
-- Each gate whose branch's mean arrival is more than 15 ps from all
-  registers' mean then moves its clock pin to the free tree's net, within
-  60 um, whose arrival makes up the difference, at most three gates to a net,
-  in two rounds. Without this step (run K7) the branches' means spread from
+- Each gate whose branch's mean arrival is more than 15 ps from the free
+  tree's registers' mean then moves its clock pin to the free tree's net,
+  within 60 um, whose arrival makes up the difference, at most three gates to
+  a net, in two rounds. An SRAM's gate counts as a branch whose mean is the
+  SRAM's clock pin. Without this step (run K7) the branches' means spread from
   283 to 417 ps, and after routing the readout words' branch, which holds the
   port's ``lane_select`` registers, was 67 ps after the port registers' mean,
-  past sign-off's 50 ps.
+  past sign-off's 50 ps. The free tree holds the lane and status registers,
+  so its mean is the aim: aimed at every register's mean (run L1), the gated
+  branches stayed early and the port registers came 25 to 45 ps after it, and
+  with the SRAM gates left out (run L3) six SRAMs on one late net came up to
+  64 ps after the aim and global routing's hold repair cost 67 ps of setup.
 
 - A tree cell that the split or the move out of a column places beside a
   column moves clear of it by its whole box, keeping the side of each column
@@ -680,11 +685,11 @@ At the tree stage of run K11 the registers' insertion at SS was 352 ps on
 average, 316 to 389 ps (skew 73 ps), the SRAM clock pins 352 to 380 ps and
 the lane and status port registers 348 to 375 ps; release 1.0's tree (run M4)
 gave 314 ps, 243 to 351 ps (skew 108 ps), 260 to 357 ps and 326 to 351 ps.
-After routing, the last-fix stage gives the leaf buffers of port registers
-that come more than 45 ps after the port registers' mean at SS, and then
-those buffers' drivers, their SLVT twin, which has the same footprint. In
-K11 five buffers took it, and the worst port register went from 57.2 to
-40.7 ps off the mean.
+After routing, the last-fix stage swaps the clock buffers of port registers
+that come more than 45 ps from every register's mean at SS for a flavour
+with the same footprint, from the leaf up: the next faster one for a late
+register and the next slower one for an early register. A swap stays only
+where it lowers the worst offset or brings a register into the band.
 
 The top's clock nets route on M6 and M7 only, so that the trunks do not fall
 to M4. The column's branch ends in a chain of delay stages sized at both
