@@ -105,3 +105,26 @@ L4 moved two SRAM gates to earlier taps and left the port registers at -7.4
 to +13.5 ps from the mean. It went into the scripts (``5e0f346``), and the
 build continued from L4's global-route database as run L6, since the scripts'
 code then equalled the trial's.
+
+L6: the routed partition
+------------------------
+
+L6 is the rest of the partition build within run M6 (``make -j signoff
+RECORD=1`` at ``5e0f346``), from L4's global-route database: detailed route
+(57 minutes, no violation, no antenna fault), the repair stage, the last-fix
+stage and the final stage.
+
+.. code-block:: text
+
+   routed, slow setup -7.4 ps (TNS -96.7 ps), hold 20.6 ps (TNS 0.0 ps), fast setup 92.8 ps (TNS 0.0 ps), hold -20.1 ps (TNS -190.6 ps)
+   design repair cells 101, buffers at drivers over the slew limit 0, setup repair cells 1, hold buffers 245
+   repaired and routed, slow setup 5.6 ps (TNS 0.0 ps), hold 28.0 ps (TNS 0.0 ps), fast setup 92.1 ps (TNS 0.0 ps), hold 10.1 ps (TNS 0.0 ps)
+   port registers 326, every register's clock arrival at SS 390.2 ps on average, worst offset 49.3 ps, 0 early, 2 late
+     clkbuf_leaf_28_u_lock1\/count_clk BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+     clkbuf_leaf_25_u_lock1\/count_clk BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+   port registers 326, every register's clock arrival at SS 390.2 ps on average, worst offset 43.8 ps, 0 early, 0 late
+
+The ECO route stopped once on a pin without an access point (DRT-1231) and
+passed on its second attempt. The last-fix stage needed no setup or hold
+swap, and two SLVT leaf buffers brought the port registers to 43.8 ps of the
+registers' mean. The layout picture is ``amt_port_routed_l6.png``.
