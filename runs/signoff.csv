@@ -1,19 +1,21 @@
 name,figure,value
 amt_port,bench_dropped_blocks,0
+amt_port,bench_full_rate_end_ns,5041
+amt_port,bench_full_rate_start_ns,3841
 amt_port,bench_revisit_cycles,20
 amt_port,bench_sample_rate_pct,100
-amt_port,cell_area_um2,8258.18
-amt_port,core_area_um2,25333.3
-amt_port,die_area_um2,25765
+amt_port,cell_area_um2,8423.14
+amt_port,core_area_um2,25376.2
+amt_port,die_area_um2,25808.3
 amt_port,excepted_endpoints,0
 amt_port,exceptions,2
-amt_port,hold_slack_ns,0.004583
+amt_port,hold_slack_ns,0.010113
 amt_port,period_ns,1
-amt_port,power_mw,8.438
-amt_port,setup_slack_ns,0.006082
-amt_port,synth_cells,54873
-amt_port,timed_endpoints,39488
-amt_port,wire_length_um,459753
+amt_port,power_mw,32.7783
+amt_port,setup_slack_ns,0.004736
+amt_port,synth_cells,55035
+amt_port,timed_endpoints,39492
+amt_port,wire_length_um,472578
 amt_port_revb,bench_dropped_blocks,0
 amt_port_revb,bench_revisit_cycles,20
 amt_port_revb,bench_sample_rate_pct,100
