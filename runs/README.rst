@@ -1195,6 +1195,30 @@ and scripts the run used.
      - 
      - 
      - 
+   * - L6
+     - ``amt_port``
+     - L4's global route to the final stage within M6: detailed route with no violation, repair, two SLVT leaf swaps; port registers 43.8 ps from the mean
+     - ``5e0f346``
+     - +5.6
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 
+     - 
+     - 
+   * - M6
+     - ``amt_port``, ``amt_top``
+     - make -j signoff RECORD=1 on the repaired RTL; partition SIGNOFF FAIL, 27 passed, on clock slew at TT only (84.3 ps, 60 allowed); the top's route stopped at its bar on the AXI readies; ended with the session before revision B's and the tops' sign-offs
+     - ``5e0f346``
+     - +4.7 (partition, sign-off); -169.5 (top, global route)
+     - 0 (partition)
+     - +10.1 (FF, partition)
+     - 
+     - 
+     - 8,423 (partition)
+     - 55,035 synthesized, 59,311 placed (partition)
+     - 
 
 Records
 -------
@@ -1263,6 +1287,8 @@ Records
 - ``signoff_m5.rst``: the sign-off run M5 on the gated partition K11 and
   its top, with the partitions' one miss, and revision B's top, which
   counted its partitions at nothing.
+- ``signoff_m6.rst``: the sign-off run M6 on the repaired RTL, the
+  partition's clock slew miss and the top's stop on the AXI readies.
 - ``amt_port_repairs.rst``: the partition on the repaired RTL, the tree's
   aim for the gated branches and the SRAM gates (L1 to L5).
 - ``amt_port_gated.rst``: the partition's clock tree with the clock gates
@@ -1288,7 +1314,7 @@ Layout pictures
      - Records
    * - ``amt_port``
      - `Placed <amt_port_placed.png>`__, `routed E11 <amt_port_routed.png>`__,
-       `routed K11 <amt_port_routed_k11.png>`__
+       `routed K11 <amt_port_routed_k11.png>`__, `routed L6 <amt_port_routed_l6.png>`__
      - `amt_port_placement.rst <amt_port_placement.rst>`__,
        `amt_port_cts.rst <amt_port_cts.rst>`__,
        `amt_port_route.rst <amt_port_route.rst>`__,
