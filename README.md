@@ -111,46 +111,53 @@ release 1.0's: release 1.0 and 1.0.1 build from their commits.
 partition power by cell class and register group (`make power-breakdown`)
 and the registers' load rates (`make load-rates`), which chose the gates.
 [runs/amt_port_gated.rst](runs/amt_port_gated.rst) records the partition's
-clock tree with the gates (runs K1 to K11), and
-[runs/signoff_m5.rst](runs/signoff_m5.rst) the sign-off run M5 on K11's
-build at commit `617bab4`, with both partitions and the top rebuilt from
-the gated RTL:
+clock tree with the gates (runs K1 to K11) and
+[runs/signoff_m5.rst](runs/signoff_m5.rst) the sign-off run M5 at `617bab4`.
 
-| Figure | Release 1.0 (M3, M4) | Release 1.1 so far (M5) |
+Main's head also repairs four faults of the RTL: the drift record and the
+lock error counters at a run start that ends a run, `INTERVAL_NUMBER` after a
+stop on an interval's last visit, and the AXI slave's ready around a core
+reset. The bench has a test of each (`start_drift`, `start_counters`,
+`stop_interval`, `reset_accept`) that fails on the RTL before the repair, and
+the reference model follows the same rules. Power and static drop now come
+from the `workload` run's 1,200 full-rate cycles, with 2 mW added to each
+SRAM ([power window record](runs/power_window.rst)), and each top names its
+own revision's partition run. The partition's clock tree aims its gated
+branches and SRAM gates at the free tree
+([runs/amt_port_repairs.rst](runs/amt_port_repairs.rst), runs L1 to L6).
+
+The figures of release 1.1 below come from run M6
+([record](runs/signoff_m6.rst)), `make -j signoff RECORD=1` at commit
+`5e0f346`, which ended with the session after the partition's sign-off. The
+partition rows of `runs/signoff.csv` are M6's, and its other rows are still
+M5's.
+
+| Figure | Release 1.0 (M3, M4) | Release 1.1 so far (M6, partition) |
 | --- | --- | --- |
-| Partition power at TT, bench `workload` | 39.26 mW (SRAMs 19.74 mW) | 8.44 mW (SRAMs 1.70 mW) |
-| Partition cells, synthesized and routed | 59,489 and 59,803 | 54,873 and 57,362 |
-| Partition outline | 26,489 um2, 51.8% used | 25,765 um2, 52.4% used |
-| Partition setup at SS, hold at FF (sign-off) | +6.7 ps, +1.9 ps | +6.1 ps, +4.6 ps |
-| Partition clock tree skew at SS (tree stage) | 108 ps | 73 ps |
-| Partition port registers from the registers' mean at SS | 39.7 ps | 50.4 ps, past sign-off's 50 ps |
-| Revision B ECO | 27 cells | 29 cells and one SLVT swap in its last-fix stage |
-| Top outline | 1,348.1 x 171.5 um, 7.86:1 | 1,329.6 x 169.3 um, 7.85:1, channels 4.37 um |
-| Top setup at SS, hold at FF (sign-off) | +0.9 ps, +16.4 ps | +0.7 ps, +14.3 ps; 28 checks passed, `levels` failed on the partition's miss |
-| Top power | 314 mW | 69.1 mW (revision B's 1.60 mW counted no partition) |
-
-M5's power and drop rest on the whole 20,032-cycle `workload` run and on the
-Liberty's own SRAM power, 0.24 mW an SRAM behind its clock gate. Since M5,
-sign-off takes power and static drop over the run's 1,200 full-rate cycles
-after the clear, and adds the specification's 2 mW to each SRAM, at both
-levels and in both revisions. Each top's configuration names its own
-revision's partition run, whose power every partition copy counts with.
+| Partition sign-off | `SIGNOFF PASS`, 29 passed | `SIGNOFF FAIL`, 27 passed, clock slew at TT only |
+| Partition power at TT | 39.26 mW (SRAMs 19.74 mW), whole `workload` run | 32.78 mW (SRAMs 20.50 mW, 2 mW added to each), full-rate window |
+| Partition static drop | 0.25% | 0.42% |
+| Partition cells, synthesized and placed | 59,489 and 59,803 | 55,035 and 59,311 |
+| Partition outline | 26,489 um2, 51.8% used | 25,808 um2 |
+| Partition setup at SS, hold at FF (sign-off) | +6.7 ps, +1.9 ps | +4.7 ps, +10.1 ps |
+| Partition port registers from the registers' mean at SS | 39.7 ps | 43.8 ps |
+| Revision B ECO | 27 cells | built, last-fix stage +6.1 ps; not signed off |
+| Top | signed off, 314 mW | not built: its route stopped at -169.5 ps on the AXI readies |
 
 The [integration notes](doc/integration.rst) and the pin table still
 describe release 1.0.1's build.
 
 ## Open
 
-Nothing stands in `signoff/pending`. Release 1.1 is open on these items
-([M5's record](runs/signoff_m5.rst)):
+`signoff/pending` lists the partition's clock slew miss. Release 1.1 is open
+on these items ([M6's record](runs/signoff_m6.rst)):
 
-- Both partitions fail sign-off's `clocks` on three registers of the east edge's response port, 0.4 ps past the 50 ps from the registers' mean at SS, after the last-fix stage's SLVT leaf swaps; the tree does not bring that edge in by itself.
-- The last-fix stage changed after M5 (every register's mean as sign-off measures it, leaf and parent only); its trial on K11 left 50.1 ps, and no partition has been built with it.
-- The top's scan shift and flat timing checks, the hand-off views and a clean release run of release 1.1 have not been recorded.
-- The bench's runs take 47 s in the partition's sign-off and 51 s in revision B's, against sign-off's advised 40 s.
+- The repair of the AXI slave withdraws its ready with the synchronized core reset, which is a `clk` register. A path from a `clk` register to an AXI output has one `clk` period less the outputs' 900 ps budget, and the top's route stage stopped at -169.5 ps on `axi_awready`, `axi_wready` and `axi_arready`. The ready needs another arrangement, for example a core reset that acts two cycles later on assertion, which changes the reset timing that the interface specification gives ([M6's record](runs/signoff_m6.rst#the-top), "The top"). Until then neither top is laid out on this head.
+- The partition misses clock slew at TT on two pins of one leaf net (84.3 ps against 60 ps), which the flow does not check against that limit.
+- Revision B's partition sign-off, both tops' sign-offs, the top's scan shift and flat timing, the hand-off views and a clean release run have not been run on this head.
+- The bench's lists take about 49 to 62 s against sign-off's advised 40 s; the bench check passes.
 - The clock-tree stage resizes the RTL's `ICGx1` gates to `ICGx2` and `ICGx4` in LVT.
-- Revision B's top in M5 counted its eight partitions at nothing (`power_mw` 1.60 mW against revision A's 69.1 mW), so its power and drop results do not stand ([M5's record](runs/signoff_m5.rst#revision-bs-top-power), "Revision B's top power").
-- Power and static drop with 2 mW an SRAM over the full-rate cycles have not been run on any routed layout yet, at either level ([power window record](runs/power_window.rst)). The histogram banks are enabled in about 40% of the window's cycles, against 1.7 to 5.4% over the whole run. The partition's `power_mw` moves with them, so the next `make signoff` runs with `RECORD=1`, which also records the bench's two new figures.
+- In M6's top global route the partition insertion was 370 ps (K11: about 350 ps), the column's `clk` registers came 45.9 ps after the partitions' before the delay chains were trimmed, and `scan_en_repeater_1/A` had 2.7 ns of slew; none was looked at, since the route stopped.
 
 Of release 1.0 these weaknesses and estimates remain:
 
