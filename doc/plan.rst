@@ -681,10 +681,11 @@ it leaves (``flow/amt_port/cts.tcl``):
   ran 188 um from below the SRAM rows to three leaf buffers in the west
   pocket, and the port registers behind them came 53 ps after the mean.
 
-At the tree stage of run K11 the registers' insertion at SS was 352 ps on
-average, 316 to 389 ps (skew 73 ps), the SRAM clock pins 352 to 380 ps and
-the lane and status port registers 348 to 375 ps; release 1.0's tree (run M4)
-gave 314 ps, 243 to 351 ps (skew 108 ps), 260 to 357 ps and 326 to 351 ps.
+At the tree stage of run L4, the tree of M6's partition, the registers'
+insertion at SS was 376 ps on average, 310 to 422 ps (skew 112 ps), the SRAM
+clock pins 332 to 411 ps and the lane and status port registers 369 to
+390 ps; release 1.0's tree (run M4) gave 314 ps, 243 to 351 ps (skew 108 ps),
+260 to 357 ps and 326 to 351 ps.
 After routing, the last-fix stage swaps the clock buffers of port registers
 that come more than 45 ps from every register's mean at SS for a flavour
 with the same footprint, from the leaf up: the next faster one for a late
