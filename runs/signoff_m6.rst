@@ -74,7 +74,12 @@ and of both tops there are still M5's.
 
 Revision B's ECO round and its last-fix stage (one SLVT swap, setup from
 -23.8 to +6.1 ps, port registers 43.6 ps from the mean) ended, and its views
-were being written when the session ended, so its sign-off did not run.
+were written at 07:10. Its sign-off run had not ended when this record was
+written. By then it had failed ``clocks`` on the same two pins at TT (84.3
+ps), which ``signoff/pending`` lists for revision B too, and passed lock,
+design, placement, size, structure, equivalence, LVS, crossings, macros,
+electrical, parasitics, slack, corners, exceptions, constraints, SDC, grid
+and routing. Its floorplan check passed.
 
 The top
 -------
@@ -122,8 +127,8 @@ What did not run
 ----------------
 
 Every step that needs the top (its sign-off, scan shift, flat timing and
-floorplan check, at both revisions) was skipped.Revision B's partition sign-off and scan
-shift had not started. The partition's own scan shift check passed after its
+floorplan check, at both revisions) was skipped.Revision B's partition sign-off had not
+ended and its scan shift had not started. The partition's own scan shift check passed after its
 sign-off run (``PASS scan shift of amt_port: 8 chains, runs four-state``,
 9,462 flops, 1,183 on each chain). The RTL checks (reset four-state, ring
 depth, lock counters and lane runs) and the partition's floorplan check
