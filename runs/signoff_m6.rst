@@ -77,9 +77,9 @@ Revision B's ECO round and its last-fix stage (one SLVT swap, setup from
 were written at 07:10. Its sign-off run had not ended when this record was
 written. By then it had failed ``clocks`` on the same two pins at TT (84.3
 ps), which ``signoff/pending`` lists for revision B too, and passed lock,
-design, placement, size, structure, equivalence, LVS, crossings, macros,
+design, placement, size, structure, frozen, equivalence, LVS, crossings, macros,
 electrical, parasitics, slack, corners, exceptions, constraints, SDC, grid
-and routing. Its floorplan check passed.
+routing, bench and coverage. Its floorplan check passed.
 
 The top
 -------
