@@ -795,16 +795,23 @@ Resets
 stay low for at least 16 ``clk`` cycles (8 ``axi_clk`` cycles). They can be
 asserted in any order and at any time.
 
+With R the first ``clk`` edge that samples ``rst_n`` low, the synchronizer's
+output is high from R+1, and the core reset acts at R+4: the top's ``clk``
+registers take their reset values at R+4 and the ports' at R+5. Its release
+follows the synchronizer's output without delay. The AXI slave raises no
+ready at an ``axi_clk`` edge from R+2 on, so a handshake made before the reset
+acts falls at R+3 at the latest.
+
 A core reset returns every ``clk`` register to its reset value, starts a clear
 of all seven SRAMs of every port, and completes any AXI transfer in flight
-with SLVERR. The top's registers are core registers: a core reset returns them
-to their reset values and an AXI reset keeps them. No transfer is accepted
-until every port reports that its clear is done. A run start that rises during
-that clear waits for its end, and a level already high when the core leaves
-reset starts nothing. A transfer presented while the core is in reset, or
-during that clear, waits and is taken after the clear. The first transfer is
-accepted by the ``axi_clk`` edge 280 ``clk`` cycles after ``rst_n`` rises
-(within one ``axi_clk`` cycle).
+with SLVERR, among them a transfer whose handshake falls at R+3. The top's
+registers are core registers: a core reset returns them to their reset values
+and an AXI reset keeps them. No transfer is accepted until every port reports
+that its clear is done. A run start that rises during that clear waits for its
+end, and a level already high when the core leaves reset starts nothing. A
+transfer presented while the core is in reset, or during that clear, waits and
+is taken after the clear. The first transfer is accepted by the ``axi_clk``
+edge 280 ``clk`` cycles after ``rst_n`` rises (within one ``axi_clk`` cycle).
 
 An AXI reset returns the AXI slave to idle and drops any transfer in flight
 without a response. The core side keeps the transfer, and the slave accepts

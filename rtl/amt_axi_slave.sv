@@ -33,7 +33,7 @@ module amt_axi_slave (
   output logic        axi_rvalid,
   input  logic        axi_rready,
 
-  input  logic        core_reset,
+  input  logic        core_reset_early,
   input  logic        core_ready,
   output logic        request_pending,
   output logic        request_write,
@@ -64,8 +64,8 @@ module amt_axi_slave (
 
   // Address phase
   assign idle = !write_accept && !read_accept && !request_pending && !axi_bvalid && !axi_rvalid;
-  assign start_write = idle && core_ready && axi_awvalid && axi_wvalid;
-  assign start_read = idle && core_ready && axi_arvalid && !(axi_awvalid && axi_wvalid);
+  assign start_write = idle && core_ready && !core_reset_early && axi_awvalid && axi_wvalid;
+  assign start_read = idle && core_ready && !core_reset_early && axi_arvalid && !(axi_awvalid && axi_wvalid);
 
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
@@ -77,10 +77,13 @@ module amt_axi_slave (
     end
   end
 
-  // A core reset withdraws a ready that is already up, so that the transfer
-  // waits for the clear after the reset instead of meeting the reset.
-  assign write_taken = write_accept && !core_reset;
-  assign read_taken = read_accept && !core_reset;
+  // A ready raised at edge E completes its handshake at E+2 (one axi_clk
+  // cycle). core_reset_early is the core reset synchronizer's output, two clk
+  // edges ahead of the core reset itself, so a ready raised before the first
+  // axi_clk edge that sees it completes before the reset acts, and none is
+  // raised after.
+  assign write_taken = write_accept;
+  assign read_taken = read_accept;
   assign axi_awready = write_taken;
   assign axi_wready = write_taken;
   assign axi_arready = read_taken;

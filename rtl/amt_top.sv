@@ -172,6 +172,9 @@ module amt_top (
 
   logic core_reset_n;
   logic axi_reset_n;
+  logic core_reset_early;
+  logic core_reset_delay_1;
+  logic core_reset_delay_2;
   logic core_reset;
   logic axi_reset;
   logic port_reset;
@@ -232,7 +235,16 @@ module amt_top (
     .data_out (axi_reset_n)
   );
 
-  assign core_reset = !core_reset_n;
+  // The core reset acts two clk edges after the synchronizer's output rises,
+  // and falls with it. The AXI slave takes no new transfer from the first
+  // axi_clk edge that sees the synchronizer's output, so every handshake ends
+  // before the reset acts (interface specification, "Resets").
+  assign core_reset_early = !core_reset_n;
+  always_ff @(posedge clk) begin
+    core_reset_delay_1 <= core_reset_early;
+    core_reset_delay_2 <= core_reset_delay_1;
+  end
+  assign core_reset = core_reset_early && core_reset_delay_1 && core_reset_delay_2;
   assign axi_reset = !axi_reset_n;
 
   // Core reset into the port chain
@@ -262,7 +274,7 @@ module amt_top (
     .axi_rresp       (axi_rresp),
     .axi_rvalid      (axi_rvalid),
     .axi_rready      (axi_rready),
-    .core_reset      (core_reset),
+    .core_reset_early (core_reset_early),
     .core_ready      (core_ready),
     .request_pending (slave_pending),
     .request_write   (slave_write),
