@@ -124,7 +124,7 @@ $(REVB_PORT)/12_fix.odb: $(call REVB_SUM,$(REVB_PORT)/11_eco.odb $(PORT_FLOW)/fi
 
 # Final database, DEF, GDS and SPEF, by revision A's final stage
 REVB_FINAL := $(addprefix $(REVB_PORT)/final.,odb def gds spef)
-$(REVB_FINAL) &: $(call REVB_SUM,$(REVB_PORT)/12_fix.odb $(PORT_FLOW)/final.tcl) $(REVB_SESSION)
+$(REVB_FINAL) &: $(call REVB_SUM,$(REVB_PORT)/12_fix.odb $(PORT_FLOW)/final.tcl $(PORT_FLOW)/clock_slew.tcl) $(REVB_SESSION)
 	@mkdir -p $(REVB_PORT)/logs
 	rm -f $(REVB_FINAL)
 	PORT_BUILD=$(REVB_PORT) PORT_THREADS=$(REVB_THREADS) $(OPENROAD) -no_init -exit $(PORT_FLOW)/final.tcl > $(REVB_PORT)/logs/final.log 2>&1 \

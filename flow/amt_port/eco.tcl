@@ -67,6 +67,83 @@ set old_cells [llength [$block getInsts]]
 set limits {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 global_route -start_incremental
 
+# clock pins over the typical corner's slew
+# Sign-off holds register clock pins to 60 ps at TT, which the repairs at the slow and fast
+# corners never judge. A pin over 58 ps on the routed tree hangs far from its leaf buffer (run
+# M6: u_sampler/update_run_max[12] at 84.3 ps, 33 um from its buffer), so it moves to the nearest
+# leaf net under the same clock root, and both nets are routed again.
+set env(CLOCK_SLEW_DB) $build_dir/10_detail_route.odb
+set env(CLOCK_SLEW_SPEF) $build_dir/11_routed.spef
+set env(CLOCK_SLEW_LIMIT) 58
+set env(CLOCK_SLEW_REPORT) $report_dir/11_clock_slew_routed.txt
+exec openroad -no_init -exit $flow_dir/clock_slew.tcl >@ stdout 2>@ stderr
+unset env(CLOCK_SLEW_DB) env(CLOCK_SLEW_SPEF) env(CLOCK_SLEW_LIMIT) env(CLOCK_SLEW_REPORT)
+
+proc clock_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc leaf_drivers {block} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[[$iterm getMTerm] getName] eq "CLK"} { incr registers }
+    }
+    if {$driver ne "" && $registers && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves [list $net $driver [clock_root $net]]
+    }
+  }
+  return $leaves
+}
+proc pin_distance {first second} {
+  lassign [$first getAvgXY] found x1 y1
+  lassign [$second getAvgXY] found x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+set clock_moves {}
+set clock_nets_moved {}
+set report [open $report_dir/11_clock_slew_routed.txt]
+set over_pins {}
+foreach line [split [read $report] \n] {
+  if {[lindex $line 0] eq "over"} { lappend over_pins [lrange $line 4 5] }
+}
+close $report
+if {[llength $over_pins]} {
+  set leaves [leaf_drivers $block]
+  foreach name $over_pins {
+    set inst [$block findInst [lindex $name 0]]
+    if {$inst eq "NULL"} { error "clock pin $name not found" }
+    set pin [$inst findITerm [lindex $name 1]]
+    set name [join $name /]
+    set net [$pin getNet]
+    set root [clock_root $net]
+    set old_distance ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set old_distance [pin_distance $pin $iterm] } }
+    set best ""
+    set best_distance $old_distance
+    foreach leaf $leaves {
+      lassign $leaf candidate driver candidate_root
+      if {$candidate eq $net || $candidate_root ne $root} continue
+      set distance [pin_distance $pin $driver]
+      if {$distance < $best_distance} { set best $candidate; set best_distance $distance }
+    }
+    if {$best eq ""} { puts "no nearer leaf net for $name"; continue }
+    $pin disconnect
+    $pin connect $best
+    lappend clock_nets_moved [$net getName] [$best getName]
+    lappend clock_moves [format "%s from %s (%.1f um) to %s (%.1f um)" $name [$net getName] \
+      [expr {$old_distance / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
+  }
+}
+
 # Slew is repaired against 272 ps, 15% under the Liberty limit of 320 ps, by a design limit
 # that holds only for repair_design. Its -slew_margin finds more nets but still places each
 # repeater where its own wire estimate reaches the full limit, and the routed wire then came
@@ -157,7 +234,7 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched [$net getName] }
   }
 }
-set touched [lsort -unique $touched]
+set touched [lsort -unique [concat $touched $clock_nets_moved]]
 global_route -end_incremental -allow_congestion
 
 # The router keeps every net that the repair leaves alone and routes the changed ones again from
@@ -184,6 +261,8 @@ set summary [open $report_dir/11_eco_summary.txt w]
 puts $summary $before
 puts $summary $bin_address_before
 puts $summary $slew_before
+puts $summary "register clock pins over 58 ps at TT, routed, moved: [llength $clock_moves]"
+foreach move $clock_moves { puts $summary "  $move" }
 puts $summary "design repair cells $design_cells, buffers at drivers over the slew limit $slew_buffers,\
  setup repair cells $setup_cells, hold buffers $buffers"
 puts $summary "hold repair (func mode, fast corner): $hold_kinds"

@@ -58,3 +58,11 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew ca
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout input_pins} -digits 1 > $report_dir/final_hold_paths.txt
 report_checks -path_delay min_max -scenes slow -format slack_only
 report_checks -path_delay min_max -scenes fast -format slack_only
+
+# Register clock-pin slew at TT against sign-off's 60 ps, which no repair judges
+set env(CLOCK_SLEW_DB) $build_dir/final.odb
+set env(CLOCK_SLEW_SPEF) $build_dir/final.spef
+set env(CLOCK_SLEW_LIMIT) 60
+set env(CLOCK_SLEW_REPORT) $report_dir/final_clock_slew_TT.txt
+set env(CLOCK_SLEW_STRICT) 1
+exec openroad -no_init -exit $flow_dir/clock_slew.tcl >@ stdout 2>@ stderr

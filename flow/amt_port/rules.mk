@@ -66,7 +66,7 @@ $(PORT_BUILD)/7_scan_stitch.odb: $(call PORT_SUM,$(PORT_BUILD)/6_global_place.od
 	$(call port_stage,scan_stitch)
 
 $(PORT_BUILD)/8_detail_place.odb: $(call PORT_SUM,$(PORT_BUILD)/7_scan_stitch.odb $(PORT_FLOW)/detail_place.tcl \
-  $(PORT_FLOW)/columns.tcl $(PORT_FLOW)/scan_enable_tree.tcl) $(PORT_SESSION)
+  $(PORT_FLOW)/columns.tcl $(PORT_FLOW)/scan_enable_tree.tcl $(PORT_FLOW)/clock_slew.tcl) $(PORT_SESSION)
 	$(call port_stage,detail_place)
 
 # clock tree, and setup and hold repair on it
@@ -89,7 +89,7 @@ $(PORT_BUILD)/10_detail_route.odb: $(call PORT_SUM,$(PORT_BUILD)/10_global_route
 PORT_ECO_ROUTE_ATTEMPTS := 4
 $(PORT_BUILD)/11_eco.odb: $(call PORT_SUM,$(PORT_BUILD)/10_detail_route.odb $(PORT_FLOW)/eco.tcl \
   $(PORT_FLOW)/eco_route.tcl $(PORT_FLOW)/route_attempt.tcl $(PORT_FLOW)/extract.tcl $(PORT_FLOW)/two_corners.tcl $(PORT_FLOW)/hold_report.tcl $(PORT_FLOW)/port_paths.tcl \
-  $(PORT_FLOW)/columns.tcl $(PORT_FLOW)/scan_enable_tree.tcl) $(PORT_SESSION)
+  $(PORT_FLOW)/columns.tcl $(PORT_FLOW)/scan_enable_tree.tcl $(PORT_FLOW)/clock_slew.tcl) $(PORT_SESSION)
 	rm -f $(PORT_BUILD)/11_eco_placed.odb $(PORT_BUILD)/logs/eco_route_*.log
 	$(call port_stage,eco)
 	@for attempt in $$(seq $(PORT_ECO_ROUTE_ATTEMPTS)); do \
@@ -114,7 +114,7 @@ $(PORT_BUILD)/12_fix.odb: $(call PORT_SUM,$(PORT_BUILD)/11_eco.odb $(PORT_FLOW)/
 # Final database, DEF, GDS and SPEF, written together. The database comes before the stream and
 # the extraction, which can still fail, so a failed run removes all four.
 PORT_FINAL := $(addprefix $(PORT_BUILD)/final.,odb def gds spef)
-$(PORT_FINAL) &: $(call PORT_SUM,$(PORT_BUILD)/12_fix.odb $(PORT_FLOW)/final.tcl $(PORT_FLOW)/two_corners.tcl) $(PORT_SESSION)
+$(PORT_FINAL) &: $(call PORT_SUM,$(PORT_BUILD)/12_fix.odb $(PORT_FLOW)/final.tcl $(PORT_FLOW)/two_corners.tcl $(PORT_FLOW)/clock_slew.tcl) $(PORT_SESSION)
 	@mkdir -p $(PORT_BUILD)/logs
 	rm -f $(PORT_FINAL)
 	PORT_BUILD=$(PORT_BUILD) $(OPENROAD) -no_init -exit $(PORT_FLOW)/final.tcl > $(PORT_BUILD)/logs/final.log 2>&1 \
