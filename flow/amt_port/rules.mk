@@ -66,7 +66,7 @@ $(PORT_BUILD)/7_scan_stitch.odb: $(call PORT_SUM,$(PORT_BUILD)/6_global_place.od
 	$(call port_stage,scan_stitch)
 
 $(PORT_BUILD)/8_detail_place.odb: $(call PORT_SUM,$(PORT_BUILD)/7_scan_stitch.odb $(PORT_FLOW)/detail_place.tcl \
-  $(PORT_FLOW)/columns.tcl $(PORT_FLOW)/scan_enable_tree.tcl $(PORT_FLOW)/clock_slew.tcl) $(PORT_SESSION)
+  $(PORT_FLOW)/columns.tcl $(PORT_FLOW)/scan_enable_tree.tcl) $(PORT_SESSION)
 	$(call port_stage,detail_place)
 
 # clock tree, and setup and hold repair on it
