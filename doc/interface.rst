@@ -797,8 +797,9 @@ asserted in any order and at any time.
 
 With R the first ``clk`` edge that samples ``rst_n`` low, the synchronizer's
 output is high from R+1, and the core reset acts at R+4: the top's ``clk``
-registers take their reset values at R+4 and the ports' at R+5. Its release
-follows the synchronizer's output without delay. The AXI slave raises no
+registers take their reset values at R+4, and those of port p at R+6+p, since
+the reset passes one register in the top and one in each port on its way down
+the chain. Its release follows the synchronizer's output without delay. The AXI slave raises no
 ready at an ``axi_clk`` edge from R+2 on, so a handshake made before the reset
 acts falls at R+3 at the latest.
 

@@ -237,12 +237,15 @@ and in functional mode at 0.
 
 ASAP7's scan flops have no reset pin, so every flop uses a synchronous reset.
 ``rst_n`` and ``axi_rst_n`` are asynchronous at the pins and each passes a
-two-flop synchronizer in the top. The core reset then travels down the chain
-with one register per hop, so port p leaves reset p+1 cycles after the top.
+two-flop synchronizer in the top. The core reset acts two cycles after the
+synchronizer's output rises and falls with it, which gives the AXI slave time
+to stop raising its ready before the reset arrives (interface specification,
+"Resets"). The core reset then travels down the chain with one register per
+hop, so port p leaves reset p+1 cycles after the top.
 
 A reset must reach every flop that it clears, with the clock running. The
-longest path is the core reset of port 7: two synchronizer stages, the top's
-register and eight hops, which is 11 cycles. We set the minimum at 16 cycles of
+longest path is the core reset of port 7: two synchronizer stages, the two
+cycles of delay, the top's register and eight hops, which is 13 cycles. We set the minimum at 16 cycles of
 ``clk`` for ``rst_n`` and 8 cycles of ``axi_clk`` for ``axi_rst_n``, which
 also covers the AXI slave's handshake registers.
 
