@@ -144,6 +144,14 @@ if {[llength $over_pins]} {
   }
 }
 
+# The moves leave the estimator with changed nets that the repairs refuse (EST-0104), so the
+# parasitics are set up again as above. The moved nets keep their extracted wires of before.
+if {[llength $clock_moves]} {
+  estimate_parasitics -placement
+  read_spef -corner slow $build_dir/11_routed.spef
+  read_spef -corner fast $build_dir/11_routed.spef
+}
+
 # Slew is repaired against 272 ps, 15% under the Liberty limit of 320 ps, by a design limit
 # that holds only for repair_design. Its -slew_margin finds more nets but still places each
 # repeater where its own wire estimate reaches the full limit, and the routed wire then came
