@@ -140,7 +140,8 @@ foreach net $chain_nets {
   dict set direct_guides [$net getName] $guides
 }
 
-global_route -congestion_iterations 50 -verbose -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -congestion_iterations 50 -verbose -resistance_aware -critical_nets_percentage 1 \
+  -congestion_report_file $report_dir/eco_congestion.rpt
 set guide_line "scan_en chain guides"
 foreach net $chain_nets {
   set length [guide_length $net]

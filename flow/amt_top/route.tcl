@@ -25,7 +25,15 @@ read_sdc $flow/func.sdc
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
-global_route -congestion_iterations 50 -verbose -congestion_report_file $report_dir/route_congestion.rpt
+
+# The clock layers bind only nets that reach no register, and a partition's clk pin counts as
+# one, so each third-level net of the H-tree may take any layer. One of its two 83 um arms went
+# on M2 and the other on M4, and port 1's clk pin came 17 ps after port 0's, which left -1.6 ps
+# of hold at port 1's lane inputs that repair could not mend. Resistance-aware layer assignment
+# keeps the clock and non-default-rule nets on the upper layers, and the spread of the eight
+# clk pins stayed at the tree stage's 6 ps in a trial on the same database.
+global_route -congestion_iterations 50 -verbose -resistance_aware -critical_nets_percentage 1 \
+  -congestion_report_file $report_dir/route_congestion.rpt
 
 # Port budgets are measured again on the routed clock wires.
 set ::clock_tree_built 1
