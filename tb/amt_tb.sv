@@ -5669,10 +5669,12 @@ module amt_tb;
   // Transfers presented around a core reset, with the slave idle and the
   // core running. R is the first edge that samples rst_n low. A read or a
   // write of port 7 is first seen valid at edges R-1 to R+2, with R at both
-  // phases of axi_clk, and reads and writes take turns over the phases. A
-  // transfer taken up to edge R+2 meets the reset and is answered with
-  // SLVERR. Any other one waits for the clear after the reset, is the first
-  // transfer taken after it, and is answered normally.
+  // phases of axi_clk, and reads and writes take turns over the phases. The
+  // slave raises no ready from edge R+2 on and the reset acts at R+4, so a
+  // transfer taken up to edge R+3 meets the reset and is answered with
+  // SLVERR, and a write answered so leaves the register at its reset value.
+  // Any other one waits for the clear after the reset, is the first transfer
+  // taken after it, and is answered normally.
   task automatic test_reset_accept();
     int kind;
     int valid_after;
@@ -5722,9 +5724,11 @@ module amt_tb;
       end
       if (axi_dropped) begin
         fail("transfer around a core reset dropped");
-      end else if (taken_after <= 2) begin
+      end else if (taken_after <= 3) begin
         if (response != SLVERR) begin
           fail($sformatf("transfer taken %0d edges after R answered %0d, want SLVERR", taken_after, response));
+        end else if (kind == 1) begin
+          read_port(7, 4 * W_ALARM_HIGH);
         end
       end else if (accept < core_rise_edge + 279) begin
         fail($sformatf("transfer taken %0d edges after R, in the core reset or its clear, answered %0d", taken_after, response));
