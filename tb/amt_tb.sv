@@ -807,8 +807,12 @@ module amt_tb;
         if (edge_now < status_judged_from) begin
           continue;
         end
+        // The lock model restarts when rst_n falls, so from R+1 (the fall
+        // edge plus 2) a beat is judged on its tag and marker alone. No
+        // port's reset acts before R+5, so the block taken at R+1 still
+        // has its beat at R+4.
         in_reset = core_low && edge_now >= core_fall_edge + 24;
-        lenient = capture >= core_fall_edge - 4 && (core_low || capture <= core_rise_edge + 24);
+        lenient = capture >= core_fall_edge + 2 && (core_low || capture <= core_rise_edge + 24);
         if (!seen.valid && seen != '0) begin
           fail($sformatf("port %0d bus %0d status outputs not 0 without a beat: %h", port, bus, seen));
         end
@@ -819,6 +823,8 @@ module amt_tb;
         end else if (lenient) begin
           if (seen.valid && (!wanted.valid || seen.tag != wanted.tag || seen.marker != wanted.marker)) begin
             fail($sformatf("port %0d bus %0d beat near a reset does not match a block: %h, block %h", port, bus, seen, wanted));
+          end else if (wanted.valid && !seen.valid && core_low && capture == core_fall_edge + 2) begin
+            fail($sformatf("port %0d bus %0d block of tag %0d taken at R+1 has no status beat", port, bus, wanted.tag));
           end
         end else begin
           if (wanted.valid) begin
