@@ -689,6 +689,15 @@ insertion at SS was 376 ps on average, 310 to 422 ps (skew 112 ps), the SRAM
 clock pins 332 to 411 ps and the lane and status port registers 369 to
 390 ps; release 1.0's tree (run M4) gave 314 ps, 243 to 351 ps (skew 108 ps),
 260 to 357 ps and 326 to 351 ps.
+Sign-off holds every register's clock pin to 60 ps of slew at TT, which the
+flow's repairs, at SS and FF, never judge. The repair stage after routing
+therefore reads the extracted tree at TT, and each register clock pin over
+58 ps moves to the nearest leaf net under the same clock root, after which
+both nets are routed again. The final stage fails on any pin over 60 ps. In
+M6 two pins were over, each hanging 33 um from its leaf buffer
+(``u_sampler/update_run_max[12]`` at 84.3 ps and ``u_regs/lane_base[10]`` at
+74.7 ps), and after the move (run L7) the worst pin reads 56.7 ps.
+
 After routing, the last-fix stage swaps the clock buffers of port registers
 that come more than 45 ps from every register's mean at SS for a flavour
 with the same footprint, from the leaf up: the next faster one for a late
@@ -696,7 +705,11 @@ register and the next slower one for an early register. A swap stays only
 where it lowers the worst offset or brings a register into the band.
 
 The top's clock nets route on M6 and M7 only, so that the trunks do not fall
-to M4. The column's branch ends in a chain of delay stages sized at both
+to M4. The router applies that range only to nets that reach no register, and
+a partition's clock pin counts as one, so the third-level nets are held up by
+resistance-aware layer assignment instead. Without it one arm of a
+third-level net went on M2, and its partition's clock came 17 ps after its
+neighbour's (run T19). The column's branch ends in a chain of delay stages sized at both
 corners against a partition's maximum clock path, and the routing stage trims
 the chains again on global-route parasitics. The ``axi_clk`` branch runs as
 much wire through as many repeaters as the ``clk`` branch before its own

@@ -1219,6 +1219,30 @@ and scripts the run used.
      - 8,423 (partition)
      - 55,035 synthesized, 59,311 placed (partition)
      - 
+   * - L7
+     - ``amt_port``
+     - M6's routed partition from the repair stage to the views: two register clock pins moved for slew at TT, detailed route clean on the second attempt, 7 flavour and 2 clock-buffer swaps; worst clock pin at TT 56.7 ps; port registers 43.2 ps from the mean
+     - ``f880027``
+     - +9.8
+     - 0
+     - +9.0 (FF)
+     - 
+     - 0
+     - 
+     - 
+     - 
+   * - T19
+     - ``amt_top``
+     - Route stage on M6's partition views with the delayed core reset, without (a, ``0c69218``) and with (b) resistance-aware layer assignment; (a) stopped at global route on hold at port 1's lane inputs (clk pins spread 25.4 ps), (b) clk pins spread 6.1 ps, stopped by hand in detailed route
+     - ``0c69218``
+     - +24.6 (a), +31.7 (b), global route
+     - 0
+     - -1.6 (a), +20.1 (b), FF
+     - 0
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -1289,6 +1313,9 @@ Records
   counted its partitions at nothing.
 - ``signoff_m6.rst``: the sign-off run M6 on the repaired RTL, the
   partition's clock slew miss and the top's stop on the AXI readies.
+- ``signoff_m7.rst``: the core reset's two-cycle delay for the AXI readies,
+  the clock-pin moves for slew at TT (L7), the top's third-level clock nets
+  (T19) and the sign-off run M7.
 - ``amt_port_repairs.rst``: the partition on the repaired RTL, the tree's
   aim for the gated branches and the SRAM gates (L1 to L5).
 - ``amt_port_gated.rst``: the partition's clock tree with the clock gates

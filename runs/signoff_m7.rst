@@ -1,0 +1,101 @@
+Release 1.1: the core reset's delay, clock slew at TT and run M7
+=================================================================
+
+M6 left three things open on release 1.1: the top's route stopped on the AXI
+readies, the partition missed sign-off's clock slew at TT on two pins, and
+neither top was laid out. This record covers the changes for each, the trial
+runs that judged them (L7, T19) and the sign-off run M7 at ``70baee6``.
+
+The AXI readies
+---------------
+
+M6's repair of the AXI slave withdrew a raised ready while the synchronized
+core reset was high. That reset comes from a ``clk`` register, and a path from
+a ``clk`` register to an AXI output has one ``clk`` period less the outputs'
+900 ps budget, so the top's global route read -169.5 ps on ``axi_awready``,
+``axi_wready`` and ``axi_arready``. A registered ready cannot do better, since
+before R+1 only the synchronizer's first stage knows of the reset.
+
+The core reset now acts two ``clk`` edges after the synchronizer's output
+rises and falls with it (``rtl/amt_top.sv``), and the slave raises no ready
+at an ``axi_clk`` edge that sees the synchronizer's output
+(``rtl/amt_axi_slave.sv``). A ready raised at R+1 completes at R+3 and meets
+the reset, which acts at R+4, so the transfer is answered with SLVERR. The
+interface specification's "Resets" section gives the new timing, and the
+bench's ``reset_accept`` test takes R+3 as the last handshake before the
+reset. The test fails when the slave's ``!core_reset_early`` term is taken
+out. The status check near a core reset now judges beats of blocks taken up to
+R exactly and needs the beat of the block taken at R+1, which a reset acting
+at R+2 would fail. The release timing, and with it the 280 cycles to the
+first transfer, is unchanged, and the reset reaches port 7 in 13 cycles
+against the 16-cycle minimum.
+
+Clock slew at TT (run L7)
+-------------------------
+
+Sign-off judges every register clock pin against 60 ps at TT. The flow's
+repairs run at SS and FF and never saw it. In M6 the two pins over were
+loads far from their leaf buffers::
+
+   over 84.3 {u_sampler/update_run_max[12]$_DFF_P_/CLK} clknet_4_12_0_u_sampler/update_clk
+   over 74.7 {u_regs/lane_base[10]$_DFF_P_/CLK} clknet_2_1_0_u_regs/readout_clk
+
+The first is 33.5 um from its BUFx12 across the foot of an SRAM column, and
+the second hangs directly on a second-level net of the readout tree, whose
+wires reach 50 um in two directions. ``flow/amt_port/clock_slew.tcl`` reads
+the routed tree at TT in a session of its own. On M6's final database it
+gave the same two figures as sign-off, and failed. The repair stage now runs
+it on the routed database and moves each pin over 58 ps to the nearest leaf
+net under the same clock root; both nets lose their wires and are routed
+again. The parasitics are then set up again, since the repairs refuse an
+estimator with changed nets (EST-0104 on the first try). The final stage runs
+the same script against 60 ps and fails on any pin over.
+
+L7 is the repair stage to the views on M6's routed partition (``f880027``), at eight
+threads. The moves::
+
+   u_sampler/update_run_max\[12\]$_DFF_P_/CLK from clknet_4_12_0_u_sampler\/update_clk (33.5 um) to clknet_4_10_0_u_sampler\/update_clk (10.5 um)
+   u_regs/lane_base\[10\]$_DFF_P_/CLK from clknet_2_1_0_u_regs\/readout_clk (33.5 um) to clknet_leaf_3_u_regs\/readout_clk (8.3 um)
+
+The repair added 251 hold buffers and 101 design-repair cells. The detailed
+route's first attempt stopped on a pin without an access point
+(``u_sampler/g_lane[4].lane_int_max[15]``), and the second ended with no
+violation. The last-fix stage made seven flavour swaps and two clock-buffer
+swaps, which brought the port registers from 48.8 to 43.2 ps of the mean. The
+final stage read::
+
+   slow: worst setup slack 9.8 ps, TNS 0.0 ps, worst hold slack 27.9 ps
+   fast: worst setup slack 93.1 ps, TNS 0.0 ps, worst hold slack 9.0 ps
+   register clock pins at TT: 9469, worst 56.7 ps, limit 60.0 ps
+
+The worst pin is now on a lane leaf of the sampler, which M6 also had at
+56.7 ps, so the margin to 60 ps is 3.3 ps.
+
+The top's third-level clock nets (run T19)
+------------------------------------------
+
+With the AXI change, the top's route stage on M6's partition views (T19a,
+``0c69218``) met setup at global route (+24.6 ps after the chain trim) but
+stopped on hold::
+
+   global route, slow: partition clk pins 234.6 255.5 234.7 235.5 230.4 230.4 230.2 230.2 ps, spread 25.4 ps
+   Error: route.tcl, 249 timing after global route is too far off for detailed routing: setup 24.6 ps, hold -1.6 ps
+
+The tree stage had the eight clk pins within 6.1 ps. The hold misses were port
+1's lane inputs, whose clk pin came 17 ps late, and repair could not mend them.
+The guides of ``clk_level3_0_out`` showed why: the arm to port 0 ran on M4 and
+the arm to port 1 on M2 for 75 um. The router holds clock nets to M6 and M7
+only where they reach no register, and a partition's clk pin, a register clock
+in its timing view, makes the third-level nets leaves, so they take any layer.
+
+T19b repeated the stage on the same database with resistance-aware layer
+assignment on the full global route (``-resistance_aware
+-critical_nets_percentage 1``)::
+
+   global route, slow: partition clk pins 222.1 222.1 221.0 221.3 216.2 216.2 215.9 215.9 ps, spread 6.1 ps
+   global route repaired, slow setup 31.7 ps (TNS 0.0 ps), hold 61.4 ps, fast setup 173.9 ps (TNS 0.0 ps), hold 20.1 ps, 83 cells added
+
+The route and repair stages now use it (``f3bef58``). T19b was stopped in its
+detailed route, since the partition's views were about to change. Both trials
+still showed ``scan_en_repeater_1/A`` at 1,666 ps on global-route wires, the
+detour of ``scan_en_north_0`` that the repair stage takes back (run T18).
