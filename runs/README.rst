@@ -1341,7 +1341,7 @@ Layout pictures
      - Records
    * - ``amt_port``
      - `Placed <amt_port_placed.png>`__, `routed E11 <amt_port_routed.png>`__,
-       `routed K11 <amt_port_routed_k11.png>`__, `routed L6 <amt_port_routed_l6.png>`__
+       `routed K11 <amt_port_routed_k11.png>`__, `routed L6 <amt_port_routed_l6.png>`__, `routed L7 <amt_port_routed_l7.png>`__
      - `amt_port_placement.rst <amt_port_placement.rst>`__,
        `amt_port_cts.rst <amt_port_cts.rst>`__,
        `amt_port_route.rst <amt_port_route.rst>`__,

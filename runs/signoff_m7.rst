@@ -69,7 +69,8 @@ final stage read::
    register clock pins at TT: 9469, worst 56.7 ps, limit 60.0 ps
 
 The worst pin is now on a lane leaf of the sampler, which M6 also had at
-56.7 ps, so the margin to 60 ps is 3.3 ps.
+56.7 ps, so the margin to 60 ps is 3.3 ps. The layout picture of L7's final
+database is ``amt_port_routed_l7.png`` (``flow/amt_port/picture.tcl``).
 
 The top's third-level clock nets (run T19)
 ------------------------------------------
