@@ -1356,7 +1356,8 @@ Layout pictures
    * - ``amt_top``
      - `Placed <amt_top_placed.png>`__, `routed T17 on E11's views
        <amt_top_routed.png>`__ and `its south-west corner
-       <amt_top_routed_west.png>`__
+       <amt_top_routed_west.png>`__, `routed in M7 <amt_top_routed_m7.png>`__
+       and `its south-west corner <amt_top_routed_m7_west.png>`__
      - `amt_top_placement.rst <amt_top_placement.rst>`__,
        `amt_top_route.rst <amt_top_route.rst>`__,
        `amt_top_grid.rst <amt_top_grid.rst>`__,
