@@ -100,3 +100,62 @@ The route and repair stages now use it (``f3bef58``). T19b was stopped in its
 detailed route, since the partition's views were about to change. Both trials
 still showed ``scan_en_repeater_1/A`` at 1,666 ps on global-route wires, the
 detour of ``scan_en_north_0`` that the repair stage takes back (run T18).
+
+Run M7
+------
+
+M7 is ``make -j signoff RECORD=1`` at ``70baee6`` in a clone whose build
+folder held M6's partition up to its detailed route and L7's repair stage to
+the views, so the partition steps found their products made. The top was
+built from synthesis on L7's views, at four threads, in 2 hours 42 minutes
+(15:44 to 18:26), beside the sign-off runs.
+
+The partition's sign-off failed on one item only::
+
+   fail pending/slew/*/TT: nothing fails under the pending row amt_port:clocks:slew/*/TT: remove the row
+
+Both clock slew rows were taken out of ``signoff/pending`` (``8eca607``)
+and pulled into the run's clone while the partition's run was still going,
+ahead of revision B's, and the partition's sign-off was run again on the same
+build with ``signoff run signoff/amt_port.toml -j 5 --record``. The top's
+``levels`` check needs that run to pass, so the rerun finished (17:46) before
+the top's sign-off started (18:26).
+
+.. list-table:: Partition sign-off in M7
+   :header-rows: 1
+
+   * - Item
+     - Revision A (rerun)
+     - Revision B
+   * - Verdict
+     - ``SIGNOFF PASS``, 28 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - Setup at SS, hold at FF
+     - +9.8 ps, +9.0 ps
+     - +9.3 ps, +8.1 ps
+   * - Port registers from the mean
+     - 43.2 ps
+     - 43.1 ps
+   * - Register clock slew at TT
+     - 56.7 ps
+     - 56.7 ps
+   * - Power at TT, SRAMs
+     - 32.77 mW, 20.50 mW
+     - 32.80 mW, 20.50 mW
+   * - Static drop
+     - 0.42%
+     - 0.42%
+
+Revision B's ECO changed 38 cells (32 added, 5 removed, 1 resized) within its
+200. The project's scan shift and floorplan checks passed on both partitions.
+
+The top's final stage read on its extracted wires::
+
+   extracted, slow setup 26.1 ps (TNS 0.0 ps), hold 58.9 ps, fast setup 169.1 ps (TNS 0.0 ps), hold 16.3 ps
+   extracted, slow: partition clk pins 223.8 223.7 232.0 232.2 218.0 217.9 213.9 213.9 ps, spread 18.3 ps, partition insertion 369.8 ps
+
+The repair stage took ``scan_en_north_0`` back from 610.5 um of guides to
+101.5 um, as in T18, and routed it in 95.6 um. The clk pins' spread is 18.3 ps
+on the extracted wires against 6.1 ps at global route, ports 2 and 3 being
+the latest, so the resistance-aware assignment does not carry through the
+detailed route in full. Hold at FF keeps +16.3 ps.
