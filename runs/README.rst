@@ -1243,6 +1243,18 @@ and scripts the run used.
      - 
      - 
      - 
+   * - M7
+     - ``amt_port``, ``amt_top``
+     - make -j signoff RECORD=1 on the delayed core reset, L7's partition and the resistance-aware top; partitions SIGNOFF PASS (revision A's after its stale pending row went), both tops built, their sign-off runs 26 checks passed with DRC unfinished when the session ended
+     - ``70baee6``
+     - +9.8 (partition, sign-off); +26.1 (top, extracted, flow)
+     - 0
+     - +9.0 (FF, partition); +16.3 (FF, top, flow)
+     - 
+     - 0 (partition)
+     - 8,424 (partition)
+     - 55,035 synthesized, 59,317 placed (partition)
+     - 
 
 Records
 -------

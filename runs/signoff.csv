@@ -4,34 +4,36 @@ amt_port,bench_full_rate_end_ns,5041
 amt_port,bench_full_rate_start_ns,3841
 amt_port,bench_revisit_cycles,20
 amt_port,bench_sample_rate_pct,100
-amt_port,cell_area_um2,8423.14
+amt_port,cell_area_um2,8423.58
 amt_port,core_area_um2,25376.2
 amt_port,die_area_um2,25808.3
 amt_port,excepted_endpoints,0
 amt_port,exceptions,2
-amt_port,hold_slack_ns,0.010113
+amt_port,hold_slack_ns,0.008968
 amt_port,period_ns,1
-amt_port,power_mw,32.7783
-amt_port,setup_slack_ns,0.004736
+amt_port,power_mw,32.7719
+amt_port,setup_slack_ns,0.009846
 amt_port,synth_cells,55035
 amt_port,timed_endpoints,39492
-amt_port,wire_length_um,472578
+amt_port,wire_length_um,472532
 amt_port_revb,bench_dropped_blocks,0
+amt_port_revb,bench_full_rate_end_ns,5041
+amt_port_revb,bench_full_rate_start_ns,3841
 amt_port_revb,bench_revisit_cycles,20
 amt_port_revb,bench_sample_rate_pct,100
-amt_port_revb,cell_area_um2,8260.37
-amt_port_revb,core_area_um2,25333.3
-amt_port_revb,die_area_um2,25765
-amt_port_revb,eco_cells_changed,29
+amt_port_revb,cell_area_um2,8425.84
+amt_port_revb,core_area_um2,25376.2
+amt_port_revb,die_area_um2,25808.3
+amt_port_revb,eco_cells_changed,38
 amt_port_revb,excepted_endpoints,0
 amt_port_revb,exceptions,2
-amt_port_revb,hold_slack_ns,0.007841
+amt_port_revb,hold_slack_ns,0.008126
 amt_port_revb,period_ns,1
-amt_port_revb,power_mw,8.44014
-amt_port_revb,setup_slack_ns,0.005958
-amt_port_revb,synth_cells,54906
-amt_port_revb,timed_endpoints,39488
-amt_port_revb,wire_length_um,460562
+amt_port_revb,power_mw,32.8004
+amt_port_revb,setup_slack_ns,0.009338
+amt_port_revb,synth_cells,55139
+amt_port_revb,timed_endpoints,39492
+amt_port_revb,wire_length_um,473444
 amt_top,bench_dropped_blocks,0
 amt_top,bench_revisit_cycles,20
 amt_top,bench_sample_rate_pct,100

@@ -159,3 +159,11 @@ The repair stage took ``scan_en_north_0`` back from 610.5 um of guides to
 on the extracted wires against 6.1 ps at global route, ports 2 and 3 being
 the latest, so the resistance-aware assignment does not carry through the
 detailed route in full. Hold at FF keeps +16.3 ps.
+
+Both tops' sign-off runs started at 18:26. When the session ended, each had
+passed 26 checks with none failed (among them slack, clocks, power, IR at
+0.74% for revision A, LVS, gatesim and mutants) and was in its DRC, about 275
+of 456 windows through on revision A. Neither run reached its verdict, so
+neither top is signed off, and the steps behind them (the top's scan shift,
+flat timing of both revisions) did not run. The run table's row M7 and the
+README say the same.

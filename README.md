@@ -119,45 +119,59 @@ lock error counters at a run start that ends a run, `INTERVAL_NUMBER` after a
 stop on an interval's last visit, and the AXI slave's ready around a core
 reset. The bench has a test of each (`start_drift`, `start_counters`,
 `stop_interval`, `reset_accept`) that fails on the RTL before the repair, and
-the reference model follows the same rules. Power and static drop now come
-from the `workload` run's 1,200 full-rate cycles, with 2 mW added to each
-SRAM ([power window record](runs/power_window.rst)), and each top names its
-own revision's partition run. The partition's clock tree aims its gated
-branches and SRAM gates at the free tree
-([runs/amt_port_repairs.rst](runs/amt_port_repairs.rst), runs L1 to L6).
+the reference model follows the same rules. For the last one the core reset
+now acts two cycles after its synchronizer's output, and the slave raises no
+ready once it sees that output, as the interface specification's "Resets"
+section gives. Power and static drop come from the `workload` run's 1,200
+full-rate cycles, with 2 mW added to each SRAM
+([power window record](runs/power_window.rst)), and each top names its own
+revision's partition run. The partition's clock tree aims its gated branches
+and SRAM gates at the free tree
+([runs/amt_port_repairs.rst](runs/amt_port_repairs.rst), runs L1 to L6), and
+its repair stage moves register clock pins that miss sign-off's 60 ps of
+slew at TT. The top's global routes assign layers resistance-aware, which
+keeps the H-tree's last level off M2
+([runs/signoff_m7.rst](runs/signoff_m7.rst), runs L7 and T19).
 
-The figures of release 1.1 below come from run M6
-([record](runs/signoff_m6.rst)), `make -j signoff RECORD=1` at commit
-`5e0f346`, which ended with the session after the partition's sign-off. The
-partition rows of `runs/signoff.csv` are M6's, and its other rows are still
-M5's.
+The figures of release 1.1 below come from run M7
+([record](runs/signoff_m7.rst)), `make -j signoff RECORD=1` at commit
+`70baee6`, with signoff/pending emptied at `8eca607` during the run. M7's
+first partition run failed only on its pending row for clock slew, under
+which nothing failed any more; the row went and the partition's sign-off,
+run again by hand on the same build, passed. The partition rows of
+`runs/signoff.csv` are that run's and revision B's partition rows M7's.
+Both tops were built on M7's partition views. Their sign-off runs had passed
+26 checks each, with no failure, when the session ended with sign-off's DRC
+of the tops still running, so neither top is signed off on this head, and the
+top's scan shift and flat timing were not run.
 
-| Figure | Release 1.0 (M3, M4) | Release 1.1 so far (M6, partition) |
+| Figure | Release 1.0 (M3, M4) | Release 1.1 (M7) |
 | --- | --- | --- |
-| Partition sign-off | `SIGNOFF PASS`, 29 passed | `SIGNOFF FAIL`, 27 passed, clock slew at TT only |
-| Partition power at TT | 39.26 mW (SRAMs 19.74 mW), whole `workload` run | 32.78 mW (SRAMs 20.50 mW, 2 mW added to each), full-rate window |
+| Partition sign-off | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 28 passed |
+| Revision B partition sign-off | `SIGNOFF PASS`, 31 passed | `SIGNOFF PASS`, 30 passed |
+| Partition power at TT | 39.26 mW (SRAMs 19.74 mW), whole `workload` run | 32.77 mW (SRAMs 20.50 mW, 2 mW added to each), full-rate window |
 | Partition static drop | 0.25% | 0.42% |
-| Partition cells, synthesized and placed | 59,489 and 59,803 | 55,035 and 59,311 |
+| Partition cells, synthesized and placed | 59,489 and 59,803 | 55,035 and 59,317 |
 | Partition outline | 26,489 um2, 51.8% used | 25,808 um2 |
-| Partition setup at SS, hold at FF (sign-off) | +6.7 ps, +1.9 ps | +4.7 ps, +10.1 ps |
-| Partition port registers from the registers' mean at SS | 39.7 ps | 43.8 ps |
-| Revision B ECO | 27 cells | built, last-fix stage +6.1 ps; not signed off |
-| Top | signed off, 314 mW | not built: its route stopped at -169.5 ps on the AXI readies |
+| Partition setup at SS, hold at FF (sign-off) | +6.7 ps, +1.9 ps | +9.8 ps, +9.0 ps |
+| Partition port registers from the registers' mean at SS | 39.7 ps | 43.2 ps |
+| Partition register clock slew at TT (sign-off's 60 ps) | | 56.7 ps |
+| Revision B ECO | 27 cells | 38 cells (32 added, 5 removed, 1 resized), setup +9.3 ps, hold +8.1 ps |
+| Top | signed off, 314 mW | built; setup +26.1 ps and hold +16.3 ps on the flow's extracted wires; sign-off 26 checks passed (slack, clocks, power, IR 0.74%, LVS, mutants among them), DRC unfinished |
 
 The [integration notes](doc/integration.rst) and the pin table still
 describe release 1.0.1's build.
 
 ## Open
 
-`signoff/pending` lists the partition's clock slew miss. Release 1.1 is open
-on these items ([M6's record](runs/signoff_m6.rst)):
+`signoff/pending` is empty. Release 1.1 is open on these items:
 
-- The repair of the AXI slave withdraws its ready with the synchronized core reset, which is a `clk` register. A path from a `clk` register to an AXI output has one `clk` period less the outputs' 900 ps budget, and the top's route stage stopped at -169.5 ps on `axi_awready`, `axi_wready` and `axi_arready`. The ready needs another arrangement, for example a core reset that acts two cycles later on assertion, which changes the reset timing that the interface specification gives ([M6's record](runs/signoff_m6.rst#the-top), "The top"). Until then neither top is laid out on this head.
-- The partition misses clock slew at TT on two pins of one leaf net (84.3 ps against 60 ps), which the flow does not check against that limit.
-- Revision B's partition sign-off, both tops' sign-offs, the top's scan shift and flat timing, the hand-off views and a clean release run have not been run on this head.
-- The bench's lists take about 49 to 62 s against sign-off's advised 40 s; the bench check passes.
+- Both tops' sign-off runs ended with the session during their DRC; the top's scan shift, flat timing (both revisions), the hand-off views, the pin table, the integration notes and a clean release run have not been run on this head.
+- At the top the partitions' clk pins spread 18.3 ps on extracted wires (ports 2 and 3 latest) against 6.1 ps at global route.
+- The bench's lists take about 54 to 77 s against sign-off's advised 40 s; the bench check passes.
 - The clock-tree stage resizes the RTL's `ICGx1` gates to `ICGx2` and `ICGx4` in LVT.
-- In M6's top global route the partition insertion was 370 ps (K11: about 350 ps), the column's `clk` registers came 45.9 ps after the partitions' before the delay chains were trimmed, and `scan_en_repeater_1/A` had 2.7 ns of slew; none was looked at, since the route stopped.
+- The partition's worst register clock pin at TT is 56.7 ps, 3.3 ps under sign-off's 60 ps, on a lane leaf of the sampler that the repair stage's 58 ps threshold leaves alone.
+- The top's route stage still sees `scan_en_north_0` detoured on its global route (1,666 ps at `scan_en_repeater_1/A`); the repair stage takes the net's guides back (run T18), as it did in M7 (610.5 um back to 101.5 um).
 
 Of release 1.0 these weaknesses and estimates remain:
 
