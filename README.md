@@ -138,8 +138,9 @@ The figures of release 1.1 below come from run M7
 `70baee6`, with signoff/pending emptied at `8eca607` during the run. M7's
 first partition run failed only on its pending row for clock slew, under
 which nothing failed any more; the row went and the partition's sign-off,
-run again by hand on the same build, passed. The partition rows of
-`runs/signoff.csv` are that run's and revision B's partition rows M7's.
+run again by hand on the same build, passed. The `amt_port` rows of
+`runs/signoff.csv` come from that rerun and the `amt_port_revb` rows from
+M7, while the top rows are still M5's, since neither top run ended.
 Both tops were built on M7's partition views. Their sign-off runs had passed
 26 checks each, with no failure, when the session ended with sign-off's DRC
 of the tops still running, so neither top is signed off on this head, and the
