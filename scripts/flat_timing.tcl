@@ -99,6 +99,23 @@ if {!$no_parasitics} {
   puts "parasitics: top and [llength $copies] partition copies read, [llength $unannotated] drivers unannotated, $loadless without a load"
 }
 
+# open clock gates
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
+# as scan shift holds SE, so its registers would go unclocked. Such pins are
+# set to don't-care, and the gate then passes the clock as it does in silicon.
+# In shift mode the test enables are opened before the SDC is read, because
+# its port budgets count from the mean clock arrival of the registers, and
+# with the gates closed that mean leaves the gated registers out.
+suppress_msg 1521
+set opened [dict create]
+if {$mode eq "shift"} {
+  foreach gate $clock_gates {
+    set pin [$gate find_pin SE]
+    dict set opened [get_full_name $pin] $pin
+  }
+  set_logic_dc [dict values $opened]
+}
+
 # constraints
 # Clocks are propagated as they are made, and the SDC's port budgets then
 # count from the built trees.
@@ -114,12 +131,8 @@ foreach clock [all_clocks] {
   if {![$clock is_propagated]} { fail "clock [get_name $clock] is ideal" }
 }
 
-# open clock gates
-# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
-# as scan shift holds SE, so its registers would go unclocked. Such pins are
-# set to don't-care, and the gate then passes the clock as it does in silicon.
-suppress_msg 1521
-set opened [dict create]
+# gates still closed
+# Any other enable pin that the SDC holds at 1 is opened the same way.
 foreach gate $clock_gates {
   foreach name {ENA SE} {
     set pin [$gate find_pin $name]
