@@ -35,34 +35,38 @@ amt_port_revb,synth_cells,55139
 amt_port_revb,timed_endpoints,39492
 amt_port_revb,wire_length_um,473444
 amt_top,bench_dropped_blocks,0
+amt_top,bench_full_rate_end_ns,5041
+amt_top,bench_full_rate_start_ns,3841
 amt_top,bench_revisit_cycles,20
 amt_top,bench_sample_rate_pct,100
-amt_top,cell_area_um2,370.449
-amt_top,core_area_um2,225095
-amt_top,die_area_um2,225095
+amt_top,cell_area_um2,370.245
+amt_top,core_area_um2,225479
+amt_top,die_area_um2,225479
 amt_top,excepted_endpoints,8
 amt_top,exceptions,6
-amt_top,hold_slack_ns,0.014284
+amt_top,hold_slack_ns,0.016252
 amt_top,max_delays_ns,1
 amt_top,period_ns,1
-amt_top,power_mw,69.1036
-amt_top,setup_slack_ns,0.000743
-amt_top,synth_cells,1039
-amt_top,timed_endpoints,5682
-amt_top,wire_length_um,29850.3
+amt_top,power_mw,263.784
+amt_top,setup_slack_ns,0.025995
+amt_top,synth_cells,997
+amt_top,timed_endpoints,5690
+amt_top,wire_length_um,28976.4
 amt_top_revb,bench_dropped_blocks,0
+amt_top_revb,bench_full_rate_end_ns,5041
+amt_top_revb,bench_full_rate_start_ns,3841
 amt_top_revb,bench_revisit_cycles,20
 amt_top_revb,bench_sample_rate_pct,100
-amt_top_revb,cell_area_um2,370.449
-amt_top_revb,core_area_um2,225095
-amt_top_revb,die_area_um2,225095
+amt_top_revb,cell_area_um2,370.245
+amt_top_revb,core_area_um2,225479
+amt_top_revb,die_area_um2,225479
 amt_top_revb,excepted_endpoints,8
 amt_top_revb,exceptions,6
-amt_top_revb,hold_slack_ns,0.014284
+amt_top_revb,hold_slack_ns,0.016961
 amt_top_revb,max_delays_ns,1
 amt_top_revb,period_ns,1
-amt_top_revb,power_mw,1.59982
-amt_top_revb,setup_slack_ns,0.000896
-amt_top_revb,synth_cells,1039
-amt_top_revb,timed_endpoints,5682
-amt_top_revb,wire_length_um,29850.3
+amt_top_revb,power_mw,264.01
+amt_top_revb,setup_slack_ns,0.025577
+amt_top_revb,synth_cells,997
+amt_top_revb,timed_endpoints,5690
+amt_top_revb,wire_length_um,28976.4
