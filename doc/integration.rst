@@ -3,20 +3,20 @@ Sugilite-AMT integration notes
 
 Sugilite-AMT is handed to the chip as one hardened block, ``amt_top``, a row
 of eight copies of the port partition ``amt_port`` with the top's own logic
-in a column at the west end. The block is 1,348.1 x 171.5 um (run T17) and
-each partition 162.97 x 162.54 um (run E11). The chip sees the top alone. The
+in a column at the west end. The block is 1,331.9 x 169.3 um and each
+partition 160.92 x 160.38 um (run M7). The chip sees the top alone. The
 partition's views are handed over as well, because the top's layout, netlist
 and parasitics name the partition as a macro, so a flat check of the block
 needs both levels.
 
-Both revisions are signed off at both levels: one ``make signoff`` with the
-release bars, from a clean checkout of the release 1.0 commit, passed every
-sign-off run and every project check (run M3, whose record is in the run
-table). After a change of machine, run M4 rebuilt the same layouts from a
-clean checkout, and the figures below come from its build and its hand-off
-views (H5) unless a sentence names another run. The open items are listed at the end.
-Every timing and power figure here rests on the typical-only SRAM model, so
-it is an estimate.
+These notes describe release 1.1, whose partition gates the clocks of its
+registers and SRAMs. Run M7 (``make -j signoff RECORD=1`` at ``70baee6``)
+built both revisions at both levels and signed off both partitions, and
+run M8 signed off both tops on M7's build and ran the project's scan shift
+and flat timing checks on it. The hand-off views are those of run H6 on the
+same build. The figures below come from these runs unless a sentence names
+another. Every timing and power figure rests on the typical-only SRAM model,
+so it is an estimate. The open items are listed at the end.
 
 Hand-off views
 --------------
@@ -27,13 +27,9 @@ It never builds a layout of its own, so a level whose final database is
 missing fails. Every view is written again when the content of one of its
 inputs changes. As in ``make signoff``, every step runs even where another
 one failed, each is logged in ``build/handoff/steps``, and the target fails
-after the last. Run H3 wrote and read back the views of both revisions from
-the final databases of runs E11 and T17 (revision A) and X3 and XT2
-(revision B), and run H4 did the same on the release run's build (M3), whose
-layouts equal those. Run H5 wrote and read back the views on the build of
-M4, the release design rebuilt from a clean checkout. The figures quoted
-further down for the views are those of H5, and of the partition views
-that M4 itself wrote, unless a sentence names another run.
+after the last. Run H6 wrote and read back the views of both revisions on
+the build of M7. The partition views that M7 itself wrote were up to date, so
+H6 wrote the top's views and read back all four.
 
 .. list-table::
    :header-rows: 1
@@ -134,17 +130,16 @@ the partition's view of the same corner, so a revision's top views must come
 from that revision's partition views.
 
 The Liberty model's clock tree path attributes of ``clk`` stop at the
-partitions' ``clk`` pins. At SS the top's view of H5 gives 206.2 to 217.8 ps,
-a little below the 219.6 to 225.5 ps at which the final top of M4 reaches
-those pins. The views are written without the input driver that the final
-stage's SDC sets on ``clk``, and timed without it M4's top reaches the pins at
-208.9 to 214.8 ps at SS, inside the attributes' span. The attributes leave
-out each partition's own tree, whose registers M4's partition views place
-286.6 ps after its pin on average at SS. The mean arrival at the block's
-registers is given under Clocks below, and a chip tree must be balanced
-against that figure, not against the attributes. ``axi_clk`` clocks only the
-column's registers, and its attributes span their arrivals, 530.4 to
-537.1 ps at SS without the driver (M4).
+partitions' ``clk`` pins. At SS the top's view of H6 gives 200.2 to 224.4 ps.
+The final top of M7, timed with the input driver that the final stage's SDC
+sets on ``clk``, reaches those pins at 213.9 to 232.2 ps at SS
+(``make clock-arrival``). The views are written without that driver, and
+the chip's own clock driver takes its place. The attributes leave out each
+partition's own tree, whose registers M7's partition views place 369.8 ps
+after its pin on average at SS. The mean arrival at the block's registers is
+given under Clocks below, and a chip tree must be balanced against that
+figure, not against the attributes. ``axi_clk`` clocks only the column's
+registers, and its attributes span 603.1 to 622.3 ps at SS.
 
 .. list-table:: Clock pins in the Liberty views (``scripts/view_clock_pins.py``)
    :header-rows: 1
@@ -156,43 +151,48 @@ column's registers, and its attributes span their arrivals, 530.4 to
      - Run
    * - ``amt_top_slow``
      - ``clk``, ``axi_clk``
-     - 2.82, 2.55
-     - 206.2 to 217.8, 522.5 to 544.8
-     - H5
+     - 2.91, 2.62
+     - 200.2 to 224.4, 603.1 to 622.3
+     - H6
    * - ``amt_top_typ``
      - ``clk``, ``axi_clk``
-     - 3.00, 2.73
-     - 168.1 to 179.1, 410.4 to 428.3
-     - H5
+     - 3.09, 2.80
+     - 162.0 to 184.9, 470.2 to 485.3
+     - H6
    * - ``amt_top_fast``
      - ``clk``, ``axi_clk``
-     - 3.28, 3.01
-     - 146.4 to 157.1, 344.0 to 359.3
-     - H5
+     - 3.37, 3.08
+     - 140.3 to 162.2, 391.2 to 403.8
+     - H6
    * - ``amt_port_slow``
      - ``clk``
-     - 7.78
-     - 209.5 to 330.9
-     - M4
+     - 6.39
+     - 305.4 to 473.2
+     - M7
    * - ``amt_port_typ``
      - ``clk``
-     - 7.96
-     - 159.0 to 254.5
-     - M4
+     - 6.57
+     - 233.8 to 386.7
+     - M7
    * - ``amt_port_fast``
      - ``clk``
-     - 8.23
-     - 130.2 to 210.9
-     - M4
+     - 6.85
+     - 191.6 to 336.2
+     - M7
 
-The partition's ``.insertion`` files written in M4 give its registers' mean
-clock arrival as 286.63 ps at SS, 218.19 ps at TT and 179.06 ps at FF, each
-inside the span of the partition view's own attributes at that corner.
+Revision B's top views give the same capacitances and clock tree paths
+within 0.7 ps. Its partition views give the same paths within 0.1 ps, with
+``clk`` at 5.80, 5.98 and 6.26 fF. The partition's
+``.insertion`` files written in M7 give its registers' mean clock arrival as
+369.82 ps at SS, 282.25 ps at TT and 232.87 ps at FF, each inside the span of
+the partition view's own attributes at that corner. The partition's tree is
+deeper than release 1.0's by the clock gates and their balancing, which adds
+about 83 ps at SS.
 
 ASAP7's extraction rules have a single corner, so one extraction serves SS,
-TT and FF alike, and each level has one SPEF file. The sign-off runs of M4
-agree, with the same wire capacitance at all three corners (81.08 pF in the
-partition, 4.16 pF in the top).
+TT and FF alike, and each level has one SPEF file. The sign-off runs of M7
+and M8 agree, with the same wire capacitance at all three corners (83.32 pF in
+the partition, 4.04 pF in the top).
 
 The SDC views are the level's own SDC (``flow/amt_top/func.sdc`` and
 ``shift.sdc``) as OpenSTA holds it on the final database and its SPEF, with
@@ -202,11 +202,12 @@ the sign-off tool's procedure ``at_mean_arrival``, which other tools do not
 have. The written view names instead one register clock pin that stands for
 that mean (``-reference_pin``), so it reads in any SDC tool. That pin is
 chosen on this layout, and the view changes with every new layout. Read back
-in ``sta`` on the views' own netlist, SPEF and partition Liberty (run H5), the
-top's functional SDC gives the same worst slacks as the final stage of M4's
-top (setup +0.8 ps at SS, hold +16.4 ps at FF), and the partition's the same
-as the final stage of M4's partition (setup +6.7 ps at SS, hold +1.9 ps at
-FF).
+in ``sta`` on the views' own netlist, SPEF and partition Liberty (run H6), the
+top's functional SDC gives the same worst slacks as the final stage of M7's
+top (setup +26.1 ps at SS, hold +16.3 ps at FF), and the partition's the same
+as the final stage of M7's partition (setup +9.8 ps at SS, hold +9.0 ps at
+FF). Revision B's views do the same with its own final stages (top +25.6 ps
+and +17.0 ps, partition +9.3 ps and +8.1 ps).
 
 Clocks
 ------
@@ -226,15 +227,15 @@ phase error between the two edges counts against that 60 ps.
      - Capacitance SS / TT / FF
    * - ``clk``
      - North, M5
-     - x = 678.06 um, above the channel between ports 3 and 4
-     - 2.82 / 3.00 / 3.28 fF
+     - x = 670.00 um, above the channel between ports 3 and 4
+     - 2.91 / 3.09 / 3.37 fF
    * - ``axi_clk``
      - West, M4
-     - y = 169.31 um
-     - 2.55 / 2.73 / 3.01 fF
+     - y = 167.15 um
+     - 2.62 / 2.80 / 3.08 fF
 
-The positions are those of the pin table (run H5) and the capacitances
-those of the Liberty views of run H5. Inside the block,
+The positions are those of the pin table and the capacitances those of the
+Liberty views, both of run H6. Inside the block,
 ``clk`` drives an H-tree of ``BUFx16f`` in the north strip, and every
 partition's ``clk`` pin is reached through four buffers.
 A branch from the root feeds the top's column through a delay chain matched
@@ -242,7 +243,7 @@ to a partition's register arrival, and ``axi_clk`` runs a branch of as much
 wire and as many buffers before its own chain, so that both clocks reach the
 column's registers together.
 
-.. list-table:: Clock arrival from the block's ``clk`` pin (ps), run M4
+.. list-table:: Clock arrival from the block's ``clk`` pin (ps), run M7
    :header-rows: 1
 
    * - Port
@@ -253,97 +254,102 @@ column's registers together.
      - Registers TT
      - Registers FF
    * - 0
-     - 225.5
-     - 183.1
-     - 159.5
-     - 512.1
-     - 401.3
-     - 338.6
+     - 223.8
+     - 180.8
+     - 156.8
+     - 593.6
+     - 463.1
+     - 389.7
    * - 1
-     - 225.0
-     - 182.7
-     - 159.1
-     - 511.7
-     - 400.9
-     - 338.1
+     - 223.7
+     - 180.8
+     - 156.8
+     - 593.6
+     - 463.1
+     - 389.7
    * - 2
-     - 224.9
-     - 182.6
-     - 159.0
-     - 511.6
-     - 400.8
-     - 338.1
+     - 232.0
+     - 188.8
+     - 164.4
+     - 601.9
+     - 471.0
+     - 397.3
    * - 3
-     - 224.8
-     - 182.5
-     - 158.9
-     - 511.5
-     - 400.7
-     - 338.0
+     - 232.2
+     - 189.0
+     - 164.6
+     - 602.0
+     - 471.2
+     - 397.5
    * - 4
-     - 220.0
-     - 177.6
-     - 153.9
-     - 506.7
-     - 395.8
-     - 333.0
+     - 218.0
+     - 175.0
+     - 150.9
+     - 587.8
+     - 457.3
+     - 383.8
    * - 5
-     - 219.9
-     - 177.5
-     - 153.8
-     - 506.5
-     - 395.7
-     - 332.8
+     - 217.9
+     - 175.0
+     - 150.9
+     - 587.8
+     - 457.3
+     - 383.8
    * - 6
-     - 220.0
-     - 177.6
-     - 153.9
-     - 506.7
-     - 395.8
-     - 333.0
+     - 213.9
+     - 171.3
+     - 147.4
+     - 583.7
+     - 453.5
+     - 380.3
    * - 7
-     - 219.6
-     - 177.2
-     - 153.5
-     - 506.2
-     - 395.4
-     - 332.5
+     - 213.9
+     - 171.3
+     - 147.4
+     - 583.7
+     - 453.6
+     - 380.3
 
-The pin arrivals were measured on the final top of M4, the release design
-rebuilt, by ``make clock-arrival`` (``scripts/clock_arrival.tcl``), which
-reads the final database and its SPEF in one OpenROAD session a corner. At
-SS and FF they equal the figures of M4's final stage, which reports those
-two corners only. The register columns add the partition's mean insertion
-from the ``.insertion`` files of M4's partition views, 286.6 ps at SS,
-218.2 ps at TT and 179.1 ps at FF. Ports 0 to 3 are clocked about 5 ps after
-ports 4 to 7, because the west arm of the root also carries the column's
-branch. In M4 the column's own ``clk`` registers sit at 539.4 ps (SS),
-418.7 ps (TT) and 348.7 ps (FF) on average, and its ``axi_clk`` registers at
-543.3, 425.4 and 356.0 ps.
+The pin arrivals were measured on the final top of M7 by ``make
+clock-arrival`` (``scripts/clock_arrival.tcl``), which reads the final
+database and its SPEF in one OpenROAD session a corner. At SS and FF they
+equal the figures of M7's final stage, which reports those two corners only.
+The register columns add the partition's mean insertion from the
+``.insertion`` files of M7's partition views, 369.8 ps at SS, 282.3 ps at TT
+and 232.9 ps at FF. The west arm of the root also carries the column's
+branch, so ports 0 to 3 are clocked 6 to 18 ps after ports 4 to 7 at SS, and
+ports 2 and 3 are the latest, 8 ps after ports 0 and 1. The eight pins spread
+18.3 ps at SS. In M7 the column's own ``clk`` registers sit at 604.5 ps (SS),
+466.5 ps (TT) and 386.1 ps (FF) on average, and its ``axi_clk`` registers at
+623.0, 484.3 and 402.2 ps.
 
-Flat timing across both levels in M4 (``make check-flat-timing``, both
+Flat timing across both levels in M8 (``make check-flat-timing``, both
 netlists with their extracted parasitics) puts the 1,360 port registers,
 which capture the lane buses and drive the status outputs, at a mean of
-541.1 ps (524.3 to 554.8) at SS and 354.9 ps (341.3 to 366.5) at FF. They sit
-later than the mean of all a partition's registers in the table above, by
-about 32 ps at SS and 19 ps at FF (port 0's port registers at 544.2 and
-358.0 ps). The column's ``clk`` registers, at 539.4 and 348.7 ps, come
-within 7 ps of the port registers' mean at both corners. The pin
-budgets below count from the port registers' mean, so the front end's own
-registers must be clocked at about the same arrival, which moves by 186 ps
-between the corners, or the difference counts against the 650 ps.
+587.1 ps (568.7 to 605.2) at SS and 378.4 ps (363.3 to 395.2) at FF. They sit
+5 ps (SS) and 9 ps (FF) before the mean of all the partitions' registers in
+the table above. The column's ``clk`` registers, at 604.5 and 386.1 ps, come
+17 ps and 8 ps after the port registers' mean. The pin budgets below count
+from the port registers' mean, so the front end's own registers must be
+clocked at about the same arrival, which moves by 209 ps between the
+corners, or the difference counts against the 650 ps.
 
 Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are active low and may be asserted
 asynchronously. They enter on the west edge on M4, ``axi_rst_n`` at
-y = 86.56 um and ``rst_n`` at 91.16 um. Each passes a two-flop synchronizer inside the block, and the SDC
+y = 85.40 um and ``rst_n`` at 96.35 um. Each passes a two-flop synchronizer inside the block, and the SDC
 bounds the wire from the pin to its first stage at one ``clk`` cycle, with no
 hold relation. ``rst_n`` must stay low for at least 16 ``clk`` cycles, and
 ``axi_rst_n`` for at least 8 ``axi_clk`` cycles, with the clocks running.
-Either can be applied alone. After ``rst_n`` rises, the block clears its
-memories and accepts its first AXI4-Lite transfer 280 ``clk`` cycles later.
+Either can be applied alone. A core reset reaches the top's registers four
+``clk`` edges after the first edge that samples ``rst_n`` low, and port p's
+registers 2 + p edges later, so port 7 is reset 13 cycles after that edge.
+The AXI4-Lite slave takes no new transfer from the second edge on, and a
+transfer already taken is answered with SLVERR. After ``rst_n`` rises, the
+block clears its memories and accepts its first AXI4-Lite transfer 280
+``clk`` cycles later.
 The interface specification, "Resets", states what a reset of one domain
 alone does.
 
@@ -436,44 +442,44 @@ order:
      - 165 to 169
      - ``status_p<p>_1_pcs_lane[0]`` to ``[4]``
 
-The positions are those of the top's hand-off LEF in run H5, on the
-build of run M4. Each lane and status pin is 0.024 um wide and 0.4 um long,
+The positions are those of the top's hand-off LEF in run H6, on the
+build of run M7. Each lane and status pin is 0.024 um wide and 0.4 um long,
 so its centre is 0.2 um above the die's south edge. Each port's pins lie
-167.328 um east of the previous port's, which is the partition pitch.
+165.312 um east of the previous port's, which is the partition pitch.
 
-.. list-table:: Lane and status pin centres (run H5)
+.. list-table:: Lane and status pin centres (run H6)
    :header-rows: 1
 
    * - Port
      - Index 0, ``lane_p<p>_0_valid`` (x, um)
      - Index 169, ``status_p<p>_1_pcs_lane[4]`` (x, um)
    * - 0
-     - 15.420
-     - 169.548
+     - 14.364
+     - 168.492
    * - 1
-     - 182.748
-     - 336.876
+     - 179.676
+     - 333.804
    * - 2
-     - 350.076
-     - 504.204
+     - 344.988
+     - 499.116
    * - 3
-     - 517.404
-     - 671.532
+     - 510.300
+     - 664.428
    * - 4
-     - 684.732
-     - 838.860
+     - 675.612
+     - 829.740
    * - 5
-     - 852.060
-     - 1,006.188
+     - 840.924
+     - 995.052
    * - 6
-     - 1,019.388
-     - 1,173.516
+     - 1,006.236
+     - 1,160.364
    * - 7
-     - 1,186.716
-     - 1,340.844
+     - 1,171.548
+     - 1,325.676
 
-For example, ``lane_p3_1_block[0]`` (index 91 of port 3) is at x = 600.396
-um. Port 7's last pin lies 7.2 um inside the east edge of the 1,348.056 um
+For example, ``lane_p3_1_block[0]`` (index 91 of port 3) is at x = 593.292
+um. Port 7's last pin lies 6.2 um inside the east edge of the 1,331.910 um
 die. The positions follow the partition's own pins and the top's floorplan,
 so they move only when either is rebuilt, while the order stays.
 
@@ -491,7 +497,7 @@ outputs. The pins that the pin placer set (``scan_in``, AXI4-Lite,
 centres 0.042 um inside the west edge. Every other pin is 0.4 um long, with
 its centre 0.2 um inside its edge.
 
-.. list-table:: Other pins (run H5)
+.. list-table:: Other pins (run H6)
    :header-rows: 1
 
    * - Pins
@@ -501,23 +507,23 @@ its centre 0.2 um inside its edge.
    * - ``scan_in[1]`` to ``[7]``, then ``scan_in[0]``, with ``scan_top_in``
        after ``scan_in[1]`` and ``scan_top_out`` after ``scan_in[2]``
      - West, M4
-     - y = 22.332 to 24.348
+     - y = 22.620 to 24.636
      - 0.096 to 0.288
    * - AXI4-Lite, ``run_start``, ``alarm``, ``rst_n`` and ``axi_rst_n``
      - West, M4
-     - y = 62.076 to 98.076
+     - y = 61.788 to 97.788
      - 0.288
    * - ``scan_en``
      - West, M4
-     - y = 166.860
+     - y = 164.700
      - 
    * - ``axi_clk``
      - West, M4
-     - y = 169.308
+     - y = 167.148
      - 
    * - ``clk``
      - North, M5
-     - x = 678.060
+     - x = 669.996
      - 
    * - ``scan_out[0]`` to ``[7]``
      - East, M4
@@ -526,9 +532,9 @@ its centre 0.2 um inside its edge.
 
 The AXI4-Lite group is in the order that the pin placer chose. The four
 unread byte address bits (``axi_awaddr[1:0]``, ``axi_araddr[1:0]``) are its
-southmost pins, at 62.076 to 62.940 um, and among the others ``alarm`` is at
-63.228 um, ``run_start`` at 71.004 um, ``axi_rst_n`` at 86.556 um and
-``rst_n`` at 91.164 um.
+southmost pins, at 61.788 to 62.652 um, and among the others ``alarm`` is at
+62.940 um, ``run_start`` at 75.900 um, ``axi_rst_n`` at 85.404 um and
+``rst_n`` at 96.348 um.
 
 Scan
 ----
@@ -549,29 +555,35 @@ and both clocks run at 100 MHz.
      - Flops
      - Output
      - Run
-   * - 0 to 7
-     - 8 x 1,180 = 9,440
+   * - 0 and 4
+     - 8 x 1,182 = 9,456
      - Not inverted
-     - M4 (each partition segment 1,180 flops)
+     - M8 (each partition segment 1,182 flops)
+   * - 1 to 3, 5 to 7
+     - 8 x 1,183 = 9,464
+     - Not inverted
+     - M8 (each partition segment 1,183 flops)
    * - The top's own chain
-     - 259
+     - 261
      - Inverted
-     - M4
+     - M8
 
 Every scan flop (``SDFHx1``) inverts, so a chain returns its input inverted
-when its length is odd. The lengths are those that the scan shift checks of
-M4 traced from the final databases, ``make check-scan-amt_port`` on the
-partition and ``make check-scan-amt_top`` on the top, each of which then
-shifted a sequence through every chain in simulation and passed. Besides
-its 259 flops, the top's own chain passes the one lockup latch.
+when its length is odd. A partition segment of 1,183 flops inverts, but
+eight of them in a row do not. The lengths are those that the scan shift
+checks traced from M7's final databases, ``make check-scan-amt_port`` on the
+partition (in M7) and ``make check-scan-amt_top`` on the top (in M8), each
+of which then shifted a sequence through every chain in simulation and
+passed, in revision B as well. Besides its 261 flops, the top's own chain
+passes the one lockup latch.
 
 Supplies, bumps and IR drop
 ---------------------------
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9
-straps, 2 um wide and running the full height of the die, 224 for each rail
-every 6 um, with ``VDD`` centred at x = 7 + 6k um and ``VSS`` at x = 4 + 6k um
-for k = 0 to 223 (M4's final top). The LEF also shows short pieces of the M1, M2, M6 and M8
+straps, 2 um wide and running the full height of the die, every 6 um, with
+``VDD`` centred at x = 7 + 6k um for k = 0 to 220 and ``VSS`` at x = 4 + 6k um
+for k = 0 to 221 (M7's final top). The LEF also shows short pieces of the M1, M2, M6 and M8
 rails and straps at the die's edges, which need no connection. Inside the
 block the partitions' supply pins are their M5 straps, 0.12 um wide in
 ``VDD`` and ``VSS`` pairs every 2.976 um, which the top's M6 mesh joins.
@@ -610,10 +622,13 @@ drop, and the top must then be analysed again.
 
 The specification allows 3% of static drop on each rail. Because the drops
 of the two levels add, the plan shares it as 1.0% inside a partition and
-2.0% in the top. Sign-off analyses it at the typical corner (0.70 V), with
-the SRAMs at the Liberty's 2.69 mW each, above the specification's 2 mW.
+2.0% in the top. Sign-off analyses it at the typical corner (0.70 V), on the
+power of the bench's ``workload`` run over its 1,200 cycles at full line
+rate, with each SRAM counted at its Liberty figure plus 2 mW, above the
+specification's 2 mW. The top counts each partition at the 32.77 mW of the
+partition's own sign-off run.
 
-.. list-table:: Static IR drop (run M4)
+.. list-table:: Static IR drop (runs M7 and M8)
    :header-rows: 1
 
    * - Level, rail
@@ -621,21 +636,24 @@ the SRAMs at the Liberty's 2.69 mW each, above the specification's 2 mW.
      - Drop
    * - ``amt_port``, ``VDD``
      - 1.0%
-     - 0.25% (1.72 mV, at ``clkbuf_sram_5``), passed
+     - 0.42% (2.97 mV, at ``clkbuf_4_15_0_u_sampler/visit_clk``), passed
    * - ``amt_port``, ``VSS``
      - 1.0%
-     - 0.22% (1.57 mV, at ``clkbuf_sram_2``), passed
+     - 0.31% (2.18 mV, at the same buffer), passed
    * - ``amt_top``, ``VDD``
      - 2.0%
-     - 0.80% (5.58 mV, at ``u_port7``), passed
+     - 0.67% (4.72 mV, at ``u_port7``), passed
    * - ``amt_top``, ``VSS``
      - 2.0%
-     - 0.75% (5.27 mV, at ``u_port7``), passed
+     - 0.74% (5.21 mV, at ``u_port4``), passed
 
-The drops are those of the ``ir`` check in M4's sign-off reports of both
-levels. The worst drops of the two levels add up to 1.05% of the supply,
-well inside the 3%. The partition is fed over its M5 supply pins and the
-top at the bump points of its sign-off configuration.
+The drops are those of the ``ir`` check in the sign-off reports of M7
+(partition) and M8 (top). Revision B gives the same figures within 0.01
+points. The worst drops of the two levels add up to 1.17% of the supply,
+well inside the 3%. The partition is fed over its M5 supply pins and the top
+at the bump points of its sign-off configuration. The block draws 263.8 mW
+at TT in that window (revision B 264.0 mW), of which the eight partitions
+are 262.2 mW.
 
 Revisions
 ---------
@@ -750,17 +768,17 @@ same ``REVB_START`` and ``REVB_START_SPEF`` as ``port-eco-revb``, and
 ``REVB_TOP_START`` besides. Without them make goes back to revision A's
 default databases and starts revision A's flow to build them.
 
-Revision B's partition views come from the ECO round on the final partition:
-run X3 on E11, rebuilt file for file in the release run M3, whose sign-off
-of both revision B levels passed. The round record gives the figures.
+Revision B's partition views come from M7's ECO round on revision A's
+final partition, which changed 38 cells (32 added, 5 removed, 1 resized)
+within the specification's 200. Revision B's partition passed its sign-off in
+M7 and its top in M8.
 
 Open items
 ----------
 
-No check fails, and ``signoff/pending`` lists nothing. These are the
-weaknesses that the README's "Open" section carries, as they bear on
-integration. Where the run column names M4 as well, the rebuilt release
-design gave the same figure.
+``signoff/pending`` lists one miss of the project's own checks, revision B's
+flat hold. These are the weaknesses that the README's "Open" section
+carries, as they bear on integration.
 
 .. list-table::
    :header-rows: 1
@@ -768,26 +786,34 @@ design gave the same figure.
    * - Item
      - Figure
      - Run
+   * - Hold from the partitions into the column
+     - Flat across the hierarchy at FF, port 0's ``rsp_out_rdata[16]`` to
+       ``u_chain_head.rsp_rdata[16]`` has +0.6 ps in revision A and misses
+       by 0.07 ps in revision B. The top's sign-off on the partition views
+       finds no hold slack under +16.3 ps, so a chip check that times the
+       block by its views does not see this path's margin.
+     - M8
    * - Setup margin
-     - +0.9 ps in the top's sign-off and flat across the hierarchy; the lane
-       inputs of ports 4 to 7 next at +3.3 ps
-     - M3 and M4 (first T17, F2)
-   * - Hold inside the partition
-     - +1.9 ps at FF, by design, with the common clock path's pessimism
-       removed; flat timing gives the same figure
-     - M3 and M4 (first E11, F2)
+     - +5.9 ps flat across the hierarchy, on the lane inputs of ports 6
+       and 7; +9.8 ps in the partition and +26.0 ps in the top's sign-off
+     - M7, M8
    * - Partition clock tree
-     - Port registers within 39.7 ps of their mean against sign-off's 50 ps;
-       clock slew 53.6 ps against 60 ps
-     - M3 and M4 (first S6)
+     - Port registers within 43.2 ps of their mean against sign-off's
+       50 ps in a partition, 18.4 ps flat against 30 ps; register clock
+       slew 56.7 ps at TT against 60 ps
+     - M7, M8
+   * - Top clock tree
+     - The partitions' ``clk`` pins spread 18.3 ps at SS, ports 2 and 3
+       the latest
+     - M7
    * - Design rule check
      - Sign-off reads a random sample of each die's windows: 58 of 289 in
-       the partition, 486 of 2,430 in the top
-     - M3 and M4
+       the partition, 456 of 2,278 in the top
+     - M7, M8
    * - SRAM layout
      - The GDS holds each SRAM as an empty cell, since the kit has no
        layout for it
-     - M3
+     - M7
 
 Rebuilding from a clean checkout
 --------------------------------
@@ -864,14 +890,16 @@ count it is given.
 
 The longest chain is revision A's partition, its views, revision A's top,
 then either revision A's top sign-off with its scan shift and flat timing or
-revision B's top with its sign-off, scan shift and flat timing. The release
-run M3 took 5 hours 11 minutes in all: 78 minutes for the partition, 87 for
-the top, about 87 for each top's sign-off run under the release bars, and
-27 for revision B's flat timing, which ran last, beside other work.
+revision B's top with its sign-off, scan shift and flat timing. Release 1.1
+has not yet been built in one clean run. In M7 the top took 2 hours 42
+minutes at four threads and the partition's sign-off about an hour, and in
+M8 each top's sign-off took about 88 minutes at seven threads, the two side
+by side, most of it in DRC. The partition's build was not timed in one piece
+for release 1.1. Its detailed route alone took 51 minutes, and its repair
+stage with two more routes about an hour, so a clean run takes longer than
+release 1.0's 5 hours 11 minutes (M3).
 
 ``make handoff`` then writes and reads back the views of both revisions, in
-two lanes, A and B, side by side at 4 threads each. ``make handoff`` ran in
-full in H3, on the release run's build in H4, and on the build of M4, which
-rebuilt the release design, in H5. Every step of ``make
-signoff`` passed in M3, in the present lane order. Run H1 built revision A's views on copies
-of the E4 and T4 build folders and read them back by hand.
+two lanes, A and B, side by side at 4 threads each. It ran in full in H6 on
+the build of M7 and M8. The top's views took 2 minutes and the read-back of
+all four levels 7.

@@ -1255,6 +1255,18 @@ and scripts the run used.
      - 8,424 (partition)
      - 55,035 synthesized, 59,317 placed (partition)
      - 
+   * - M8
+     - ``amt_top``, both revisions
+     - Both tops' sign-off on M7's build (SIGNOFF PASS, 29 passed each), the top's scan shift, flat timing of both revisions (revision B's hold -0.07 ps at FF, listed) and the hand-off H6
+     - ``478bb12``, flat timing ``2f8ad1f``
+     - +26.0 (top, sign-off); +5.9 (flat)
+     - 0
+     - +16.3 (FF, top, sign-off); +0.6 (FF, flat; revision B -0.07)
+     - 
+     - 0 (top)
+     - 370 (top)
+     - 997 synthesized, 3,217 placed (top)
+     - 
 
 Records
 -------
@@ -1327,7 +1339,7 @@ Records
   partition's clock slew miss and the top's stop on the AXI readies.
 - ``signoff_m7.rst``: the core reset's two-cycle delay for the AXI readies,
   the clock-pin moves for slew at TT (L7), the top's third-level clock nets
-  (T19) and the sign-off run M7.
+  (T19), the sign-off run M7 and run M8, which finished the tops.
 - ``amt_port_repairs.rst``: the partition on the repaired RTL, the tree's
   aim for the gated branches and the SRAM gates (L1 to L5).
 - ``amt_port_gated.rst``: the partition's clock tree with the clock gates

@@ -1,10 +1,11 @@
-Release 1.1: the core reset's delay, clock slew at TT and run M7
-=================================================================
+Release 1.1: the core reset's delay, clock slew at TT, runs M7 and M8
+======================================================================
 
 M6 left three things open on release 1.1: the top's route stopped on the AXI
 readies, the partition missed sign-off's clock slew at TT on two pins, and
 neither top was laid out. This record covers the changes for each, the trial
-runs that judged them (L7, T19) and the sign-off run M7 at ``70baee6``.
+runs that judged them (L7, T19), the sign-off run M7 at ``70baee6`` and run
+M8, which finished the tops' sign-off on M7's build.
 
 The AXI readies
 ---------------
@@ -163,7 +164,122 @@ detailed route in full. Hold at FF keeps +16.3 ps.
 Both tops' sign-off runs started at 18:26. When the session ended, each had
 passed 26 checks with none failed (among them slack, clocks, power, IR at
 0.74% for revision A, LVS, gatesim and mutants) and was in its DRC, about 275
-of 456 windows through on revision A. Neither run reached its verdict, so
-neither top is signed off, and the steps behind them (the top's scan shift,
-flat timing of both revisions) did not run. The run table's row M7 and the
-README say the same.
+of 456 windows through on revision A. Neither run reached its verdict, and
+the steps behind them (the top's scan shift, flat timing of both revisions)
+did not run in M7.
+
+Run M8
+------
+
+M8 ran the steps that M7 left, on M7's build and at ``478bb12``, whose
+changes since ``70baee6`` are documents, records and the emptied pending
+list. The two top sign-off runs went side by side at seven threads each with
+``--record``::
+
+   SIGNOFF PASS amt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS amt_top_revb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Each took 87 to 88 minutes, of which DRC was about 75, on 456 of the die's
+2,278 windows. Neither found a DRC violation outside the rules that stock
+blocks break.
+
+.. list-table:: Top sign-off in M8
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Setup at SS, hold at FF
+     - +26.0 ps, +16.3 ps
+     - +25.6 ps, +17.0 ps
+   * - Power at TT, of it the partitions
+     - 263.8 mW, 262.2 mW
+     - 264.0 mW, 262.4 mW
+   * - Static drop, VDD and VSS
+     - 0.67%, 0.74%
+     - 0.67%, 0.74%
+   * - Mutants, all and control
+     - 100%, 90% (survivors 92 and 106)
+     - 100%, 90% (survivors 92 and 106)
+   * - Lines and branches
+     - 99.9%, 99.1%
+     - 99.9%, 99.1%
+
+Revision B's top now counts its partitions at their own run's 32.80 mW,
+where M5 had counted them at nothing. The top scan shift passed on both
+revisions: chains 0 and 4 of 9,456 flops, the other six of 9,464 and the
+top's own chain of 261, each shifted in two-state and four-state simulation.
+
+The two surviving mutants of the top's draw, and the four of the
+partition's draw in M7, are new with release 1.1's RTL and are taken up in
+the mutant record.
+
+Flat timing
+-----------
+
+The first flat run of revision A (``check-flat-timing`` at ``478bb12``)
+passed the functional mode and failed shift mode at FF::
+
+   slack: worst setup 977.2 ps, TNS 0.0 ps; worst hold -8.2 ps, TNS -420.6 ps
+   lane_p3_1_block[53] -> u_port3/u_lock1/input_block[53]$_DFF_P_/D
+
+The same path reads +3.1 ps in the functional mode, and only the input's
+reference moved: its external delay starts at 355.2 ps in shift mode and at
+366.6 ps in the functional mode. The SDC counts the lane budgets from the
+mean clock arrival of the registers, taken when it is read. Shift mode holds
+every clock gate's test enable at 1, OpenSTA then passes no edge through the
+gate, and the mean is taken over the ungated registers only. In silicon the
+gates pass the clock in shift. The check opened the gates only after the SDC,
+which was enough in release 1.0, where only the sampler's lane registers were
+gated. It now opens the test enables before reading the shift SDC
+(``2f8ad1f``). Tried on the same build, shift mode at FF then gave +0.6 ps,
+as the functional mode does.
+
+Both revisions then ran at ``2f8ad1f``, side by side at six threads:
+
+.. list-table:: Flat timing in M8
+   :header-rows: 1
+
+   * - Mode, corner
+     - Revision A
+     - Revision B
+   * - func, SS: setup, hold
+     - +5.9 ps, +27.7 ps
+     - +6.1 ps, +28.4 ps
+   * - func, FF: setup, hold
+     - +149.1 ps, +0.6 ps
+     - +149.0 ps, -0.07 ps
+   * - shift, FF: hold
+     - +0.6 ps
+     - -0.07 ps
+   * - Port registers from their mean, SS and FF
+     - 18.4 ps, 16.8 ps
+     - 18.4 ps, 16.8 ps
+
+Revision A passed. Revision B misses hold at FF in both modes on one path::
+
+   u_port0/u_regs/rsp_out_rdata[16]$_DFF_P_ (clock 353.73 ps) -> u_chain_head.rsp_rdata[16]$_DFF_P_/D (clock 412.88 ps)
+   -0.07 slack (VIOLATED)
+
+Revision A's copy of the path launches 0.7 ps later and passes with
++0.6 ps. The column's chain head is clocked 59 ps after port 0's response
+registers at FF, and the path has two cells. The top's sign-off, which
+times the partitions by their Liberty views, finds no hold slack under
++16.3 ps (revision B +17.0 ps) anywhere, so the views hide at least 16 ps on
+this path, and the top's hold repair, which reads the same views, left it
+alone. ``signoff/pending`` lists the miss. The cure is a hold margin in the
+top's repair on the partitions' response outputs into the column, or hold
+buffers there by ECO, and a new top layout.
+
+Hand-off H6
+-----------
+
+``make -j handoff`` on the same build found the partition views of M7 up to
+date, wrote the top's views of both revisions and read back all four levels.
+Every read-back passed, with the slacks of each final stage, except the
+first try of the top's pins: every signal pin had moved with the narrower
+partition (1,331.9 um die in place of 1,348.1 um). The pin table was written
+again from H6's LEF (``make pin-table PIN_RUN=H6``), and the read-back then
+passed on both revisions. The bump file's header named the old die; written
+again from the grid, its feed points are the same.
+

@@ -102,11 +102,12 @@ partitions and tops. The integration notes take their figures from it and
 from its hand-off views (H5), and the top's pin table
 ([doc/amt_top_pins.csv](doc/amt_top_pins.csv)) comes from H5's LEF.
 
-Release 1.1, which puts the partition's registers and SRAMs behind clock
-gates to cut its power, is in preparation, and main's head carries its
-RTL, flows and records. It is not signed off, so the results above stay
-release 1.0's, and a build of this head gives release 1.1's design, not
-release 1.0's: release 1.0 and 1.0.1 build from their commits.
+Release 1.1 puts the partition's registers and SRAMs behind clock gates to
+cut its power. Main's head carries its RTL, flows and records, and builds
+release 1.1's design, not release 1.0's: release 1.0 and 1.0.1 build from
+their commits. Both revisions are signed off at both levels on this design
+by runs M7 and M8, but not yet by one clean release run, so release 1.1 has
+no release commit yet and the results table above stays release 1.0's.
 [runs/power_baseline.rst](runs/power_baseline.rst) gives release 1.0's
 partition power by cell class and register group (`make power-breakdown`)
 and the registers' load rates (`make load-rates`), which chose the gates.
@@ -130,51 +131,53 @@ and SRAM gates at the free tree
 ([runs/amt_port_repairs.rst](runs/amt_port_repairs.rst), runs L1 to L6), and
 its repair stage moves register clock pins that miss sign-off's 60 ps of
 slew at TT. The top's global routes assign layers resistance-aware, which
-keeps the H-tree's last level off M2
-([runs/signoff_m7.rst](runs/signoff_m7.rst), runs L7 and T19).
+keeps the H-tree's last level off M2.
 
-The figures of release 1.1 below come from run M7
-([record](runs/signoff_m7.rst)), `make -j signoff RECORD=1` at commit
-`70baee6`, with signoff/pending emptied at `8eca607` during the run. M7's
-first partition run failed only on its pending row for clock slew, under
-which nothing failed any more; the row went and the partition's sign-off,
-run again by hand on the same build, passed. The `amt_port` rows of
-`runs/signoff.csv` come from that rerun and the `amt_port_revb` rows from
-M7, while the top rows are still M5's, since neither top run ended.
-Both tops were built on M7's partition views. Their sign-off runs had passed
-26 checks each, with no failure, when the session ended with sign-off's DRC
-of the tops still running, so neither top is signed off on this head, and the
-top's scan shift and flat timing were not run.
+The figures of release 1.1 below come from runs M7 and M8
+([record](runs/signoff_m7.rst)). M7 was `make -j signoff RECORD=1` at
+`70baee6`. It built both revisions at both levels and signed off both
+partitions, revision A's on a rerun by hand on the same build after its
+first run failed only on a pending row under which nothing failed any more.
+The session ended during the tops' DRC. M8, at `478bb12` on M7's build, ran
+both tops' sign-off, the top's scan shift and flat timing of both
+revisions, and the hand-off H6 wrote and read back the views of all four
+levels. Flat timing ran again at `2f8ad1f`, whose fix to the check's shift
+mode is described in the record. The pin table and the integration notes are
+those of this build. `runs/signoff.csv` holds the partition rows of M7 and
+the top rows of M8.
 
-| Figure | Release 1.0 (M3, M4) | Release 1.1 (M7) |
+| Figure | Release 1.0 (M3, M4) | Release 1.1 (M7, M8) |
 | --- | --- | --- |
 | Partition sign-off | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 28 passed |
 | Revision B partition sign-off | `SIGNOFF PASS`, 31 passed | `SIGNOFF PASS`, 30 passed |
+| Top sign-off, both revisions | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 29 passed |
 | Partition power at TT | 39.26 mW (SRAMs 19.74 mW), whole `workload` run | 32.77 mW (SRAMs 20.50 mW, 2 mW added to each), full-rate window |
-| Partition static drop | 0.25% | 0.42% |
+| Top power at TT | 314 mW | 263.8 mW (partitions 262.2 mW), full-rate window |
+| Static drop, partition and top | 0.25%, 0.80% | 0.42%, 0.74% |
 | Partition cells, synthesized and placed | 59,489 and 59,803 | 55,035 and 59,317 |
-| Partition outline | 26,489 um2, 51.8% used | 25,808 um2 |
-| Partition setup at SS, hold at FF (sign-off) | +6.7 ps, +1.9 ps | +9.8 ps, +9.0 ps |
-| Partition port registers from the registers' mean at SS | 39.7 ps | 43.2 ps |
+| Partition outline | 26,489 um2, 51.8% used | 160.92 x 160.38 um, 25,808 um2, 52.95% used |
+| Top outline | 1,348.1 x 171.5 um | 1,331.9 x 169.3 um, 225,479 um2 |
+| Setup at SS (partition, top, flat) | +6.7 ps, +0.9 ps, +0.9 ps | +9.8 ps, +26.0 ps, +5.9 ps (revision B +6.1 ps) |
+| Hold at FF (partition, top, flat) | +1.9 ps, +16.4 ps, +1.9 ps | +9.0 ps, +16.3 ps, +0.6 ps (revision B -0.07 ps, listed) |
+| Port registers from the mean | 39.7 ps partition, 16.7 ps flat at SS | 43.2 ps partition, 18.4 ps flat at SS |
 | Partition register clock slew at TT (sign-off's 60 ps) | | 56.7 ps |
 | Revision B ECO | 27 cells | 38 cells (32 added, 5 removed, 1 resized), setup +9.3 ps, hold +8.1 ps |
-| Top | signed off, 314 mW | built; setup +26.1 ps and hold +16.3 ps on the flow's extracted wires; sign-off 26 checks passed (slack, clocks, power, IR 0.74%, LVS, mutants among them), DRC unfinished |
-
-The [integration notes](doc/integration.rst) and the pin table still
-describe release 1.0.1's build.
+| Mutants, all and control | top 100% and 85%, partition 93.3% and 100% | top 100% and 90%, partition 93.3% and 90% |
 
 ## Open
 
-`signoff/pending` is empty. Release 1.1 is open on these items:
+`signoff/pending` lists revision B's flat hold miss. Release 1.1 is open on these items:
 
-- Both tops' sign-off runs ended with the session during their DRC; the top's scan shift, flat timing (both revisions), the hand-off views, the pin table, the integration notes and a clean release run have not been run on this head.
+- No clean `make -j signoff RELEASE=1` of release 1.1 has been run. M7 and M8 reused products of earlier sessions, and a clean run takes longer than one working period allows as the lanes stand (over M3's 5 hours 11 minutes).
+- New mutant survivors: 92 and 106 in the top's control draw, and 6, 16, 103 and 105 in the partition's draw, whose control score fell from 100% to 90%. None has a test that catches it yet ([mutants record](runs/mutants.rst)).
+- Flat timing of revision B misses hold by 0.07 ps at FF in both modes, from port 0's `rsp_out_rdata[16]` to the column's `u_chain_head.rsp_rdata[16]`, and `signoff/pending` lists it. Revision A's flat timing passes with +0.6 ps on the same path. The top's sign-off, which times each partition by its Liberty view, finds no hold slack under +16.3 ps (revision B +17.0 ps), so the views hide at least 16 ps of hold on this path ([M8 record](runs/signoff_m7.rst)).
 - At the top the partitions' clk pins spread 18.3 ps on extracted wires (ports 2 and 3 latest) against 6.1 ps at global route.
 - The bench's lists take about 54 to 77 s against sign-off's advised 40 s; the bench check passes.
 - The clock-tree stage resizes the RTL's `ICGx1` gates to `ICGx2` and `ICGx4` in LVT.
 - The partition's worst register clock pin at TT is 56.7 ps, 3.3 ps under sign-off's 60 ps, on a lane leaf of the sampler that the repair stage's 58 ps threshold leaves alone.
 - The top's route stage still sees `scan_en_north_0` detoured on its global route (1,666 ps at `scan_en_repeater_1/A`); the repair stage takes the net's guides back (run T18), as it did in M7 (610.5 um back to 101.5 um).
 
-Of release 1.0 these weaknesses and estimates remain:
+Release 1.0's own weaknesses and estimates, which its commit keeps:
 
 - Partition hold is +1.9 ps at FF by design, which rests on flat timing removing the common clock path's pessimism ([hold margins record](runs/amt_port_pass7.rst#margins), "Margins").
 - Setup has +0.9 ps to spare in the top and flat, with the lane inputs of ports 4 to 7 next ([top on E11's views](runs/amt_top_pass5.rst#the-build), "The build").
