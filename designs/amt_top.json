@@ -62,7 +62,7 @@
       "+tests=axi_reset:7,increment_writes:13,reset_accept:17,stop_interval:15",
       "+test=reset_sweep +seed=8",
       "+test=hist_access +seed=9",
-      "+tests=skew_sweep:10,start_counters:16",
+      "+tests=skew_sweep:10,start_counters:16,base_overflow:23",
       "+tests=skew_burst:11,ref_loss:12",
       "+test=lane_events +seed=12"
     ]

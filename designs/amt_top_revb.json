@@ -64,7 +64,7 @@
       "+tests=core_reset:6,axi_reset:7,increment_writes:13,reset_accept:17,stop_interval:15 +revision=b",
       "+test=reset_sweep +seed=8 +revision=b",
       "+test=hist_access +seed=9 +revision=b",
-      "+tests=skew_sweep:10,start_counters:16 +revision=b",
+      "+tests=skew_sweep:10,start_counters:16,base_overflow:23 +revision=b",
       "+test=edge_bins +seed=11 +revision=b",
       "+tests=skew_burst:12,ref_loss:12 +revision=b",
       "+test=lane_events +seed=12 +revision=b"

@@ -5660,6 +5660,93 @@ module amt_tb;
     judge_everything();
   endtask
 
+  // Each lane's BASE is set anew in every run, and each OVERFLOW counts its
+  // own lane alone. Every lane of every port sends in a fixed slot of a
+  // 10-cycle frame. In the first run every lane but the reference falls 7
+  // frames behind after its first sample, so a base kept from that run
+  // sends the lane out of the histogram in the second. In the second run
+  // one lane of each port falls 7 frames further behind after its first
+  // sample and is the only one that overflows. OVERFLOW is read in every
+  // lane of every port.
+  task automatic test_base_overflow();
+    int reference [PORTS];
+    int counting [PORTS];
+    longint base;
+    longint start;
+    longint first_visit;
+    longint stop;
+    logic [31:0] data;
+    begin_test();
+    write_all_ports(4 * W_SPACING, 256);
+    base = edge_now + 4;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      reference[port] = $urandom_range(0, LANES - 1);
+      counting[port] = (reference[port] + $urandom_range(1, LANES - 1)) % LANES;
+      frame_port(port, reference[port], 0, base);
+      frame_jitter[port] = 0;
+    end
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      axi_write(port_address(port, 4 * W_REF_LANE), tx_pcs[port][reference[port]]);
+    end
+    wait_locked('1, '1, 4000);
+    step(12);
+
+    // first run
+    pin_start(start);
+    first_visit = start + 11 + 257;
+    step_until(first_visit + 20);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        tx_active[port][lane] = lane == reference[port];
+      end
+    end
+    step(70);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        tx_active[port][lane] = 1;
+      end
+    end
+
+    // second run
+    pin_start(start);
+    first_visit = start + 11 + 257;
+    step_until(first_visit + 20);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      tx_active[port][counting[port]] = 0;
+    end
+    step(70);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      tx_active[port][counting[port]] = 1;
+    end
+    step(100);
+    axi_run_command(2, stop);
+    conclude_run(stop);
+
+    // readback
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        axi_read(lane_address(port, lane, L_OVERFLOW), data);
+        if ((lane == counting[port]) != (data != 0)) begin
+          fail($sformatf("port %0d lane %0d OVERFLOW reads %0d, where lane %0d alone counts", port, lane, data, counting[port]));
+        end
+        if (lane_sampled(port, lane)) begin
+          read_port(port, 'h1000 + 'h40 * lane + 4 * L_BASE);
+        end
+      end
+    end
+    judge_everything();
+  endtask
+
   // a transfer that the AXI master presents at the next edge, without waiting
   function automatic void transfer_go(int kind, logic [19:0] address, logic [31:0] data);
     axi_kind = kind;
@@ -5921,6 +6008,7 @@ module amt_tb;
       "stop_interval": watchdog_edge = 6000;
       "start_counters": watchdog_edge = 6000;
       "reset_accept": watchdog_edge = 5000;
+      "base_overflow": watchdog_edge = 15000;
       default: watchdog_edge = 1000;
     endcase
     case (test_name)
@@ -5943,6 +6031,7 @@ module amt_tb;
       "stop_interval": test_stop_interval();
       "start_counters": test_start_counters();
       "reset_accept": test_reset_accept();
+      "base_overflow": test_base_overflow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
