@@ -43,12 +43,12 @@
     "instance": "dut.u_port0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+tests=lock_standard:2,start_drift:14",
+      "+tests=lock_standard:2,start_drift:14,unlocked_lanes:23",
       "+test=lock_errors +seed=3",
       "+test=skew_lead +seed=4",
       "+test=runs +seed=5",
       "+test=core_reset +seed=6",
-      "+tests=axi_reset:7,increment_writes:13,reset_accept:17,stop_interval:15",
+      "+tests=axi_reset:7,increment_writes:13,reset_accept:17,stop_interval:15,write_answers:24",
       "+test=reset_sweep +seed=8",
       "+test=hist_access +seed=9",
       "+tests=skew_sweep:10,start_counters:16,base_overflow:23",

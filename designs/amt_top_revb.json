@@ -57,11 +57,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1 +revision=b",
-      "+tests=lock_standard:2,start_drift:14 +revision=b",
+      "+tests=lock_standard:2,start_drift:14,unlocked_lanes:23 +revision=b",
       "+test=lock_errors +seed=3 +revision=b",
       "+test=skew_lead +seed=4 +revision=b",
       "+test=runs +seed=5 +revision=b",
-      "+tests=core_reset:6,axi_reset:7,increment_writes:13,reset_accept:17,stop_interval:15 +revision=b",
+      "+tests=core_reset:6,axi_reset:7,increment_writes:13,reset_accept:17,stop_interval:15,write_answers:24 +revision=b",
       "+test=reset_sweep +seed=8 +revision=b",
       "+test=hist_access +seed=9 +revision=b",
       "+tests=skew_sweep:10,start_counters:16,base_overflow:23 +revision=b",

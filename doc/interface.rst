@@ -394,7 +394,11 @@ of the counting bin is then lost when it reaches the bank in any of the five
 cycles T to T+4, and kept when it reaches it in T-1 or T+5. An access
 reaches its bank a fixed number of cycles after the top accepts its
 transfer, the same for every transfer of one kind to one port and one cycle
-more for each port further down the chain.
+more for each port further down the chain. Its answer leaves the port a fixed
+number of cycles after the cycle in which it is served, the same for every
+access of one kind. A write of the counting bin that reaches the bank in
+cycle T is therefore answered one cycle later than one that reaches it in any
+other cycle.
 
 The port serves an access after the top has accepted its transfer and before
 the top answers it. Seen at the AXI port, an access answered before edge T is

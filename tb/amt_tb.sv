@@ -5840,6 +5840,218 @@ module amt_tb;
     end
   endtask
 
+  // Lanes that are not locked through a run. A block is looked up only
+  // when its lane is locked after it, so such a lane takes no sample and
+  // counts nothing in OUT_OF_SPAN, whatever its index. In every port the
+  // reference on bus 1 and three other lanes send a block every 2 cycles.
+  // Lane C on bus 0 is locked and lags the reference by 40 blocks, beyond
+  // the ring's span, so each of its blocks counts in OUT_OF_SPAN. Lanes N0
+  // and N1, one on each bus, are never locked. In the even ports they send
+  // no marker and keep index 0, which a locked lane would count as out of
+  // span while the reference's next index is 17 to 128. In the odd ports
+  // they stay tentative, since each expected position holds a marker of
+  // another PCS lane than the last, and trail the reference by 40 and 30
+  // blocks. N0 and N1 are the last lanes of their buses in ports 0 and 1
+  // and move down one lane every two ports.
+  task automatic test_unlocked_lanes();
+    int reference [PORTS];
+    int lane_c [PORTS];
+    int lane_n [PORTS][2];
+    int other_pcs [2];
+    logic [31:0] data;
+    longint base;
+    longint start;
+    longint first_visit;
+    longint stop;
+    begin_test();
+    write_all_ports(4 * W_SPACING, 256);
+    base = edge_now + 4;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      random_pcs(port);
+      lane_n[port][0] = 9 - port / 2;
+      lane_n[port][1] = 19 - port / 2;
+      reference[port] = 10 + modulo(lane_n[port][1] - 10 + $urandom_range(1, 9), 10);
+      lane_c[port] = modulo(lane_n[port][0] + $urandom_range(1, 9), 10);
+      due_lane(port, reference[port], 2, base + 100);
+      due_lane(port, lane_c[port], 2, base + 100 + 2 * 40 + 1);
+      due_lane(port, lane_n[port][0], 2, base + 100 + 2 * 40);
+      due_lane(port, lane_n[port][1], 2, base + 100 + 2 * 30 + 1);
+      tx_priority[port][reference[port]] = 1;
+      other_pcs[0] = unused_pcs(port);
+      other_pcs[1] = unused_pcs(port, other_pcs[0]);
+      /*verilator unroll_disable*/
+      for (int bus = 0; bus < 2; bus++) begin
+        if (port % 2 == 0) begin
+          tx_first_marker[port][lane_n[port][bus]] = NEVER;
+        end else begin
+          /*verilator unroll_disable*/
+          for (int marker = 1; marker < PLAN_LENGTH; marker++) begin
+            set_plan(port, lane_n[port][bus], marker, WRONG_LANE, other_pcs[(marker + bus) % 2]);
+          end
+        end
+      end
+      hold_lanes(port);
+      axi_write(port_address(port, 4 * W_REF_LANE), tx_pcs[port][reference[port]]);
+    end
+    base = release_lanes(8'hff, base);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      wait_locked(8'(1 << port), 20'(1 << reference[port]) | 20'(1 << lane_c[port]), 2000);
+    end
+    step(12);
+    pin_start(start);
+    first_visit = start + 11 + 257;
+    step_until(first_visit + 400);
+    axi_run_command(2, stop);
+    conclude_run(stop);
+
+    // readback
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      axi_read(lane_address(port, lane_c[port], L_OUT_OF_SPAN), data);
+      if (data == 0) begin
+        fail($sformatf("port %0d lane %0d, locked beyond the span, counts nothing in OUT_OF_SPAN", port, lane_c[port]));
+      end
+      /*verilator unroll_disable*/
+      for (int bus = 0; bus < 2; bus++) begin
+        read_lane_words(port, lane_n[port][bus], 16'h0001);
+        axi_read(lane_address(port, lane_n[port][bus], L_SAMPLES), data);
+        if (data != 0) begin
+          fail($sformatf("port %0d lane %0d, not locked, has %0d samples", port, lane_n[port][bus], data));
+        end
+        axi_read(lane_address(port, lane_n[port][bus], L_OUT_OF_SPAN), data);
+        if (data != 0) begin
+          fail($sformatf("port %0d lane %0d, not locked, counts %0d in OUT_OF_SPAN", port, lane_n[port][bus], data));
+        end
+      end
+    end
+    judge_everything();
+  endtask
+
+  // Answers to writes of the counting bin at every phase of its increment,
+  // in ports 0 and 7. The lanes send as in increment_writes, so each of
+  // the two lanes after the reference counts in bin 64 at every visit and
+  // no other lane of its bank is sampled. Every write is served in the
+  // cycle in which it reaches the bank, except one that reaches it in the
+  // visit's cycle T, which waits a cycle, and its answer follows by a fixed
+  // number of cycles. Of the 20 phases, therefore, at most one is answered
+  // later than the others, by one axi_clk cycle.
+  task automatic test_write_answers();
+    int reference [PORTS];
+    int lanes [2];
+    int side;
+    int target;
+    int phase;
+    int lead;
+    int port;
+    int answer [LANES];
+    int shortest;
+    int later;
+    longint base;
+    longint start;
+    longint first_visit;
+    longint wanted;
+    longint call;
+    begin_test();
+    /*verilator unroll_disable*/
+    for (int pick = 0; pick < 2; pick++) begin
+      port = (pick == 0) ? 0 : PORTS - 1;
+      reference[port] = $urandom_range(0, LANES - 1);
+      axi_write(port_address(port, 4 * W_SPACING), 256);
+      axi_write(port_address(port, 4 * W_REF_LANE), tx_pcs[port][reference[port]]);
+    end
+    base = edge_now + 4;
+    /*verilator unroll_disable*/
+    for (int pick = 0; pick < 2; pick++) begin
+      port = (pick == 0) ? 0 : PORTS - 1;
+      /*verilator unroll_disable*/
+      for (int item = 0; item < 3; item++) begin
+        due_lane(port, (reference[port] + item) % LANES, 3, base + item);
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int pick = 0; pick < 2; pick++) begin
+      port = (pick == 0) ? 0 : PORTS - 1;
+      wait_locked(PORTS'(1) << port, (LANES'(7) << reference[port]) | (LANES'(7) >> (LANES - reference[port])), 2000);
+    end
+    step(12);
+    pin_start(start);
+    first_visit = start + 11 + 257;
+    step_until(first_visit + 40);
+
+    lead = 3;
+    /*verilator unroll_disable*/
+    for (int pick = 0; pick < 2; pick++) begin
+      port = (pick == 0) ? 0 : PORTS - 1;
+      /*verilator unroll_disable*/
+      for (int item = 0; item < 2; item++) begin
+        lanes[item] = (reference[port] + 1 + item) % LANES;
+      end
+      /*verilator unroll_disable*/
+      for (int item = 0; item < LANES; item++) begin
+        answer[item] = -1;
+      end
+
+      // one write per phase
+      /*verilator unroll_disable*/
+      for (int attempt = 0; attempt < 3 * LANES; attempt++) begin
+        target = -1;
+        /*verilator unroll_disable*/
+        for (int item = LANES - 1; item >= 0; item--) begin
+          if (answer[item] < 0) begin
+            target = item;
+          end
+        end
+        if (target < 0) begin
+          break;
+        end
+
+        // Writes are taken at edges of one parity, which picks the lane that
+        // can meet this phase.
+        side = (modulo(axi_result_waccept - first_visit - lanes[0] - target, 2) == 0) ? 0 : 1;
+        wanted = edge_now + lead + 1;
+        while (modulo(wanted - first_visit - lanes[side], LANES) != target) begin
+          wanted++;
+        end
+        step_until(wanted - lead);
+        call = edge_now;
+        axi_write(hist_address(port, lanes[side], 64), 32'(attempt));
+        lead = int'(axi_result_waccept - call);
+        phase = modulo(axi_result_waccept - first_visit - lanes[side], LANES);
+        if (answer[phase] < 0) begin
+          answer[phase] = int'(axi_result_bedge - axi_result_waccept);
+        end
+      end
+
+      // the answers of all phases but one alike
+      shortest = -1;
+      /*verilator unroll_disable*/
+      for (int item = 0; item < LANES; item++) begin
+        if (answer[item] < 0) begin
+          fail($sformatf("port %0d: no write taken at phase %0d", port, item));
+        end else if (shortest < 0 || answer[item] < shortest) begin
+          shortest = answer[item];
+        end
+      end
+      later = 0;
+      /*verilator unroll_disable*/
+      for (int item = 0; item < LANES; item++) begin
+        if (answer[item] > shortest) begin
+          later++;
+          $display("port %0d: the write at phase %0d is answered %0d cycles after it was taken, the others %0d", port, item, answer[item], shortest);
+          if (answer[item] != shortest + 2) begin
+            fail($sformatf("port %0d: the write at phase %0d is answered %0d cycles after it was taken, want %0d or %0d",
+                           port, item, answer[item], shortest, shortest + 2));
+          end
+        end
+      end
+      if (later > 1) begin
+        fail($sformatf("port %0d: writes of the counting bin at %0d phases answered later than the others, want one at most", port, later));
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------
   // Test selection
   // ---------------------------------------------------------------
@@ -6009,6 +6221,8 @@ module amt_tb;
       "start_counters": watchdog_edge = 6000;
       "reset_accept": watchdog_edge = 5000;
       "base_overflow": watchdog_edge = 15000;
+      "unlocked_lanes": watchdog_edge = 8000;
+      "write_answers": watchdog_edge = 8000;
       default: watchdog_edge = 1000;
     endcase
     case (test_name)
@@ -6032,6 +6246,8 @@ module amt_tb;
       "start_counters": test_start_counters();
       "reset_accept": test_reset_accept();
       "base_overflow": test_base_overflow();
+      "unlocked_lanes": test_unlocked_lanes();
+      "write_answers": test_write_answers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
