@@ -639,3 +639,73 @@ lanes that a test sets up one by one (leading, beyond the span, preset, or at
 one phase of the visits), so we stopped here. The gate-level runs of the
 lists (sign-off's ``gatesim``) were not run, since every netlist of the
 partition predates the stamper's fix at ``4b0bac4``.
+
+Survivors 92 and 106 of the release draw
+----------------------------------------
+
+Sign-off's mutant check of the top on commit ``478bb12`` left two control
+mutants alive::
+
+    all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    control: 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+
+Each changes the registers of one lane of one port, and no run read that
+lane after an event that shows it. The sweeps read every third lane of ports
+1 to 6 (``lane_sampled``), which leaves out both lanes, and the runs that read
+a few random lanes did not pick them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Place
+     - What it changes at the pins
+   * - 92
+     - ``amt_hist.sv:240``, the lane select of lane 8's ``OVERFLOW`` increment
+       inverted in port 5
+     - An out-of-range sample of any other lane of port 5 also loads lane 8's
+       counter with that lane's new count, and one of lane 8 itself is not
+       counted. A read of lane 8's ``OVERFLOW`` after any other lane of the
+       port has counted shows it
+   * - 106
+     - ``amt_hist.sv:123``, ``run_clear_start`` stuck at 0 in the enable of
+       the clock gate of lane 4's base register in port 4
+     - The run start's clear leaves the lane's ``BASE`` and its valid bit as
+       the last run left them. The valid bit then keeps the new run's first
+       sample from loading a base, so every sample of the new run is binned
+       against the old base. A lane that had a sample in the run before and
+       whose first skew has moved since shows it in ``BASE``, in its bins and
+       in ``OVERFLOW``
+
+Neither mutant is equivalent. For 106 the gate's other term needs the base
+to be invalid, which the kept valid bit prevents, so nothing else clocks the
+register at the clear.
+
+The new test ``base_overflow`` answers both. Every lane of every port sends
+one block in a fixed slot of each 10-cycle frame, behind a random reference.
+In the first run every lane but the reference falls 7 frames (70 cycles)
+behind after its first sample, so a base kept from that run puts every
+sample of the second run at bin 134 or above. In the second run one random
+lane of each port falls 7 frames further behind after its first sample and is
+the only lane of its port to count outside the histogram. After the stop the
+test reads ``OVERFLOW`` of all 160 lanes, wants it above 0 in the counting
+lane alone, and reads ``BASE`` in the lanes of ``lane_sampled``. The replay
+judges every read as well. The test takes 9,058 edges and shares the
+``skew_sweep`` run of all four lists with seed 23.
+
+With each mutant patched by hand into a copy of ``amt_hist`` used by its
+port alone, the list's run fails::
+
+    survivor 92:  ERROR edge 6865: port 5 lane 8 OVERFLOW reads 5, where lane 18 alone counts
+    survivor 106: ERROR edge 6137: port 4 lane 4 OVERFLOW reads 11, where lane 14 alone counts
+
+On the RTL as it stands the run passes in revision A and in revision B, and
+so do all twelve runs of the top's list, which took 63.0 s together on a local
+Verilator build, against 3.6 s for the ``skew_sweep`` run before the test and
+4.7 s after it.
+
+The test leaves two gaps. A lane's kept base can only show when the lane had a
+sample in the run before and its first skew has moved since, and the
+reference's skew is 0 in every run, so the base clear of each port's reference
+lane is not checked (one lane in 20 per port, which the seed picks). A select
+stuck at 0 shows only in the counting lane of its port.
