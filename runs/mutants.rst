@@ -823,4 +823,120 @@ answered one cycle later than others) were written after the mutant's
 behaviour had been seen, and they state the design's own timing. A design
 that answered such a write a cycle later would have met the specification as
 it stood before. This is a weakness of the answer, as for survivor 95. We
-found no test of 16 that needs no new rule.
+found no test of 16 that needs no new rule: the slave takes the next transfer
+only after this one's answer, and a run start waits while the access is
+outstanding, so every other sign of the delay is the answer's latency again.
+
+With 16 and 103 each patched by hand into a local copy of the RTL (never
+``rtl/``), a local Verilator build of the top's twelve runs fails in the
+test's own run alone::
+
+    survivor 16:  ERROR edge 1927: port 0: writes of the counting bin at 2 phases answered later than the others, want one at most
+                  ERROR edge 2743: port 7: writes of the counting bin at 2 phases answered later than the others, want one at most
+    survivor 103: ERROR edge 2185: port 0 lane 9, not locked, counts 170 in OUT_OF_SPAN
+                  ERROR edge 2291: port 1 lane 9, not locked, counts 320 in OUT_OF_SPAN
+
+With 16 the writes are still lost at five phases from phase 17 in port 0, as
+in the design, and only the answers of phases 17 and 19 come 12 cycles after
+acceptance instead of 10. ``unlocked_lanes`` takes 3,316 edges and
+``write_answers`` 2,754.
+
+Both draws on the merged bench
+------------------------------
+
+The three new tests (``base_overflow``, ``unlocked_lanes`` and
+``write_answers``) run in the lists of both levels and both revisions. Both
+draws ran on commit ``97f8a76`` at ``-j 4``::
+
+    m5-amt_port (commit 97f8a76, -j 4, 936 s)
+    all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+    m5-amt_top (commit 97f8a76, -j 4, 1,257 s)
+    all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    control: 100 % (at least 70), 20 of 20 caught (3 others proved equivalent)
+
+The partition's survivors are 6 and 105, argued above. The top's draw leaves
+none, and ``base_overflow`` catches its 92 and 106, the places of the release
+draw (``tests=skew_sweep_10,start_counters_16,base_overflow_23``). The same
+draws on commit ``da408ea``, whose ``tb/``, ``rtl/`` and ``designs/`` are
+those of ``97f8a76``, gave the same verdict on every mutant (``mut1-amt_port``,
+953 s, and ``mut1-amt_top``, 1,367 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Bench
+     - All
+     - Control
+     - Time
+   * - Release draw
+     - Top
+     - ``478bb12``
+     - 30 of 30
+     - 18 of 20
+     - not recorded
+   * - Partition draw
+     - Partition
+     - ``478bb12``
+     - 28 of 30
+     - 18 of 20
+     - not recorded
+   * - ``m5-amt_port``
+     - Partition
+     - The three new tests, ``97f8a76``
+     - 29 of 30
+     - 19 of 20
+     - 936 s
+   * - ``m5-amt_top``
+     - Top
+     - The three new tests, ``97f8a76``
+     - 30 of 30
+     - 20 of 20
+     - 1,257 s
+
+Revision B's draws (``signoff/amt_top_revb.toml`` and
+``signoff/amt_port_revb.toml``) were not run on these lists.
+
+The four lists all pass (``signoff run signoff/NAME.toml --only bench -j 2``,
+runs ``b1-NAME``, on the bench of ``97f8a76``). The times are sign-off's sum
+over each list's runs, taken while other work kept the load average at 8 to
+11 on 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - Edges at ``a12f855``
+     - Edges now
+     - Time now
+   * - ``amt_top``
+     - 244,958
+     - 273,970
+     - 73.0 s
+   * - ``amt_port``
+     - 244,958
+     - 273,970
+     - 75.6 s
+   * - ``amt_top_revb``
+     - 323,388
+     - 352,400
+     - 74.3 s
+   * - ``amt_port_revb``
+     - 323,388
+     - 352,400
+     - 103.1 s
+
+Of the 29,012 edges added since ``a12f855``, the three new tests take 15,128
+and ``start_drift``, ``start_counters``, ``reset_accept`` and
+``stop_interval``, which came in between, take 13,884. Every list is now over
+sign-off's 40 s on this machine, by 1.8 to 2.6 times under this load. At the
+8,500 edges per second of the idle machine in "Bench time" the lists would
+take about 32 s and 41 s, which was not measured.
+
+Sign-off still counts 6 and 105 as survivors, since its proofs do not settle
+them. The local checks of their arguments cover the traffic of the bench's
+runs and prove nothing beyond it. The answer to 16 rests on the late latency
+rule above, and the lists' time is over sign-off's advice.
