@@ -762,10 +762,10 @@ adds to its running parity. A lane's parity restarts from one block's
 contribution (the marker that makes it tentative, or the block at an
 expected position) and takes one more contribution with each block until the
 next expected position, where ``BIP3_ERRORS`` and ``BIP7_ERRORS`` compare it.
-The window starts with ``next_block`` at 1 and ends at the block that finds
-it equal to ``SPACING`` - 1, so it holds ``SPACING`` blocks, or ``SPACING``
-plus a multiple of 16,384 when the register was written below the count and
-the 14-bit count wraps. ``cfg_spacing`` is ``spacing_blocks`` followed by six
+After the window's first block ``next_block`` is 1, each further block adds
+one, and the block that finds it at ``SPACING`` - 1 is the window's last, so a
+window holds ``SPACING`` blocks, or ``SPACING`` plus a multiple of 16,384 when
+the register was written below the count and the 14-bit count wraps. ``cfg_spacing`` is ``spacing_blocks`` followed by six
 zero bits, so every window holds a multiple of 64 blocks whatever the
 register holds. The inversions cancel and every compared parity is the
 design's. The parity reaches nothing else. The proof starts from zeros and
