@@ -631,12 +631,12 @@ with ``--only bench -j 2`` (``b4-*``, at a load of about 10) took 30.5 s and
 they fall by 11% in revision A and 9% in revision B.
 
 Revision A's lists now take about 29 s on this machine. Revision B's take 33 s
-to 40 s, at or just inside the 40 s and short of the 30 s that we aimed at
+to 40 s, at or just inside the 40 s and short of the 30 s aimed at
 for a slower machine. ``edge_bins`` alone is 78,050 edges (about 9 s), of
 which 33,800 are the wait of ``edge_extremes``. Another 70,000 edges would
 have to go, about half of the remaining readback. Much of what is left reads
 lanes that a test sets up one by one (leading, beyond the span, preset, or at
-one phase of the visits), so we stopped here. The gate-level runs of the
+one phase of the visits), so the trimming ends here. The gate-level runs of the
 lists (sign-off's ``gatesim``) were not run, since every netlist of the
 partition predates the stamper's fix at ``4b0bac4``.
 
@@ -822,8 +822,8 @@ served, so a write of the counting bin that reaches the bank in cycle T is
 answered one cycle later than others) were written after the mutant's
 behaviour had been seen, and they state the design's own timing. A design
 that answered such a write a cycle later would have met the specification as
-it stood before. This is a weakness of the answer, as for survivor 95. We
-found no test of 16 that needs no new rule: the slave takes the next transfer
+it stood before. This is a weakness of the answer, as for survivor 95. No
+test of 16 that needs no new rule is known: the slave takes the next transfer
 only after this one's answer, and a run start waits while the access is
 outstanding, so every other sign of the delay is the answer's latency again.
 
