@@ -169,10 +169,10 @@ the top rows of M8.
 `signoff/pending` lists revision B's flat hold miss. Release 1.1 is open on these items:
 
 - No clean `make -j signoff RELEASE=1` of release 1.1 has been run. M7 and M8 reused products of earlier sessions, and a clean run takes longer than one working period allows as the lanes stand (over M3's 5 hours 11 minutes).
-- New mutant survivors: 92 and 106 in the top's control draw, and 6, 16, 103 and 105 in the partition's draw, whose control score fell from 100% to 90%. None has a test that catches it yet ([mutants record](runs/mutants.rst)).
+- Mutants: M8's draws left 92 and 106 in the top's control draw and 6, 16, 103 and 105 in the partition's. The bench has since gained `base_overflow` (92 and 106), `unlocked_lanes` (103) and `write_answers` (16). Sign-off's mutant check alone (`--only mutants`) on commit `97f8a76` gives the top 100% and 100% and the partition 96.7% and 95%; its survivors 6 and 105 are argued equivalent and that argument was checked on every run of the bench, not proved. `write_answers` rests on an answer-latency rule of the interface specification ("Histograms") that was written after the mutant's behaviour was seen. Revision B's draws and the full sign-off runs were not repeated on this bench ([mutants record](runs/mutants.rst#both-draws-on-the-merged-bench), "Both draws on the merged bench").
 - Flat timing of revision B misses hold by 0.07 ps at FF in both modes, from port 0's `rsp_out_rdata[16]` to the column's `u_chain_head.rsp_rdata[16]`, and `signoff/pending` lists it. Revision A's flat timing passes with +0.6 ps on the same path. The top's sign-off, which times each partition by its Liberty view, finds no hold slack under +16.3 ps (revision B +17.0 ps), so the views hide at least 16 ps of hold on this path ([M8 record](runs/signoff_m7.rst)).
 - At the top the partitions' clk pins spread 18.3 ps on extracted wires (ports 2 and 3 latest) against 6.1 ps at global route.
-- The bench's lists take about 54 to 77 s against sign-off's advised 40 s; the bench check passes.
+- The bench's lists take 73 to 103 s under load (273,970 edges in revision A, 352,400 in revision B) against sign-off's advised 40 s; the bench check passes.
 - The clock-tree stage resizes the RTL's `ICGx1` gates to `ICGx2` and `ICGx4` in LVT.
 - The partition's worst register clock pin at TT is 56.7 ps, 3.3 ps under sign-off's 60 ps, on a lane leaf of the sampler that the repair stage's 58 ps threshold leaves alone.
 - The top's route stage still sees `scan_en_north_0` detoured on its global route (1,666 ps at `scan_en_repeater_1/A`); the repair stage takes the net's guides back (run T18), as it did in M7 (610.5 um back to 101.5 um).
