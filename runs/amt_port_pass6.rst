@@ -79,12 +79,12 @@ check with 1,180 flops.
 Hold before detailed routing
 ----------------------------
 
-The global-route stage now repairs hold at FF on its own parasitics. To
-choose the margin, we listed the hold slack of every endpoint under 100 ps
-at FF on E8's netlist twice, once on the global-route estimate of its
+The global-route stage now repairs hold at FF on its own parasitics. To choose
+the margin, the hold slack of every endpoint under 100 ps at FF on E8's
+netlist was listed twice, once on the global-route estimate of its
 global-route database and once on the extraction of its routed database
-(``hold_gap.tcl``, one session each), and compared them endpoint by
-endpoint (``hold_gap.py``). The gap is the global-route slack less the
+(``hold_gap.tcl``, one session each), and the two lists were compared endpoint
+by endpoint (``hold_gap.py``). The gap is the global-route slack less the
 extracted one:
 
 .. code-block:: text

@@ -14,8 +14,8 @@ The gap by class
 
 A margin at global route only has to cover the error of the global-route
 estimate, since sign-off's hold check already holds the 8 ps of hold
-uncertainty and the derates. We listed the hold slack of every endpoint under
-100 ps at FF twice on E10's netlist: the global-route stage's own list, which
+uncertainty and the derates. The hold slack of every endpoint under 100 ps at
+FF was listed twice on E10's netlist: the global-route stage's own list, which
 it writes after its repair (G13), and the extraction of the routed database
 before its repair (R8). Each endpoint now carries a class: ``port`` for the
 endpoints that an input port reaches through logic and the output ports,
@@ -143,13 +143,13 @@ database, with the scripts of ``fadfd27``:
    PASS  mutants      2 of 2 items passed
    SIGNOFF PASS amt_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Hold is +1.9 ps at FF in both modes, at an SRAM input. Our own endpoint list
-of the final database (functional mode) gives the worst hold of each class:
-port paths 15.1 ps, data inputs 9.9 ps, scan inputs 3.3 ps and SRAM pins
-1.9 ps. In shift mode the same list stops on the 2,580 scan inputs behind
-clock gates that OpenSTA leaves untimed, so only sign-off's +1.9 ps covers
-that mode. The floorplan check passes every target on the final database,
-utilization included:
+Hold is +1.9 ps at FF in both modes, at an SRAM input. The project's own
+endpoint list of the final database (functional mode) gives the worst hold of
+each class: port paths 15.1 ps, data inputs 9.9 ps, scan inputs 3.3 ps and
+SRAM pins 1.9 ps. In shift mode the same list stops on the 2,580 scan inputs
+behind clock gates that OpenSTA leaves untimed, so only sign-off's +1.9 ps
+covers that mode. The floorplan check passes every target on the final
+database, utilization included:
 
 .. code-block:: text
 

@@ -4,10 +4,10 @@ Port partition: square outline and placement
 The first placed ``amt_port`` (run P2) had a core of 195.4 x 132.8 um. Eight
 such partitions in one row, with the top's column and the channels, make a die
 of about 1,640 x 143 um, which is 11.5:1 against the 8:1 that the requirements
-ask for. We reshaped the partition to a square of the same area, checked its
-congestion with the global router, and placed it again on the RTL that
-shortens the long paths in the sampler, stamper, port registers and histogram
-engine (``a40850d``).
+ask for. The partition was reshaped to a square of the same area, checked for
+congestion with the global router, and placed again on the RTL that shortens
+the long paths in the sampler, stamper, port registers and histogram engine
+(``a40850d``).
 
 Outline
 -------
@@ -36,12 +36,12 @@ on P2, 1.1058 on P4, with 18% of its tiles over on both). Its RUDY map
 was hottest in the 24 um strip west of the logger banks, where the readout
 mux gathers every lane's statistics, and along the east edge, not at the
 channels' mouths. The channels and their mouths read 20 to 60%, and the M5
-strap columns show as a regular pattern across the whole map. We therefore
-added no soft blockage and kept the channel width and macro orientation. The
-readout strip got a larger share of the width instead, so that it stays about
-as wide on the narrower core (21.7 um against 24).
+strap columns show as a regular pattern across the whole map. No soft blockage
+was therefore added, and the channel width and macro orientation were kept.
+The readout strip got a larger share of the width instead, so that it stays
+about as wide on the narrower core (21.7 um against 24).
 
-We then ran the global router once on each placed square partition
+The global router was then run once on each placed square partition
 (``make port-congestion``: signal nets on M2 to M5, the platform's adjustment
 of 0.25, 50 iterations at most). On P3 it removed the initial overflow in 14
 extra iterations:
@@ -94,11 +94,11 @@ from the same scan-flop database and with 4 threads each:
      - 132 / 956 / 2,173 / 4,947
 
 The cheaper stage therefore costs timing. Its placement ends 30 ps worse, with
-about 900 more endpoints within 25 ps of zero. We keep it for now, because the CI run
-through placement falls from about 21 to about 12 minutes and the placed WNS
-stays positive after the last repair below. Whether the lost margin matters
-is seen only after the clock tree, and deleting the ``remove_buffers`` line
-restores the slower stage.
+about 900 more endpoints within 25 ps of zero. The cheaper stage is kept for
+now, because the CI run through placement falls from about 21 to about 12
+minutes and the placed WNS stays positive after the last repair below. Whether
+the lost margin matters is seen only after the clock tree, and deleting the
+``remove_buffers`` line restores the slower stage.
 
 Both rows used the detailed placement stage as it was, which ended on power
 recovery and its legalization. That legalization cost 15 ps on the new RTL

@@ -12,7 +12,7 @@ of a top's files in a build folder of their own, with ``-D top_build`` and
 Wells
 -----
 
-Before changing anything we compared the merged top GDS of T4 with the
+Before anything was changed, the merged top GDS of T4 was compared with the
 partition's own GDS in KLayout (Python module, flattened views):
 
 - The top's copy of ``amt_port`` has the same 187 cells as the partition's
@@ -28,10 +28,10 @@ partition's own GDS in KLayout (Python module, flattened views):
   of them hold an RVT cell, and 8 x 549 = 4,392. The strips that hold only
   LVT and SLVT cells were not reported.
 
-The doubled shapes were a real fault of the merge, so we fixed that first
-(``flow/amt_top/stream.py``, which keeps the first copy of each cell and stops
-if the partition's copy differs from it). It did not change the count. Only
-the top's own taps did:
+The doubled shapes were a real fault of the merge, so that fault was fixed
+first (``flow/amt_top/stream.py``, which keeps the first copy of each cell and
+stops if the partition's copy differs from it). It did not change the count.
+Only the top's own taps did:
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +55,7 @@ the top's own taps did:
 
 Inside the partitions the layout of W1 and W2 is the same. The item's verdict
 on a partition's n-well therefore depends on which tap cell the top places,
-not on the partition's own taps, and we did not find out why. The top now
+not on the partition's own taps, and the cause was not found. The top now
 places the partition's tap cell (``taps.tcl``), so one tap cell serves the
 whole die, and the pending row is gone. A top that went back to RVT taps
 would fail the item again.
@@ -70,7 +70,7 @@ repeats M1's figures exactly::
    fail drop/VDD: 3.4503 % (at most 2), 24.2 mV at u_port3 (605.268, 76.536)
    fail drop/VSS: 4.6843 % (at most 2), 32.8 mV at input1220 (1349.6, 0.54)
 
-To see where the drop builds up we ran the same check with the feed points
+To see where the drop builds up, the same check was run with the feed points
 moved off the bumps onto every strap of one layer (a point every 6 um along
 each M8 and M7 strap, every 5.4 um along M6), runs I1 to I3. The difference
 between two runs is what the layers between them cost. Outside the south

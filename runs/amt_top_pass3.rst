@@ -27,7 +27,7 @@ on nothing else::
    FAIL  448 shapes of supply pin M9 leave the die, the first from (1344.000 -0.009) to (1346.000 171.459)
    read_back die amt_top: FAIL, 3 kinds of shape outside
 
-We did not trace why pdngen extends the straps. The grid script now clips the
+Why pdngen extends the straps was not traced. The grid script now clips the
 grid after pdngen and its own edits. Every supply shape on every layer that
 reaches past the die is cut back to the die box, a via that reaches past it
 is dropped, and each supply pin with a shape past the die is drawn again
@@ -64,8 +64,8 @@ Sign-off's ``routing``, ``electrical`` and ``slack`` checks on T14 passed
 every item of their own. The worst slew is 0.291 ns at SS against 0.32 ns,
 and the worst hold is +14.9 ps at FF. They failed only because nothing fails
 under the rows ``amt_top:slack:hold/*/FF`` and ``amt_top:electrical:slew/*/SS``
-that T4 had left, so both rows were removed. We did not run the other checks
-on T14, since E8's ``scan_en`` pins are known to fail ``drc``.
+that T4 had left, so both rows were removed. The other checks were not run on
+T14, since E8's ``scan_en`` pins are known to fail ``drc``.
 
 The pictures ``amt_top_routed.png`` and ``amt_top_routed_west.png`` were made
 from T14's final database (``make amt_top-image TOP_IMAGE_STAGE=final``), and

@@ -6,8 +6,8 @@ limit, the input of the ``scan_en`` repeater above port 0::
 
    scan_en_repeater_1/A                  320.00 1030.82 -710.82 (VIOLATED)
 
-We traced it on T15's final database and rebuilt the top from synthesis on
-E10's views with the fix (T16, scripts of ``270ada1``). T16 was then signed
+It was traced on T15's final database, and the top was rebuilt from synthesis
+on E10's views with the fix (T16, scripts of ``270ada1``). T16 was then signed
 off in full (ST16).
 
 Cause

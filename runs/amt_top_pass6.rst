@@ -6,9 +6,9 @@ The clock-gating line's full build stopped in the top's repair stage with::
    scan_en chain routed, scan_en_north_0 577.0 um (pins 91.5 um), scan_en_north_1 165.5 um (pins 166.2 um), ...
    Error: eco.tcl, 158 the router took a detour on the dont_touch scan_en chain: scan_en_north_0
 
-Release 1.0's top (T16, T17) routed the same net in 101 to 107 um. We traced
-the detour on that build's routed top and repeated its repair stage by hand
-with the fix (T18).
+Release 1.0's top (T16, T17) routed the same net in 101 to 107 um. The detour
+was traced on that build's routed top, and its repair stage was repeated by
+hand with the fix (T18).
 
 Cause
 -----

@@ -46,8 +46,8 @@ Column width
 ------------
 
 At 53% over the partitions' height, the top's 1,058 cells fill a column 2.37
-um wide, with one flop to a row. We placed and globally routed the top at four
-widths on the stand-in partition:
+um wide, with one flop to a row. The top was placed and globally routed at
+four widths on the stand-in partition:
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +84,8 @@ column's 166 um at a 0.288 um pitch, so they set no width. A column that dense
 and a few tens of um tall would meet 53%, but it leaves a gap in the rows
 between the south strip and the north strip, and ``check_placement`` then
 stops with ``vector::_M_range_check: __n (which is 253) >= this->size()
-(which is 171)``. Sign-off runs the same command, so we kept full-height rows.
-The column's utilization is therefore 17.7% at placement, a miss of the
+(which is 171)``. Sign-off runs the same command, so full-height rows were
+kept. The column's utilization is therefore 17.7% at placement, a miss of the
 specification's 53% for the top's own area, and ``check_floorplan.tcl`` reports
 it as such.
 

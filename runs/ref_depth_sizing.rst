@@ -2,9 +2,9 @@ Reference ring depth and partition size
 =======================================
 
 The ring depth is the parameter that moves the partition's size most, and the
-specification accepts any depth from 16 to 64. We synthesized the complete
-``amt_port`` RTL at each depth and kept the depth whose cell count comes
-nearest the planned 22,000 cells per partition.
+specification accepts any depth from 16 to 64. The complete ``amt_port`` RTL
+was synthesized at each depth, and the depth whose cell count comes nearest
+the planned 22,000 cells per partition was kept.
 
 The counts come from a flat Yosys run (``read_slang``, ``synth -flatten``,
 ``dfflibmap`` and ``abc -D 1000`` on the ASAP7 RVT libraries at SS), with the
@@ -34,9 +34,9 @@ RTL as of the first integration of all units.
      - 7,920
      - 12,839
 
-No depth in range comes near 22,000 cells, so we keep 16, the nearest. At
-full rate its span is 150 cycles of lag, about 190 ns at 0.78 blocks per
-cycle on the line.
+No depth in range comes near 22,000 cells, so 16, the nearest, is kept. At
+full rate its span is 150 cycles of lag, about 190 ns at 0.78 blocks per cycle
+on the line.
 
 The planned figure left out most of the state that the specification asks
 for. A port holds about 9,000 flops: the lane state and four 16-bit error

@@ -1,9 +1,9 @@
 Run H2: the release targets on placed stand-ins
 ===============================================
 
-No routed database of either level exists at this commit, so we tried the
-new ``make handoff`` and its read-back on placed ones instead. In a copy of
-the checkout at ``4527bbb``, each final folder (``build/amt_port``,
+No routed database of either level exists at this commit, so the new
+``make handoff`` and its read-back were tried on placed ones instead. In a
+copy of the checkout at ``4527bbb``, each final folder (``build/amt_port``,
 ``build/amt_top`` and both under ``build/revb``) held a placed database
 dressed as a final one: the partition through detailed placement, and the
 top placed on the placed partition's views as CI places it, each with a

@@ -22,7 +22,7 @@ its 16 writes one reference block earlier.
 
 The specification said which lock state a selection uses but not from which
 block a selection acts, and it emptied the ring at C without saying whether a
-reference block of C is stored. We took the design's reading, because the
+reference block of C is stored. The design's reading was taken, because the
 specification already treats C as the end of the old run (the old run's visit
 at C is not counted), and a block stored at the edge that empties the ring
 would depend on which of the two came first. The interface specification now
