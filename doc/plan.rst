@@ -715,6 +715,19 @@ the chains again on global-route parasitics. The ``axi_clk`` branch runs as
 much wire through as many repeaters as the ``clk`` branch before its own
 chain, since a chain of cells alone matched only one corner.
 
+The top times each partition by its Liberty view, and ``write_timing_model``
+gives every clocked output the arrival of the late analysis, at the fast
+corner too. On the routed partition at FF the late arrival is about 3.6%
+after the early one (301.7 ps against 291.3 ps from ``clk`` to a rising
+``rsp_out_rdata[16]``, derates off), because the early analysis takes the
+smaller pin capacitance and slew all along the clock path. A hold check at
+the top on a partition's output therefore sees the launch about 10 ps late.
+Flat timing saw it as hold of -0.07 ps on port 0's response data into the
+chain head (M8), where the top's own sign-off read +17.0 ps. We make the
+top's last hold repair derate the partitions' arcs early by 9% in place of
+5%, which covers that gap and puts the few response bits that start nearest
+to a miss behind hold buffers.
+
 Power grid
 ----------
 
