@@ -1,14 +1,14 @@
-Run R1 and hold across the partition edge
+Run M9 and hold across the partition edge
 =========================================
 
-R1 is ``make -j signoff RELEASE=1`` on a clean clone of ``0b1a4f6``, started
+M9 is ``make -j signoff RELEASE=1`` on a clean clone of ``0b1a4f6``, started
 at 03:03 on a new machine with an empty build folder. Every stage ran from
 scratch. At 06:15, before the top's first stage, the two commits that change
 the top's repair (``4261d74`` and ``b774e85``, described below) were applied
 to the clone, since no stage that had run by then reads that script. The bench
 tests added after ``0b1a4f6`` (``base_overflow``, ``unlocked_lanes`` and
-``write_answers``) are not in R1. The period ended while the top was in
-detailed routing, so R1 gives no top result.
+``write_answers``) are not in M9. The period ended while the top was in
+detailed routing, so M9 gives no top result.
 
 The partition
 -------------
@@ -47,7 +47,7 @@ Why the views hide hold
 In M8 revision B's flat timing missed hold by 0.07 ps at FF from
 ``u_port0/u_regs/rsp_out_rdata[16]`` into ``u_chain_head.rsp_rdata[16]``,
 while the top's sign-off on the partition views had no hold slack under
-+17.0 ps. On R1's routed partition, timed alone at FF with the views' own
++17.0 ps. On M9's routed partition, timed alone at FF with the views' own
 setup (one corner, no driving cell) and the derates set to 1.0:
 
 .. list-table::
@@ -80,7 +80,7 @@ same arrivals as the flow's, so neither of those is the cause.
 
 The cure in the top's repair stage (``flow/amt_top/eco.tcl``) derates the
 partitions' cell arcs early by 9% instead of 5% during hold repair, 4% more,
-and sets the derate back after it. On R1's top at global route (views and
+and sets the derate back after it. On M9's top at global route (views and
 estimated wires, before the route stage's own hold repair) the worst FF hold
 reads:
 
