@@ -3,9 +3,11 @@ Run M9 and hold across the partition edge
 
 M9 is ``make -j signoff RELEASE=1`` on a clean clone of ``0b1a4f6``, started
 at 03:03 on a new machine with an empty build folder. Every stage ran from
-scratch. At 06:15, before the top's first stage, the two commits that change
-the top's repair (``4261d74`` and ``b774e85``, described below) were applied
-to the clone, since no stage that had run by then reads that script. The bench
+scratch. The commit that adds a hold derate to the top's repair stage
+(``4261d74``, described below) was applied to the clone at 06:14, before the
+top's first stage, and two comment edits of that script (``b774e85`` and
+``0356d49``) at 06:33 and 07:34, while the top was routing and before its
+repair stage began. No stage that had run by then reads that script. The bench
 tests added after ``0b1a4f6`` (``base_overflow``, ``unlocked_lanes`` and
 ``write_answers``) are not in M9. The period ended while the top was in
 detailed routing, so M9 gives no top result.

@@ -146,6 +146,16 @@ mode is described in the record. The pin table and the integration notes are
 those of this build. `runs/signoff.csv` holds the partition rows of M7 and
 the top rows of M8.
 
+Run M9 ([record](runs/signoff_m9.rst)) is `make -j signoff RELEASE=1` on a
+clean clone of `0b1a4f6` on a new machine. Its partition came out with M7's
+figures and passed sign-off under the release bars (`SIGNOFF PASS`, 29
+passed), and revision B's ECO gave M7's figures too. The period ended while
+M9's top was still building, so no top of main's head has been finished or
+signed off. Main's head differs from M8's build in two ways: the top's repair
+stage derates the partitions' arcs for hold by 4% more than sign-off (the
+cure for revision B's flat hold miss below), and the bench has three more
+tests, which sign-off's full runs have not yet used.
+
 | Figure | Release 1.0 (M3, M4) | Release 1.1 (M7, M8) |
 | --- | --- | --- |
 | Partition sign-off | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 28 passed |
@@ -170,7 +180,7 @@ the top rows of M8.
 
 - No clean `make -j signoff RELEASE=1` of release 1.1 has been run. M7 and M8 reused products of earlier sessions, and a clean run takes longer than one working period allows as the lanes stand (over M3's 5 hours 11 minutes).
 - Mutants: M8's draws left 92 and 106 in the top's control draw and 6, 16, 103 and 105 in the partition's. The bench has since gained `base_overflow` (92 and 106), `unlocked_lanes` (103) and `write_answers` (16). Sign-off's mutant check alone (`--only mutants`) on commit `97f8a76` gives the top 100% and 100% and the partition 96.7% and 95%; its survivors 6 and 105 are argued equivalent and that argument was checked on every run of the bench, not proved. `write_answers` rests on an answer-latency rule of the interface specification ("Histograms") that was written after the mutant's behaviour was seen. Revision B's draws and the full sign-off runs were not repeated on this bench ([mutants record](runs/mutants.rst#both-draws-on-the-merged-bench), "Both draws on the merged bench").
-- Flat timing of revision B misses hold by 0.07 ps at FF in both modes, from port 0's `rsp_out_rdata[16]` to the column's `u_chain_head.rsp_rdata[16]`, and `signoff/pending` lists it. Revision A's flat timing passes with +0.6 ps on the same path. The top's sign-off, which times each partition by its Liberty view, finds no hold slack under +16.3 ps (revision B +17.0 ps), so the views hide at least 16 ps of hold on this path ([M8 record](runs/signoff_m7.rst)).
+- Flat timing of revision B misses hold by 0.07 ps at FF in both modes in M8, from port 0's `rsp_out_rdata[16]` to the column's `u_chain_head.rsp_rdata[16]`, and `signoff/pending` lists it. Revision A's flat timing passes with +0.6 ps on the same path, and the top's sign-off on the partition views read +17.0 ps there. The views give every clocked output the late analysis's arrival, about 3.6% (10 ps) after the early one at FF, so the top sees such launches late. The top's repair stage now derates the partitions' arcs early by 9% during hold repair. At M9's global route that puts four response bits below zero for the repair to pad, but no top has been finished with it, and neither its sign-off nor flat timing has been run ([M9 record](runs/signoff_m9.rst)).
 - At the top the partitions' clk pins spread 18.3 ps on extracted wires (ports 2 and 3 latest) against 6.1 ps at global route.
 - The bench's lists take 73 to 103 s under load (273,970 edges in revision A, 352,400 in revision B) against sign-off's advised 40 s; the bench check passes.
 - The clock-tree stage resizes the RTL's `ICGx1` gates to `ICGx2` and `ICGx4` in LVT.
