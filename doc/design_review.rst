@@ -185,7 +185,7 @@ Revision B of the overflow rule
 
 The plan of the change to the overflow rule (an out-of-range sample also
 counted in bin 0 or 127) was reviewed against the requirements in the same
-way, by working cases through it. The nineteen findings and their answers are
+way, by working cases through it. The nineteen findings and our answers are
 below. The severity gives the decision against the specification and the code
 as they stood: covered (the row says by what), a gap in the specification,
 untested, or open where the finding belongs to the ECO script or to timing on

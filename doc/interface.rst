@@ -255,8 +255,8 @@ old run leaves (after the blocks taken at the edge before the clear's first
 edge) and acts from the clear's second edge, as a selection made at the edge
 before the clear would. A reference block taken at the clear's first edge is
 not stored, and no other lane's block of that edge is looked up. When that
-selection finds no lane, the later ones follow the rule above. The
-first edge stays out because the clear empties the ring at that edge, and a block
+selection finds no lane, the later ones follow the rule above. We keep the
+first edge out because the clear empties the ring at that edge, and a block
 stored there would be kept or lost depending on which of the two came first.
 For example, with ``REF_DEPTH`` 16 and a clear whose first edge takes the
 reference's block with index 100, a lane's block with index 100 taken ten

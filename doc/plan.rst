@@ -157,7 +157,7 @@ per lead rounded up to whole visits of 20 cycles. With ten lanes leading by
 the port falls to about 60% of a sample per cycle. Software picks
 the earliest lane as reference, and then every slot refills between visits. A
 per-lane queue that would keep full rate for leading lanes costs over 10,000
-flops per port at the full span, and is not built.
+flops per port at the full span, and we don't build it.
 
 Sampler, histograms and intervals
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,7 +245,7 @@ hop, so port p leaves reset p+1 cycles after the top.
 
 A reset must reach every flop that it clears, with the clock running. The
 longest path is the core reset of port 7: two synchronizer stages, the two
-cycles of delay, the top's register and eight hops, which is 13 cycles. The minimum is 16 cycles of
+cycles of delay, the top's register and eight hops, which is 13 cycles. We set the minimum at 16 cycles of
 ``clk`` for ``rst_n`` and 8 cycles of ``axi_clk`` for ``axi_rst_n``, which
 also covers the AXI slave's handshake registers.
 
@@ -449,8 +449,8 @@ top. The real design is larger in the partition and much smaller in the top.
 A port holds about 9,500 flops (the lane state and error counters of 20 lanes,
 15 statistics per lane, the histogram bases and overflow counters, the ring
 and the held slots). ASAP7 has no flop with an enable, so a register that
-holds its value costs a multiplexer unless its clock is gated.
-``REF_DEPTH`` is 16, the depth that comes nearest the estimate. At that depth
+holds its value costs a multiplexer unless its clock is gated. We set
+``REF_DEPTH`` to 16, the depth that comes nearest the estimate. At that depth
 the partition synthesized to about 60,000 cells while only the sampler's lane
 statistics had clock gates, 2.7 times the specification's estimate of 22,000
 cells. With the gates of "Clock gates" most hold multiplexers are gone, and it
