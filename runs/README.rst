@@ -175,6 +175,7 @@ and scripts the run used.
      - 363
      - 3,169
      - 17.8% (column)
+
    * - G3
      - ``amt_port``
      - Tree and global route on P5, SRAM clocks from the ungated tree only
@@ -1268,7 +1269,7 @@ and scripts the run used.
      - 
    * - M9
      - ``amt_port``, both revisions; ``amt_top`` unfinished
-     - make -j signoff RELEASE=1 on a clean clone of ``0b1a4f6`` on a new machine, with the top repair's hold derate applied before the top's first stage; partition SIGNOFF PASS (29 passed) with M7's figures, revision B's ECO as M7's; the period ended in the top's detailed route
+     - make -j signoff RELEASE=1 on a clean clone of ``0b1a4f6`` on a new machine, with the top repair's hold derate applied before the top's first stage; partition SIGNOFF PASS (29 passed) with M7's figures, revision B's ECO as M7's; the period ended in the top's repair stage, after its route
      - ``0b1a4f6``, top repair ``0356d49``
      - +9.8 (partition, sign-off)
      - 0
@@ -1278,7 +1279,6 @@ and scripts the run used.
      - 8,424 (partition)
      - 55,035 synthesized (partition)
      - 
-
 
 Records
 -------
@@ -1349,11 +1349,11 @@ Records
   counted its partitions at nothing.
 - ``signoff_m6.rst``: the sign-off run M6 on the repaired RTL, the
   partition's clock slew miss and the top's stop on the AXI readies.
-- ``signoff_m9.rst``: run M9, the partition rebuilt from a clean clone, and
-  why the partition views hide hold at the top (M9).
 - ``signoff_m7.rst``: the core reset's two-cycle delay for the AXI readies,
   the clock-pin moves for slew at TT (L7), the top's third-level clock nets
   (T19), the sign-off run M7 and run M8, which finished the tops.
+- ``signoff_m9.rst``: run M9, the partition rebuilt from a clean clone, and
+  why the partition views hide hold at the top (M9).
 - ``amt_port_repairs.rst``: the partition on the repaired RTL, the tree's
   aim for the gated branches and the SRAM gates (L1 to L5).
 - ``amt_port_gated.rst``: the partition's clock tree with the clock gates

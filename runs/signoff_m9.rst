@@ -9,8 +9,8 @@ top's first stage, and two comment edits of that script (``b774e85`` and
 ``0356d49``) at 06:33 and 07:34, while the top was routing and before its
 repair stage began. No stage that had run by then reads that script. The bench
 tests added after ``0b1a4f6`` (``base_overflow``, ``unlocked_lanes`` and
-``write_answers``) are not in M9. The period ended while the top was in
-detailed routing, so M9 gives no top result.
+``write_answers``) are not in M9. The period ended in the top's repair
+stage, after its route, so M9 gives no top result.
 
 The partition
 -------------

@@ -178,7 +178,7 @@ tests, which sign-off's full runs have not yet used.
 
 `signoff/pending` lists revision B's flat hold miss. Release 1.1 is open on these items:
 
-- No clean `make -j signoff RELEASE=1` of release 1.1 has finished. M7 and M8 reused products of earlier sessions. M9 started one from a clean clone and had finished the partition (3 hours 5 minutes to the final database, 84 minutes more for its sign-off) when the period ended in the top's routing.
+- No clean `make -j signoff RELEASE=1` of release 1.1 has finished. M7 and M8 reused products of earlier sessions. M9 started one from a clean clone and had finished the partition (3 hours 5 minutes to the final database, 84 minutes more for its sign-off) when the period ended in the top's repair stage.
 - Mutants: M8's draws left 92 and 106 in the top's control draw and 6, 16, 103 and 105 in the partition's. The bench has since gained `base_overflow` (92 and 106), `unlocked_lanes` (103) and `write_answers` (16). Sign-off's mutant check alone (`--only mutants`) on commit `97f8a76` gives the top 100% and 100% and the partition 96.7% and 95%; its survivors 6 and 105 are argued equivalent and that argument was checked on every run of the bench, not proved. `write_answers` rests on an answer-latency rule of the interface specification ("Histograms") that was written after the mutant's behaviour was seen. Revision B's draws and the full sign-off runs were not repeated on this bench ([mutants record](runs/mutants.rst#both-draws-on-the-merged-bench), "Both draws on the merged bench").
 - Flat timing of revision B misses hold by 0.07 ps at FF in both modes in M8, from port 0's `rsp_out_rdata[16]` to the column's `u_chain_head.rsp_rdata[16]`, and `signoff/pending` lists it. Revision A's flat timing passes with +0.6 ps on the same path, and the top's sign-off on the partition views read +17.0 ps there. The views give every clocked output the late analysis's arrival, about 3.6% (10 ps) after the early one at FF, so the top sees such launches late. The top's repair stage now derates the partitions' arcs early by 9% during hold repair. At M9's global route that puts four response bits below zero for the repair to pad, but no top has been finished with it, and neither its sign-off nor flat timing has been run ([M9 record](runs/signoff_m9.rst)).
 - At the top the partitions' clk pins spread 18.3 ps on extracted wires (ports 2 and 3 latest) against 6.1 ps at global route.
