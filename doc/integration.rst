@@ -343,11 +343,10 @@ y = 85.40 um and ``rst_n`` at 96.35 um. Each passes a two-flop synchronizer insi
 bounds the wire from the pin to its first stage at one ``clk`` cycle, with no
 hold relation. ``rst_n`` must stay low for at least 16 ``clk`` cycles, and
 ``axi_rst_n`` for at least 8 ``axi_clk`` cycles, with the clocks running.
-Either can be applied alone. A core reset reaches the top's registers four
-``clk`` edges after the first edge that samples ``rst_n`` low, and port p's
-registers 2 + p edges later, so port 7 is reset 13 cycles after that edge.
-The AXI4-Lite slave takes no new transfer from the second edge on, and a
-transfer already taken is answered with SLVERR. After ``rst_n`` rises, the
+Either can be applied alone. The AXI4-Lite slave raises no ready from the
+second ``clk`` edge after the first edge that samples ``rst_n`` low, so its
+last handshake falls on the third, and the core reset answers every transfer
+still in flight with SLVERR. After ``rst_n`` rises, the
 block clears its memories and accepts its first AXI4-Lite transfer 280
 ``clk`` cycles later.
 The interface specification, "Resets", states what a reset of one domain
