@@ -137,7 +137,8 @@ $(REVB_VIEWS)/amt_port.lef: $(call REVB_SUM,$(REVB_PORT)/final.odb $(PORT_FLOW)/
 	rm -f $@
 	$(call revb_stage,$(PORT_FLOW)/abstract.tcl,PORT_VIEW_DB=$(REVB_PORT)/final.odb PORT_VIEW_DIR=$(REVB_VIEWS))
 
-$(REVB_VIEWS)/amt_port_%.lib: $(call REVB_SUM,$(REVB_PORT)/final.odb $(REVB_PORT)/final.spef $(PORT_FLOW)/views.tcl) $(REVB_SESSION)
+$(REVB_VIEWS)/amt_port_%.lib: $(call REVB_SUM,$(REVB_PORT)/final.odb $(REVB_PORT)/final.spef $(PORT_FLOW)/views.tcl \
+  $(VIEW_SCRIPTS)) $(REVB_SESSION)
 	@mkdir -p $(REVB_VIEWS)
 	rm -f $@
 	$(call revb_stage,$(PORT_FLOW)/views.tcl,PORT_VIEW=$* PORT_CORNER=$(PORT_CORNER_$*) PORT_VIEW_DB=$(REVB_PORT)/final.odb \
@@ -200,7 +201,7 @@ $(REVB_TOP)/views/amt_top.lef: $(call REVB_TOP_SUM,$(REVB_TOP)/final.odb $(TOP_F
 	$(REVB_TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(REVB_TOP)/abstract.log 2>&1 || { tail -n 40 $(REVB_TOP)/abstract.log; exit 1; }
 
 $(addprefix $(REVB_TOP)/views/amt_top_,slow.lib typ.lib fast.lib): $(REVB_TOP)/views/amt_top_%.lib: $(REVB_TOP_TIMED) \
-  $(call REVB_TOP_SUM,$(TOP_FLOW)/views.tcl $(TOP_FLOW)/func.sdc)
+  $(call REVB_TOP_SUM,$(TOP_FLOW)/views.tcl $(TOP_FLOW)/func.sdc $(VIEW_SCRIPTS))
 	rm -f $@
 	TOP_VIEW=$* $(REVB_TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(REVB_TOP)/views_$*.log 2>&1 || { tail -n 40 $(REVB_TOP)/views_$*.log; exit 1; }
 

@@ -133,6 +133,9 @@ PORT_HANDOFF := amt_port.lef final.gds amt_port.spef amt_port_func.sdc amt_port_
   amt_port_slow.lib amt_port_typ.lib amt_port_fast.lib
 
 # LEF and Liberty: folder, database and SPEF (none for the placed views)
+# The fast view's clock-to-output arcs come from the early analysis (flow/amt_port/views.tcl)
+VIEW_SCRIPTS := scripts/view_arrivals.tcl scripts/early_view.py
+
 define port_view_rules
 $(1)/amt_port.lef: $$(call PORT_SUM,$(2) $$(PORT_FLOW)/abstract.tcl)
 	@mkdir -p $(1) $$(PORT_BUILD)/logs
@@ -140,7 +143,7 @@ $(1)/amt_port.lef: $$(call PORT_SUM,$(2) $$(PORT_FLOW)/abstract.tcl)
 	PORT_BUILD=$$(PORT_BUILD) PORT_VIEW_DB=$(2) PORT_VIEW_DIR=$(1) $$(OPENROAD) -no_init -exit $$(PORT_FLOW)/abstract.tcl \
 	  > $$(PORT_BUILD)/logs/abstract_$(notdir $(1)).log 2>&1 || { tail -n 30 $$(PORT_BUILD)/logs/abstract_$(notdir $(1)).log; exit 1; }
 
-$(1)/amt_port_%.lib: $$(call PORT_SUM,$(2) $(3) $$(PORT_FLOW)/views.tcl) $$(PORT_SESSION)
+$(1)/amt_port_%.lib: $$(call PORT_SUM,$(2) $(3) $$(PORT_FLOW)/views.tcl $$(VIEW_SCRIPTS)) $$(PORT_SESSION)
 	@mkdir -p $(1) $$(PORT_BUILD)/logs
 	rm -f $$@
 	PORT_BUILD=$$(PORT_BUILD) PORT_VIEW=$$* PORT_CORNER=$$(PORT_CORNER_$$*) PORT_VIEW_DB=$(2) PORT_VIEW_SPEF=$(3) \

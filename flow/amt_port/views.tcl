@@ -27,7 +27,19 @@ if {$::env(PORT_VIEW_SPEF) ne ""} {
   close $channel
 }
 
-# write_timing_model would count a source latency into the model
+# write_timing_model would count a source latency into the model. It times every clocked output
+# by the late analysis. The fast view, by which the top judges and repairs hold, takes the early
+# analysis's arrivals instead (scripts/early_view.py); the others keep the late ones, and the
+# arrivals file beside each view gives the difference at its corner.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name amt_port_$::env(PORT_VIEW) -cell_name amt_port \
-  $::env(PORT_VIEW_DIR)/amt_port_$::env(PORT_VIEW).lib
+set view $::env(PORT_VIEW_DIR)/amt_port_$::env(PORT_VIEW)
+write_timing_model -library_name amt_port_$::env(PORT_VIEW) -cell_name amt_port $view.late_lib
+source $flow_dir/../../scripts/view_arrivals.tcl
+write_output_arrivals $view.arrivals
+set early_view [file normalize $flow_dir/../../scripts/early_view.py]
+if {$::env(PORT_VIEW) eq "fast"} {
+  puts [exec python3 $early_view $view.late_lib $view.arrivals $view.lib]
+} else {
+  puts [exec python3 $early_view $view.late_lib $view.arrivals]
+  file copy -force $view.late_lib $view.lib
+}

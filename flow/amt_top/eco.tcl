@@ -55,13 +55,7 @@ set limits {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 # on M2 (run T6). Every net longer than 100 um is therefore split, whatever its layers.
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
 repair_timing -setup -setup_margin 5 -repair_tns 100 {*}$limits
-# Partition views time each clocked output by the late analysis (write_timing_model takes it at
-# every corner), which reads at FF about 3.6% above the early one: 301.7 ps against 291.3 ps from
-# clk to a rising rsp_out_rdata[16] in run M9, with no derate. Hold repair derates the partitions'
-# arcs early by 4% more, so that their outputs into the column keep the margin that flat timing needs.
-set_timing_derate -early 0.91 -cell_delay [get_cells u_port*]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 60 {*}$limits
-set_timing_derate -early 0.95 -cell_delay [get_cells u_port*]
 set added [expr {[llength [$block getInsts]] - $old_cells}]
 
 # New and resized cells are legalized with every placed cell outside the column locked. The

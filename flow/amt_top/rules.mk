@@ -118,7 +118,8 @@ $(TOP_HANDOFF)/amt_top.lef: $(call TOP_SUM,$(TOP_BUILD)/final.odb $(TOP_FLOW)/ab
 	$(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(TOP_BUILD)/abstract.log 2>&1 || { tail -40 $(TOP_BUILD)/abstract.log; exit 1; }
 
 $(addprefix $(TOP_HANDOFF)/amt_top_,slow.lib typ.lib fast.lib): $(TOP_HANDOFF)/amt_top_%.lib: $(TOP_TIMED) \
-  $(call TOP_SUM,$(TOP_FLOW)/views.tcl $(TOP_FLOW)/func.sdc $(TOP_PORT_VIEWS)/amt_port_%.lib)
+  $(call TOP_SUM,$(TOP_FLOW)/views.tcl $(TOP_FLOW)/func.sdc $(TOP_PORT_VIEWS)/amt_port_%.lib \
+  scripts/view_arrivals.tcl scripts/early_view.py)
 	rm -f $@
 	export TOP_VIEW=$*; $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(TOP_BUILD)/views_$*.log 2>&1 \
 	  || { tail -40 $(TOP_BUILD)/views_$*.log; exit 1; }

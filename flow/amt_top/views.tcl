@@ -13,6 +13,19 @@ read_spef $build/final.spef
 read_sdc $flow/func.sdc
 read_spef $build/final.spef
 
-# write_timing_model would count a source latency into the model
+# write_timing_model would count a source latency into the model. It times every clocked output
+# by the late analysis. The fast view, by which the chip judges hold at the block's outputs, takes
+# the early analysis's arrivals instead (scripts/early_view.py); the others keep the late ones, and
+# the arrivals file beside each view gives the difference at its corner.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name amt_top_$::env(TOP_VIEW) -cell_name amt_top $view_dir/amt_top_$::env(TOP_VIEW).lib
+set view $view_dir/amt_top_$::env(TOP_VIEW)
+write_timing_model -library_name amt_top_$::env(TOP_VIEW) -cell_name amt_top $view.late_lib
+source $flow/../../scripts/view_arrivals.tcl
+write_output_arrivals $view.arrivals
+set early_view [file normalize $flow/../../scripts/early_view.py]
+if {$::env(TOP_VIEW) eq "fast"} {
+  puts [exec python3 $early_view $view.late_lib $view.arrivals $view.lib]
+} else {
+  puts [exec python3 $early_view $view.late_lib $view.arrivals]
+  file copy -force $view.late_lib $view.lib
+}
