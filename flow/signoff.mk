@@ -7,9 +7,11 @@ PORT_VIEWS_REVB := build/revb/amt_port/views
 
 # Thread budget
 # The steps run in four lanes, one step at a time in each, so that make -j never takes more than
-# 15 cores: the partition build at 8 beside the RTL lane at 4, then three lanes at 4 and the
-# floorplan lane at 1. The partition's routing stages fix their own 6 threads.
+# 15 cores: the partition build at 8 beside the RTL lane at 4, then the top's build at 6 beside
+# two lanes at 4, and the floorplan lane at 1. The partition's routing stages fix their own 6
+# threads, the top's route and repair stages their own 6.
 SIGNOFF_PORT_THREADS := 8
+SIGNOFF_TOP_THREADS := 6
 SIGNOFF_THREADS := 4
 
 # make signoff RELEASE=1 runs the four sign-off runs with the release bars (signoff run --release),
@@ -98,7 +100,7 @@ signoff-port-views: | signoff-lane-runs signoff-port-build
 	$(call signoff_step,port-views,port-build,PORT_THREADS=$(SIGNOFF_THREADS) $(SIGNOFF_MAKE) port-views)
 
 signoff-top-build: | signoff-port-views
-	$(call signoff_step,top-build,port-views,$(SIGNOFF_MAKE) amt_top-final TOP_THREADS=$(SIGNOFF_THREADS))
+	$(call signoff_step,top-build,port-views,$(SIGNOFF_MAKE) amt_top-final TOP_THREADS=$(SIGNOFF_TOP_THREADS))
 
 # Revision B's top keeps revision A's netlist and placement, as its sign-off's [frozen] table
 # demands: revision B's own target copies revision A's repaired top and netlist and runs only the

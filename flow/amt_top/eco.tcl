@@ -9,7 +9,7 @@ set start [clock seconds]
 
 # Pin access and the detailed router give results that depend on the thread count, so the
 # count is fixed here rather than taken from the command line.
-set_thread_count 4
+set_thread_count 6
 
 set block [ord::get_db_block]
 set report_dir $build/reports

@@ -4,7 +4,7 @@
 TOP_BUILD ?= build/amt_top
 TOP_FLOW := flow/amt_top
 TOP_PORT_VIEWS ?= build/amt_port/views
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 TOP_OPENROAD = cd $(CURDIR) && TOP_BUILD=$(abspath $(TOP_BUILD)) PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) \
   openroad -exit -no_init -threads $(TOP_THREADS)
 
