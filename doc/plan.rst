@@ -715,18 +715,21 @@ the chains again on global-route parasitics. The ``axi_clk`` branch runs as
 much wire through as many repeaters as the ``clk`` branch before its own
 chain, since a chain of cells alone matched only one corner.
 
-The top times each partition by its Liberty view, and ``write_timing_model``
-gives every clocked output the arrival of the late analysis, at the fast
-corner too. On the routed partition at FF the late arrival is about 3.6%
-after the early one (301.7 ps against 291.3 ps from ``clk`` to a rising
-``rsp_out_rdata[16]``, derates off), because the early analysis takes the
-smaller pin capacitance and slew all along the clock path. A hold check at
-the top on a partition's output therefore sees the launch about 10 ps late.
-Flat timing saw it as hold of -0.07 ps on port 0's response data into the
-chain head (M8), where the top's own sign-off read +17.0 ps. We make the
-top's last hold repair derate the partitions' arcs early by 9% in place of
-5%, which covers that gap and puts the few response bits that start nearest
-to a miss behind hold buffers.
+The top times each partition by its Liberty view. ``write_timing_model``
+builds every clocked output's arc from the late analysis, at every corner, and
+at one corner with the derates off the late arrival still comes after the
+early one, since the early analysis takes the smaller pin capacitance and slew
+all along the clock path. A hold check on a partition's output would then see
+the launch late, by about 3.6% at FF, and neither the top's hold repair nor
+its sign-off would see a miss that flat timing finds. We therefore write the
+fast view's clock-to-output arcs from the early analysis. The view's session
+measures both arrivals at every clocked output under the model's own
+conditions (no derates, no source latency, no load outside the block), checks
+that each table it wrote gives the late arrival at the output's own load, and
+shifts the table by the difference. Hold binds at FF and setup at SS, so the
+slow and typical views keep the late arcs; flat timing judges hold at SS and
+setup at FF across the hierarchy. The top's own views for the chip are
+written the same way.
 
 Power grid
 ----------
