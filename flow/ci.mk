@@ -12,7 +12,7 @@ ci:
 	@echo "ci: every landing check passed"
 
 ci-model:
-	python3 -m pytest -q tests/test_model.py tests/test_eco_patch.py
+	python3 -m pytest -q tests/test_model.py tests/test_eco_patch.py tests/test_early_view.py
 
 # The RTL checks that sign-off does not make: the ring depth's guard, the lock counters'
 # saturation, and every lane's histogram base, overflow counter and out-of-span counter over
