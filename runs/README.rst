@@ -1279,6 +1279,18 @@ and scripts the run used.
      - 8,424 (partition)
      - 55,035 synthesized (partition)
      - 
+   * - M10
+     - both levels, both revisions
+     - make -j signoff RELEASE=1 in M9's build folder: the fast views' clock-to-output from the early analysis, both tops built again on them; SIGNOFF PASS on all four configurations (partitions 29 and 31 passed, tops 30 each), every own check passed; hand-off H7
+     - ``788fda0``
+     - +9.8 (partition); +29.7 (top, sign-off); +4.6 (flat; revision B +4.1)
+     - 0
+     - +9.0 (FF, partition); +14.0 (FF, top, sign-off); +4.0 (FF, flat; revision B +3.6)
+     - 
+     - 0 (top)
+     - 
+     - 3,223 placed (top)
+     - 
 
 Records
 -------
@@ -1354,6 +1366,8 @@ Records
   (T19), the sign-off run M7 and run M8, which finished the tops.
 - ``signoff_m9.rst``: run M9, the partition rebuilt from a clean clone, and
   why the partition views hide hold at the top (M9).
+- ``signoff_m10.rst``: the fast views' early clock-to-output arcs, run M10
+  on M9's partitions with both tops built again, and the hand-off H7.
 - ``amt_port_repairs.rst``: the partition on the repaired RTL, the tree's
   aim for the gated branches and the SRAM gates (L1 to L5).
 - ``amt_port_gated.rst``: the partition's clock tree with the clock gates
@@ -1395,7 +1409,9 @@ Layout pictures
      - `Placed <amt_top_placed.png>`__, `routed T17 on E11's views
        <amt_top_routed.png>`__ and `its south-west corner
        <amt_top_routed_west.png>`__, `routed in M7 <amt_top_routed_m7.png>`__
-       and `its south-west corner <amt_top_routed_m7_west.png>`__
+       and `its south-west corner <amt_top_routed_m7_west.png>`__, `routed in
+       M10 <amt_top_routed_m10.png>`__ and `its south-west corner
+       <amt_top_routed_m10_west.png>`__
      - `amt_top_placement.rst <amt_top_placement.rst>`__,
        `amt_top_route.rst <amt_top_route.rst>`__,
        `amt_top_grid.rst <amt_top_grid.rst>`__,

@@ -107,3 +107,7 @@ and ``alarm_vector[0]`` follows at +0.4 ps, so the repair adds buffers on a
 few response bits only. Whether that gives flat timing its margin has not been
 seen yet: no top has been finished with the change, and ``signoff/pending``
 keeps M8's miss until one is.
+
+The repair-stage derate above did not go into a finished top. ``788fda0``
+put the cure in the views instead, and run M10 built both tops on them
+(record ``signoff_m10.rst``).
