@@ -10,13 +10,16 @@ and parasitics name the partition as a macro, so a flat check of the block
 needs both levels.
 
 These notes describe release 1.1, whose partition gates the clocks of its
-registers and SRAMs. Run M7 (``make -j signoff RECORD=1`` at ``70baee6``)
-built both revisions at both levels and signed off both partitions, and
-run M8 signed off both tops on M7's build and ran the project's scan shift
-and flat timing checks on it. The hand-off views are those of run H6 on the
-same build. The figures below come from these runs unless a sentence names
-another. Every timing and power figure rests on the typical-only SRAM model,
-so it is an estimate. The open items are listed at the end.
+registers and SRAMs. Run M10 (``make -j signoff RELEASE=1`` at ``788fda0``)
+signed off both revisions at both levels under the release bars and ran the
+project's own checks. Its partitions are the databases of run M9, built from
+a clean checkout of ``0b1a4f6`` with the same flow (M10 redid only what
+changed since), and they equal those of run M7 to the last digit. M10
+built both tops afresh. The hand-off views are those of run H7 on M10's
+build. Figures named after M7 or M8 belong to the partition, which M10
+reuses, or were read on M8's top and not yet read again on M10's; the open
+items at the end say which. Every timing and power figure rests on the
+typical-only SRAM model, so it is an estimate.
 
 Hand-off views
 --------------
@@ -27,9 +30,9 @@ It never builds a layout of its own, so a level whose final database is
 missing fails. Every view is written again when the content of one of its
 inputs changes. As in ``make signoff``, every step runs even where another
 one failed, each is logged in ``build/handoff/steps``, and the target fails
-after the last. Run H6 wrote and read back the views of both revisions on
-the build of M7. The partition views that M7 itself wrote were up to date, so
-H6 wrote the top's views and read back all four.
+after the last. Run H7 wrote and read back the views of both revisions on
+the build of M10. The partition views that M10 itself wrote were up to date,
+so H7 wrote the top's views and read back all four.
 
 .. list-table::
    :header-rows: 1
@@ -129,17 +132,30 @@ own drivers and loads then apply. The top's view at each corner is written on
 the partition's view of the same corner, so a revision's top views must come
 from that revision's partition views.
 
+``write_timing_model`` builds every clocked output's arc from the late
+analysis. The fast views (``amt_top_fast.lib``, and the partitions' that the
+top reads) carry the early analysis's arrivals instead, since hold binds at
+FF: their clock-to-output tables are shifted by the difference, measured at
+each output in the view's own session (plan, "Clock tree"). The slow and
+typical views keep the late arrivals, for setup. Use the fast view for hold
+and the slow view for setup. A hold check that the chip makes at SS or TT on
+the block's outputs reads those late arcs, which in run H7 stand up to
+46.9 ps (SS) and 31.9 ps (TT) after the early arrival, on ``axi_wready``
+falling; it must allow that margin. Beside each view,
+``amt_top_CORNER.arrivals`` gives both arrivals for every clocked output and
+edge, and ``amt_top_CORNER.late_lib`` the view as the command wrote it.
+
 The Liberty model's clock tree path attributes of ``clk`` stop at the
-partitions' ``clk`` pins. At SS the top's view of H6 gives 200.2 to 224.4 ps.
-The final top of M7, timed with the input driver that the final stage's SDC
+partitions' ``clk`` pins. At SS the top's view of H7 gives 200.2 to 224.3 ps.
+The final top of M10, timed with the input driver that the final stage's SDC
 sets on ``clk``, reaches those pins at 213.9 to 232.2 ps at SS
 (``make clock-arrival``). The views are written without that driver, and
 the chip's own clock driver takes its place. The attributes leave out each
-partition's own tree, whose registers M7's partition views place 369.8 ps
+partition's own tree, whose registers M10's partition views place 369.8 ps
 after its pin on average at SS. The mean arrival at the block's registers is
 given under Clocks below, and a chip tree must be balanced against that
 figure, not against the attributes. ``axi_clk`` clocks only the column's
-registers, and its attributes span 603.1 to 622.3 ps at SS.
+registers, and its attributes span 609.3 to 629.7 ps at SS.
 
 .. list-table:: Clock pins in the Liberty views (``scripts/view_clock_pins.py``)
    :header-rows: 1
@@ -152,47 +168,47 @@ registers, and its attributes span 603.1 to 622.3 ps at SS.
    * - ``amt_top_slow``
      - ``clk``, ``axi_clk``
      - 2.91, 2.62
-     - 200.2 to 224.4, 603.1 to 622.3
-     - H6
+     - 200.2 to 224.3, 609.3 to 629.7
+     - H7
    * - ``amt_top_typ``
      - ``clk``, ``axi_clk``
      - 3.09, 2.80
-     - 162.0 to 184.9, 470.2 to 485.3
-     - H6
+     - 162.0 to 184.8, 474.2 to 490.2
+     - H7
    * - ``amt_top_fast``
      - ``clk``, ``axi_clk``
      - 3.37, 3.08
-     - 140.3 to 162.2, 391.2 to 403.8
-     - H6
+     - 140.3 to 162.1, 393.9 to 407.2
+     - H7
    * - ``amt_port_slow``
      - ``clk``
      - 6.39
      - 305.4 to 473.2
-     - M7
+     - M10
    * - ``amt_port_typ``
      - ``clk``
      - 6.57
      - 233.8 to 386.7
-     - M7
+     - M10
    * - ``amt_port_fast``
      - ``clk``
      - 6.85
      - 191.6 to 336.2
-     - M7
+     - M10
 
 Revision B's top views give the same capacitances and clock tree paths
 within 0.7 ps. Its partition views give the same paths within 0.1 ps, with
 ``clk`` at 5.80, 5.98 and 6.26 fF. The partition's
-``.insertion`` files written in M7 give its registers' mean clock arrival as
+``.insertion`` files written in M10 give its registers' mean clock arrival as
 369.82 ps at SS, 282.25 ps at TT and 232.87 ps at FF, each inside the span of
 the partition view's own attributes at that corner. The partition's tree is
 deeper than release 1.0's by the clock gates and their balancing, which adds
 about 83 ps at SS.
 
 ASAP7's extraction rules have a single corner, so one extraction serves SS,
-TT and FF alike, and each level has one SPEF file. The sign-off runs of M7
-and M8 agree, with the same wire capacitance at all three corners (83.32 pF in
-the partition, 4.04 pF in the top).
+TT and FF alike, and each level has one SPEF file. The sign-off runs of M10
+agree, with the same wire capacitance at all three corners (83.32 pF in
+the partition, 4.03 pF in the top).
 
 The SDC views are the level's own SDC (``flow/amt_top/func.sdc`` and
 ``shift.sdc``) as OpenSTA holds it on the final database and its SPEF, with
@@ -202,12 +218,12 @@ the sign-off tool's procedure ``at_mean_arrival``, which other tools do not
 have. The written view names instead one register clock pin that stands for
 that mean (``-reference_pin``), so it reads in any SDC tool. That pin is
 chosen on this layout, and the view changes with every new layout. Read back
-in ``sta`` on the views' own netlist, SPEF and partition Liberty (run H6), the
-top's functional SDC gives the same worst slacks as the final stage of M7's
-top (setup +26.1 ps at SS, hold +16.3 ps at FF), and the partition's the same
-as the final stage of M7's partition (setup +9.8 ps at SS, hold +9.0 ps at
-FF). Revision B's views do the same with its own final stages (top +25.6 ps
-and +17.0 ps, partition +9.3 ps and +8.1 ps).
+in ``sta`` on the views' own netlist, SPEF and partition Liberty (run H7), the
+top's functional SDC gives the same worst slacks as the final stage of M10's
+top (setup +29.5 ps at SS, hold +13.9 ps at FF), and the partition's the same
+as the final stage of its partition (setup +9.8 ps at SS, hold +9.0 ps at
+FF). Revision B's views do the same with its own final stages (top +29.1 ps
+and +14.6 ps, partition +9.3 ps and +8.1 ps).
 
 Clocks
 ------
@@ -243,7 +259,7 @@ to a partition's register arrival, and ``axi_clk`` runs a branch of as much
 wire and as many buffers before its own chain, so that both clocks reach the
 column's registers together.
 
-.. list-table:: Clock arrival from the block's ``clk`` pin (ps), run M7
+.. list-table:: Clock arrival from the block's ``clk`` pin (ps), run M10
    :header-rows: 1
 
    * - Port
@@ -254,36 +270,36 @@ column's registers together.
      - Registers TT
      - Registers FF
    * - 0
-     - 223.8
-     - 180.8
-     - 156.8
-     - 593.6
-     - 463.1
-     - 389.7
+     - 226.3
+     - 183.2
+     - 159.0
+     - 596.1
+     - 465.4
+     - 391.9
    * - 1
-     - 223.7
-     - 180.8
-     - 156.8
-     - 593.6
-     - 463.1
-     - 389.7
+     - 227.3
+     - 184.2
+     - 160.1
+     - 597.2
+     - 466.5
+     - 392.9
    * - 2
      - 232.0
-     - 188.8
+     - 188.7
      - 164.4
-     - 601.9
+     - 601.8
      - 471.0
      - 397.3
    * - 3
      - 232.2
-     - 189.0
+     - 188.9
      - 164.6
      - 602.0
      - 471.2
      - 397.5
    * - 4
      - 218.0
-     - 175.0
+     - 175.1
      - 150.9
      - 587.8
      - 457.3
@@ -310,26 +326,26 @@ column's registers together.
      - 453.6
      - 380.3
 
-The pin arrivals were measured on the final top of M7 by ``make
+The pin arrivals were measured on the final top of M10 by ``make
 clock-arrival`` (``scripts/clock_arrival.tcl``), which reads the final
 database and its SPEF in one OpenROAD session a corner. At SS and FF they
-equal the figures of M7's final stage, which reports those two corners only.
+equal the figures of M10's final stage, which reports those two corners only.
 The register columns add the partition's mean insertion from the
-``.insertion`` files of M7's partition views, 369.8 ps at SS, 282.3 ps at TT
+``.insertion`` files of M10's partition views, 369.8 ps at SS, 282.3 ps at TT
 and 232.9 ps at FF. The west arm of the root also carries the column's
-branch, so ports 0 to 3 are clocked 6 to 18 ps after ports 4 to 7 at SS, and
-ports 2 and 3 are the latest, 8 ps after ports 0 and 1. The eight pins spread
-18.3 ps at SS. In M7 the column's own ``clk`` registers sit at 604.5 ps (SS),
-466.5 ps (TT) and 386.1 ps (FF) on average, and its ``axi_clk`` registers at
-623.0, 484.3 and 402.2 ps.
+branch, so ports 0 to 3 are clocked 8 to 18 ps after ports 4 to 7 at SS, and
+ports 2 and 3 are the latest, 5 ps after ports 0 and 1. The eight pins spread
+18.3 ps at SS. In M10 the column's own ``clk`` registers sit at 600.6 ps (SS),
+463.5 ps (TT) and 383.6 ps (FF) on average, and its ``axi_clk`` registers at
+629.6, 488.5 and 405.2 ps.
 
-Flat timing across both levels in M8 (``make check-flat-timing``, both
+Flat timing across both levels in M10 (``make check-flat-timing``, both
 netlists with their extracted parasitics) puts the 1,360 port registers,
 which capture the lane buses and drive the status outputs, at a mean of
-587.1 ps (568.7 to 605.2) at SS and 378.4 ps (363.3 to 395.2) at FF. They sit
+588.0 ps (568.8 to 605.2) at SS and 379.1 ps (363.3 to 395.2) at FF. They sit
 5 ps (SS) and 9 ps (FF) before the mean of all the partitions' registers in
-the table above. The column's ``clk`` registers, at 604.5 and 386.1 ps, come
-17 ps and 8 ps after the port registers' mean. The pin budgets below count
+the table above. The column's ``clk`` registers, at 600.6 and 383.6 ps, come
+13 ps and 4.5 ps after the port registers' mean. The pin budgets below count
 from the port registers' mean, so the front end's own registers must be
 clocked at about the same arrival, which moves by 209 ps between the
 corners, or the difference counts against the 650 ps.
@@ -627,7 +643,7 @@ rate, with each SRAM counted at its Liberty figure plus 2 mW, above the
 specification's 2 mW. The top counts each partition at the 32.77 mW of the
 partition's own sign-off run.
 
-.. list-table:: Static IR drop (runs M7 and M8)
+.. list-table:: Static IR drop (runs M7 and M10)
    :header-rows: 1
 
    * - Level, rail
@@ -647,7 +663,9 @@ partition's own sign-off run.
      - 0.74% (5.21 mV, at ``u_port4``), passed
 
 The drops are those of the ``ir`` check in the sign-off reports of M7
-(partition) and M8 (top). Revision B gives the same figures within 0.01
+(partition, the same database as M10's) and M10 (top, whose worst VSS drop
+reads 0.74% there; its VDD figure was taken from M8's top and not read
+again). Revision B gives the same figures within 0.01
 points. The worst drops of the two levels add up to 1.17% of the supply,
 well inside the 3%. The partition is fed over its M5 supply pins and the top
 at the bump points of its sign-off configuration. The block draws 263.8 mW
@@ -769,14 +787,14 @@ default databases and starts revision A's flow to build them.
 
 Revision B's partition views come from M7's ECO round on revision A's
 final partition, which changed 38 cells (32 added, 5 removed, 1 resized)
-within the specification's 200. Revision B's partition passed its sign-off in
-M7 and its top in M8.
+within the specification's 200. Revision B's partition and top passed their
+sign-off in M10.
 
 Open items
 ----------
 
-``signoff/pending`` lists one miss of the project's own checks, revision B's
-flat hold. These are the weaknesses that the README's "Open" section
+``signoff/pending`` is empty: both revisions pass sign-off and every own
+check in M10. These are the weaknesses that the README's "Open" section
 carries, as they bear on integration.
 
 .. list-table::
@@ -785,30 +803,34 @@ carries, as they bear on integration.
    * - Item
      - Figure
      - Run
-   * - Hold from the partitions into the column
-     - Flat across the hierarchy at FF, port 0's ``rsp_out_rdata[16]`` to
-       ``u_chain_head.rsp_rdata[16]`` has +0.6 ps in revision A and misses
-       by 0.07 ps in revision B. The top's sign-off on the partition views
-       finds no hold slack under +16.3 ps, so a chip check that times the
-       block by its views does not see this path's margin.
-     - M8
+   * - Hold at FF
+     - +4.0 ps flat across the hierarchy in revision A and +3.6 ps in
+       revision B, on the lane inputs of port 3 against the budgets' zero
+       minimum delay; +14.0 ps in the top's sign-off on the views
+     - M10
+   * - Hold at SS and TT on the views
+     - The slow and typical views' clock-to-output arcs come up to
+       46.9 ps (SS) and 31.9 ps (TT) after the early arrival; a hold
+       check on them must allow that margin (see "Hand-off views")
+     - H7
    * - Setup margin
-     - +5.9 ps flat across the hierarchy, on the lane inputs of ports 6
-       and 7; +9.8 ps in the partition and +26.0 ps in the top's sign-off
-     - M7, M8
+     - +4.6 ps flat across the hierarchy (revision B +4.1 ps), on the lane
+       inputs of port 7; +9.8 ps in the partition and +29.7 ps in the top's
+       sign-off
+     - M10
    * - Partition clock tree
      - Port registers within 43.2 ps of their mean against sign-off's
-       50 ps in a partition, 18.4 ps flat against 30 ps; register clock
+       50 ps in a partition, 19.2 ps flat against 30 ps; register clock
        slew 56.7 ps at TT against 60 ps
-     - M7, M8
+     - M10
    * - Top clock tree
      - The partitions' ``clk`` pins spread 18.3 ps at SS, ports 2 and 3
        the latest
-     - M7
+     - M10
    * - Design rule check
      - Sign-off reads a random sample of each die's windows: 58 of 289 in
        the partition, 456 of 2,278 in the top
-     - M7, M8
+     - M10
    * - SRAM layout
      - The GDS holds each SRAM as an empty cell, since the kit has no
        layout for it
@@ -859,7 +881,7 @@ The work is split into steps, each logged in
 ``build/signoff-steps/STEP.log``. A step whose inputs failed is not run and
 counts as failed, and every other step still runs, so one run lists every
 failure. The steps run in four lanes, one step at a time in each, at fixed
-thread counts. At most 12 threads run while the partition builds and 13
+thread counts. At most 12 threads run while the partition builds and 15
 after it, so ``make -j`` stays within the machine's 15 cores whatever job
 count it is given.
 
@@ -878,7 +900,7 @@ count it is given.
    * - RTL and tops
      - Revision B's synthesis and the three RTL checks, then revision A's
        partition views, revision A's top and revision B's top
-     - 4
+     - 4, and 6 for revision A's top (its route and repair stages fix 6)
    * - Sign-off
      - Revision A's partition sign-off and scan shift, its top sign-off and
        scan shift, and its flat timing
@@ -890,15 +912,15 @@ count it is given.
 The longest chain is revision A's partition, its views, revision A's top,
 then either revision A's top sign-off with its scan shift and flat timing or
 revision B's top with its sign-off, scan shift and flat timing. Release 1.1
-has not yet been built in one clean run. In M7 the top took 2 hours 42
-minutes at four threads and the partition's sign-off about an hour, and in
-M8 each top's sign-off took about 88 minutes at seven threads, the two side
-by side, most of it in DRC. The partition's build was not timed in one piece
-for release 1.1. Its detailed route alone took 51 minutes, and its repair
-stage with two more routes about an hour, so a clean run takes longer than
-release 1.0's 5 hours 11 minutes (M3).
+has not yet been built in one clean run. In M9, from a clean checkout, the
+partition took 3 hours 5 minutes to its final database and its sign-off
+84 minutes more. In M10 the top took 2 hours 12 minutes at six threads, and
+each top's sign-off about 2 hours 25 minutes at four threads, the two side by
+side, most of it in the mutant draws (75 minutes) and DRC. A clean run thus
+takes about 7 hours 30 minutes, longer than release 1.0's 5 hours 11 minutes
+(M3).
 
 ``make handoff`` then writes and reads back the views of both revisions, in
-two lanes, A and B, side by side at 4 threads each. It ran in full in H6 on
-the build of M7 and M8. The top's views took 2 minutes and the read-back of
-all four levels 7.
+two lanes, A and B, side by side at 4 threads each. It ran in full in H7 on
+the build of M10. The top's views took 3 minutes and the read-back of all
+four levels 8.

@@ -98,16 +98,20 @@ and leaves release 1.0's layouts and sign-off results unchanged. Run M4 rebuilt 
 this machine from a clean clone of `6671f88` ([record](runs/signoff_m4.rst)),
 ended with `SIGNOFF PASS` under the release bars on all four configurations
 with the same counts, passed every own check and gave the same routed
-partitions and tops. The integration notes take their figures from it and
-from its hand-off views (H5), and the top's pin table
-([doc/amt_top_pins.csv](doc/amt_top_pins.csv)) comes from H5's LEF.
+partitions and tops. Its integration notes took their figures from it and
+from its hand-off views (H5).
 
 Release 1.1 puts the partition's registers and SRAMs behind clock gates to
 cut its power. Main's head carries its RTL, flows and records, and builds
 release 1.1's design, not release 1.0's: release 1.0 and 1.0.1 build from
-their commits. Both revisions are signed off at both levels on this design
-by runs M7 and M8, but not yet by one clean release run, so release 1.1 has
-no release commit yet and the results table above stays release 1.0's.
+their commits. Run M10 ([record](runs/signoff_m10.rst)), `make -j signoff
+RELEASE=1` at `788fda0`, signed off both revisions at both levels under the
+release bars, and every one of the project's own checks passed. M10 ran in
+the build folder of run M9 ([record](runs/signoff_m9.rst)), a clean
+checkout of `0b1a4f6`, and redid only the steps whose inputs had changed: the
+partitions are M9's (equal to M7's to the last digit), the tops were built
+afresh. No single run has built release 1.1 from an empty build folder, so it
+has no release commit yet and the results table above stays release 1.0's.
 [runs/power_baseline.rst](runs/power_baseline.rst) gives release 1.0's
 partition power by cell class and register group (`make power-breakdown`)
 and the registers' load rates (`make load-rates`), which chose the gates.
@@ -133,59 +137,47 @@ its repair stage moves register clock pins that miss sign-off's 60 ps of
 slew at TT. The top's global routes assign layers resistance-aware, which
 keeps the H-tree's last level off M2.
 
-The figures of release 1.1 below come from runs M7 and M8
-([record](runs/signoff_m7.rst)). M7 was `make -j signoff RECORD=1` at
-`70baee6`. It built both revisions at both levels and signed off both
-partitions, revision A's on a rerun by hand on the same build after its
-first run failed only on a pending row under which nothing failed any more.
-The session ended during the tops' DRC. M8, at `478bb12` on M7's build, ran
-both tops' sign-off, the top's scan shift and flat timing of both
-revisions, and the hand-off H6 wrote and read back the views of all four
-levels. Flat timing ran again at `2f8ad1f`, whose fix to the check's shift
-mode is described in the record. The pin table and the integration notes are
-those of this build. `runs/signoff.csv` holds the partition rows of M7 and
-the top rows of M8.
+The partitions' timing views give each clocked output the late analysis's
+arrival, as `write_timing_model` writes it, except the fast views, whose
+clock-to-output arcs carry the early analysis's arrival, since hold binds at
+FF (plan, "Clock tree"). The top's hand-off views are written the same
+way. The figures of release 1.1 below are M10's, and the integration notes
+and the top's pin table ([doc/amt_top_pins.csv](doc/amt_top_pins.csv)) come
+from M10 and its hand-off views (H7). `runs/signoff.csv` still holds M7's
+and M8's rows, since a release run cannot record.
 
-Run M9 ([record](runs/signoff_m9.rst)) is `make -j signoff RELEASE=1` on a
-clean clone of `0b1a4f6` on a new machine. Its partition came out with M7's
-figures and passed sign-off under the release bars (`SIGNOFF PASS`, 29
-passed), and revision B's ECO gave M7's figures too. The period ended while
-M9's top was still building, so no top of main's head has been finished or
-signed off. Main's head differs from M8's build in two ways: the top's repair
-stage derates the partitions' arcs for hold by 4% more than sign-off (the
-cure for revision B's flat hold miss below), and the bench has three more
-tests, which sign-off's full runs have not yet used.
-
-| Figure | Release 1.0 (M3, M4) | Release 1.1 (M7, M8) |
+| Figure | Release 1.0 (M3, M4) | Release 1.1 (M10) |
 | --- | --- | --- |
-| Partition sign-off | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 28 passed |
-| Revision B partition sign-off | `SIGNOFF PASS`, 31 passed | `SIGNOFF PASS`, 30 passed |
-| Top sign-off, both revisions | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 29 passed |
+| Partition sign-off | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 29 passed |
+| Revision B partition sign-off | `SIGNOFF PASS`, 31 passed | `SIGNOFF PASS`, 31 passed |
+| Top sign-off, both revisions | `SIGNOFF PASS`, 30 passed | `SIGNOFF PASS`, 30 passed |
 | Partition power at TT | 39.26 mW (SRAMs 19.74 mW), whole `workload` run | 32.77 mW (SRAMs 20.50 mW, 2 mW added to each), full-rate window |
 | Top power at TT | 314 mW | 263.8 mW (partitions 262.2 mW), full-rate window |
 | Static drop, partition and top | 0.25%, 0.80% | 0.42%, 0.74% |
 | Partition cells, synthesized and placed | 59,489 and 59,803 | 55,035 and 59,317 |
 | Partition outline | 26,489 um2, 51.8% used | 160.92 x 160.38 um, 25,808 um2, 52.95% used |
 | Top outline | 1,348.1 x 171.5 um | 1,331.9 x 169.3 um, 225,479 um2 |
-| Setup at SS (partition, top, flat) | +6.7 ps, +0.9 ps, +0.9 ps | +9.8 ps, +26.0 ps, +5.9 ps (revision B +6.1 ps) |
-| Hold at FF (partition, top, flat) | +1.9 ps, +16.4 ps, +1.9 ps | +9.0 ps, +16.3 ps, +0.6 ps (revision B -0.07 ps, listed) |
-| Port registers from the mean | 39.7 ps partition, 16.7 ps flat at SS | 43.2 ps partition, 18.4 ps flat at SS |
+| Setup at SS (partition, top, flat) | +6.7 ps, +0.9 ps, +0.9 ps | +9.8 ps, +29.7 ps, +4.6 ps (revision B +4.1 ps) |
+| Hold at FF (partition, top, flat) | +1.9 ps, +16.4 ps, +1.9 ps | +9.0 ps, +14.0 ps, +4.0 ps (revision B +3.6 ps) |
+| Port registers from the mean | 39.7 ps partition, 16.7 ps flat at SS | 43.2 ps partition, 19.2 ps flat at SS |
 | Partition register clock slew at TT (sign-off's 60 ps) | | 56.7 ps |
 | Revision B ECO | 27 cells | 38 cells (32 added, 5 removed, 1 resized), setup +9.3 ps, hold +8.1 ps |
-| Mutants, all and control | top 100% and 85%, partition 93.3% and 100% | top 100% and 90%, partition 93.3% and 90% |
+| Mutants, all and control | top 100% and 85%, partition 93.3% and 100% | top 100% and 100%, partition 96.7% and 95% (both revisions) |
 
 ## Open
 
-`signoff/pending` lists revision B's flat hold miss. Release 1.1 is open on these items:
+`signoff/pending` is empty. Release 1.1 is open on these items:
 
-- No clean `make -j signoff RELEASE=1` of release 1.1 has finished. M7 and M8 reused products of earlier sessions. M9 started one from a clean clone and had finished the partition (3 hours 5 minutes to the final database, 84 minutes more for its sign-off) when the period ended in the top's repair stage.
-- Mutants: M8's draws left 92 and 106 in the top's control draw and 6, 16, 103 and 105 in the partition's. The bench has since gained `base_overflow` (92 and 106), `unlocked_lanes` (103) and `write_answers` (16). Sign-off's mutant check alone (`--only mutants`) on commit `97f8a76` gives the top 100% and 100% and the partition 96.7% and 95%; its survivors 6 and 105 are argued equivalent and that argument was checked on every run of the bench, not proved. `write_answers` rests on an answer-latency rule of the interface specification ("Histograms") that was written after the mutant's behaviour was seen. Revision B's draws and the full sign-off runs were not repeated on this bench ([mutants record](runs/mutants.rst#both-draws-on-the-merged-bench), "Both draws on the merged bench").
-- Flat timing of revision B misses hold by 0.07 ps at FF in both modes in M8, from port 0's `rsp_out_rdata[16]` to the column's `u_chain_head.rsp_rdata[16]`, and `signoff/pending` lists it. Revision A's flat timing passes with +0.6 ps on the same path, and the top's sign-off on the partition views read +17.0 ps there. The views give every clocked output the late analysis's arrival, about 3.6% (10 ps) after the early one at FF, so the top sees such launches late. The top's repair stage now derates the partitions' arcs early by 9% during hold repair. At M9's global route that puts four response bits below zero for the repair to pad, but no top has been finished with it, and neither its sign-off nor flat timing has been run ([M9 record](runs/signoff_m9.rst)).
-- At the top the partitions' clk pins spread 18.3 ps on extracted wires (ports 2 and 3 latest) against 6.1 ps at global route.
-- The bench's lists take 73 to 103 s under load (273,970 edges in revision A, 352,400 in revision B) against sign-off's advised 40 s; the bench check passes.
+- No single `make -j signoff RELEASE=1` has built release 1.1 from an empty build folder. M10 reused M9's partitions, which M9 had built from a clean checkout of `0b1a4f6` (3 hours 5 minutes to the final database); the partition's flow has not changed since, and M10 redid everything whose inputs had.
+- The slow and typical views keep the late analysis's clock-to-output arcs, which stand up to 32.5 ps (SS) and 22.8 ps (TT) after the early arrivals at the partitions' outputs, and up to 46.9 ps and 31.9 ps at the top's (H7). A hold check on those views at SS or TT reads that much optimistic; the top's sign-off does so at SS (+59.0 ps) and TT (+34.5 ps), flat timing judges SS but not TT, and the integration notes give the chip the margins. The fast views carry the early arrivals, so setup at FF on the views reads up to 17.6 ps optimistic at the partitions' outputs, which flat timing judges.
+- The shift moves each fast clock-to-output table by one offset: its load dependence and its transition tables stay those of the late analysis.
+- Survivors 6 and 105 of the partition's mutants are argued equivalent, and that argument was checked on every run of the bench, not proved. `write_answers`, which kills 16, rests on an answer-latency rule of the interface specification ("Histograms") that was written after the mutant's behaviour was seen ([mutants record](runs/mutants.rst#both-draws-on-the-merged-bench), "Both draws on the merged bench").
+- At the top the partitions' clk pins spread 18.3 ps on extracted wires (ports 2 and 3 latest).
+- The bench's lists took 63 to 97 s in M10's sign-off runs against sign-off's advised 40 s; the bench check passes.
 - The clock-tree stage resizes the RTL's `ICGx1` gates to `ICGx2` and `ICGx4` in LVT.
 - The partition's worst register clock pin at TT is 56.7 ps, 3.3 ps under sign-off's 60 ps, on a lane leaf of the sampler that the repair stage's 58 ps threshold leaves alone.
-- The top's route stage still sees `scan_en_north_0` detoured on its global route (1,666 ps at `scan_en_repeater_1/A`); the repair stage takes the net's guides back (run T18), as it did in M7 (610.5 um back to 101.5 um).
+- The top's route stage still sees `scan_en_north_0` detoured on its global route; the repair stage takes the net's guides back (627.6 um to 101.5 um in M10).
+- The integration notes' scan chain lengths were read on M8's top; M10's scan shift check passed on its own top, but the lengths were not read again.
 
 Release 1.0's own weaknesses and estimates, which its commit keeps:
 
