@@ -916,9 +916,9 @@ has not yet been built in one clean run. In M9, from a clean checkout, the
 partition took 3 hours 5 minutes to its final database and its sign-off
 84 minutes more. In M10 the top took 2 hours 12 minutes at six threads, and
 each top's sign-off about 2 hours 25 minutes at four threads, the two side by
-side, most of it in the mutant draws (75 minutes) and DRC. A clean run thus
-takes about 7 hours 30 minutes, longer than release 1.0's 5 hours 11 minutes
-(M3).
+side, most of it in the mutant draws (75 minutes) and DRC, and flat timing
+about 35 minutes for each revision, one after the other. A clean run thus
+takes about 9 hours, longer than release 1.0's 5 hours 11 minutes (M3).
 
 ``make handoff`` then writes and reads back the views of both revisions, in
 two lanes, A and B, side by side at 4 threads each. It ran in full in H7 on
