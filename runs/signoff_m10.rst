@@ -71,8 +71,13 @@ arcs. The top's build now runs at 6 threads in place of 4.
      - 15:22 to 15:55
      - passed in both modes at both corners
    * - ``flat-timing-revb``
-     - from 15:55
-     - REVBFLAT
+     - 15:55 to 16:28
+     - passed in both modes at both corners, with the figures of the run by
+       hand
+
+``make signoff`` ended at 16:28 with every one of its 24 steps done:
+``signoff: every step passed, or its misses are listed in signoff/pending``,
+with ``signoff/pending`` empty.
 
 The figures
 -----------
@@ -125,7 +130,8 @@ partitions' response data into the column's chain head, which missed by
 0.07 ps in revision B's flat timing of M8, is no longer among them. The worst
 setup at SS is a lane input of port 7. Revision B's flat timing was also run
 by hand with the step's own command from 15:30, beside revision A's, and gave
-the figures in the table above; the step itself then ran it again.
+the figures in the table above; the step itself then ran it again and gave
+the same.
 
 The top's build read, on extracted wires, setup +29.5 ps at SS and hold
 +13.9 ps at FF. Its repair stage added 30 hold buffers where the fast views
