@@ -6,6 +6,8 @@ import pathlib
 import subprocess
 import sys
 
+import pytest
+
 SCRIPT = pathlib.Path(__file__).resolve().parents[1] / "scripts" / "early_view.py"
 
 VIEW = """library (small) {
@@ -123,31 +125,20 @@ def test_check_only_writes_nothing(tmp_path):
     assert not (tmp_path / "blk_fast.lib").exists()
 
 
-def test_late_arrival_off_the_table_fails(tmp_path):
-    result = run(tmp_path, ARRIVALS.replace("q[0] fall 201.00000 209.50000", "q[0] fall 201.00000 209.60000"))
+# Each bad arrivals file, and the error that it must stop the script with
+BAD_ARRIVALS = [
+    (ARRIVALS.replace("q[0] fall 201.00000 209.50000", "q[0] fall 201.00000 209.60000"),
+     "the late arrival is 209.600 ps"),
+    (ARRIVALS.replace("q[1] fall 85.00000 92.00000\n", ""), "no arrival for q[1] fall"),
+    (ARRIVALS + "r rise 1.0 2.0\n", "match no clocked arc"),
+    (ARRIVALS + "q[1] rise ninety 92.0\n", "unparsed line"),
+    (ARRIVALS.replace("q[1] rise 96.00000", "q[1] rise 102.00000"), "after late"),
+]
+
+
+@pytest.mark.parametrize("arrivals, error", BAD_ARRIVALS,
+                         ids=["off_the_table", "missing", "without_arc", "unparsed", "early_after_late"])
+def test_bad_arrivals_fail(tmp_path, arrivals, error):
+    result = run(tmp_path, arrivals)
     assert result.returncode != 0
-    assert "the late arrival is 209.600 ps" in result.stderr
-
-
-def test_missing_arrival_fails(tmp_path):
-    result = run(tmp_path, ARRIVALS.replace("q[1] fall 85.00000 92.00000\n", ""))
-    assert result.returncode != 0
-    assert "no arrival for q[1] fall" in result.stderr
-
-
-def test_arrival_without_arc_fails(tmp_path):
-    result = run(tmp_path, ARRIVALS + "r rise 1.0 2.0\n")
-    assert result.returncode != 0
-    assert "match no clocked arc" in result.stderr
-
-
-def test_unparsed_line_fails(tmp_path):
-    result = run(tmp_path, ARRIVALS + "q[1] rise ninety 92.0\n")
-    assert result.returncode != 0
-    assert "unparsed line" in result.stderr
-
-
-def test_early_after_late_fails(tmp_path):
-    result = run(tmp_path, ARRIVALS.replace("q[1] rise 96.00000", "q[1] rise 102.00000"))
-    assert result.returncode != 0
-    assert "after late" in result.stderr
+    assert error in result.stderr
