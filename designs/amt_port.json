@@ -43,7 +43,7 @@
     "instance": "dut.u_port0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+tests=lock_standard:2,start_drift:14,unlocked_lanes:23",
+      "+tests=lock_standard:2,start_drift:14,unlocked_lanes:23,interval_count:25",
       "+test=lock_errors +seed=3",
       "+test=skew_lead +seed=4",
       "+test=runs +seed=5",

@@ -46,7 +46,7 @@
     "instance": "dut.u_port0",
     "plusargs": [
       "+test=workload +seed=1 +revision=b",
-      "+tests=lock_standard:2,start_drift:14,unlocked_lanes:23 +revision=b",
+      "+tests=lock_standard:2,start_drift:14,unlocked_lanes:23,interval_count:25 +revision=b",
       "+test=lock_errors +seed=3 +revision=b",
       "+test=skew_lead +seed=4 +revision=b",
       "+test=runs +seed=5 +revision=b",

@@ -6052,6 +6052,77 @@ module amt_tb;
     end
   endtask
 
+  // Interval counts past 32,768. Every lane of every port sends in a fixed
+  // slot of a 10-cycle frame beside its reference, so it is sampled at every
+  // visit, and INTERVAL closes the first interval after 32,840 visits of each
+  // lane. Two lanes of each port have INT_COUNT read once it stands above
+  // 32,768, and after the closing visits one record of each port must carry
+  // the count saturated at 1,023. This takes about 661,000 edges, the
+  // shortest run in which bit 15 of an interval count is set.
+  task automatic test_interval_count();
+    localparam int VISITS = 32840;
+    localparam int COUNT_BIT = 32768;
+    int reference [PORTS];
+    int lane;
+    logic [31:0] data;
+    logic [31:0] upper;
+    longint base;
+    longint start;
+    longint first_visit;
+    longint stop;
+    begin_test();
+    write_all_ports(4 * W_SPACING, 256);
+    write_all_ports(4 * W_INTERVAL, LANES * VISITS);
+    base = edge_now + 4;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      reference[port] = $urandom_range(0, LANES - 1);
+      frame_port(port, reference[port], 0, base);
+      frame_jitter[port] = 0;
+    end
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      axi_write(port_address(port, 4 * W_REF_LANE), tx_pcs[port][reference[port]]);
+    end
+    wait_locked('1, '1, 4000);
+    step(12);
+    pin_start(start);
+    first_visit = start + 11 + 257;
+
+    // counts above 32,768, read before the interval closes
+    step_until(first_visit + LANES * (COUNT_BIT + 30));
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      /*verilator unroll_disable*/
+      for (int pick = 0; pick < 2; pick++) begin
+        lane = $urandom_range(0, LANES - 1);
+        axi_read(lane_address(port, lane, L_INT_COUNT), data);
+        if (data <= COUNT_BIT) begin
+          fail($sformatf("port %0d lane %0d INT_COUNT reads %0d at visit %0d, want above %0d",
+                         port, lane, data, edge_now - first_visit, COUNT_BIT));
+        end
+      end
+    end
+    if (edge_now >= first_visit + LANES * VISITS) begin
+      fail($sformatf("INT_COUNT reads ran to visit %0d, past the closing visits", edge_now - first_visit));
+    end
+
+    // records of the first closing visits, lane v in record v
+    step_until(first_visit + LANES * VISITS + LANES + 4);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < PORTS; port++) begin
+      lane = $urandom_range(0, LANES - 1);
+      axi_read(drift_address(port, lane, 0), data);
+      axi_read(drift_address(port, lane, 1), upper);
+      if (upper[21:17] != lane || upper[16:7] != 10'd1023) begin
+        fail($sformatf("port %0d DRIFT[%0d] reads %h%h, want lane %0d with 1023 samples", port, lane, upper, data, lane));
+      end
+    end
+    axi_run_command(2, stop);
+    conclude_run(stop);
+    judge_everything();
+  endtask
+
   // ---------------------------------------------------------------
   // Test selection
   // ---------------------------------------------------------------
@@ -6223,6 +6294,7 @@ module amt_tb;
       "base_overflow": watchdog_edge = 15000;
       "unlocked_lanes": watchdog_edge = 8000;
       "write_answers": watchdog_edge = 8000;
+      "interval_count": watchdog_edge = 670000;
       default: watchdog_edge = 1000;
     endcase
     case (test_name)
@@ -6248,6 +6320,7 @@ module amt_tb;
       "base_overflow": test_base_overflow();
       "unlocked_lanes": test_unlocked_lanes();
       "write_answers": test_write_answers();
+      "interval_count": test_interval_count();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
