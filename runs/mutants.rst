@@ -940,3 +940,66 @@ Sign-off still counts 6 and 105 as survivors, since its proofs do not settle
 them. The local checks of their arguments cover the traffic of the bench's
 runs and prove nothing beyond it. The answer to 16 rests on the late latency
 rule above, and the lists' time is over sign-off's advice.
+
+Interval counts past 32,768
+---------------------------
+
+A mutant of ``amt_sampler.sv`` line 165 reads the visited lane's
+``INT_COUNT`` with 15 bits in place of 16::
+
+    read_int_count <= int_count[16*visit_lane +: 15];
+
+Bit 15 of the count then reads as 0, so after 32,768 samples in one interval
+the lane's count starts again from 1. ``INT_COUNT`` shows it, and so does the
+count field of the interval's drift record, which should saturate at 1,023.
+It is not equivalent, but every list passed it. A lane takes at most one
+sample per visit, one visit in 20 cycles, so bit 15 needs 655,360 visits in a
+single interval. No earlier test ran more than about 80,000 edges, and the
+reset ``INTERVAL`` of 65,536 visits holds at most 3,277 samples of a lane.
+
+The new test ``interval_count`` runs that long. Every lane of every port sends
+in a fixed slot of a 10-cycle frame beside a random reference, so it is
+sampled at every visit, and ``INTERVAL`` is 656,800 visits (32,840 of each
+lane). Once the counts stand above 32,768 (from visit 655,960), the test reads
+``INT_COUNT`` of two random lanes of each port and wants it above 32,768.
+After the closing visits it reads one random record of each port and wants
+the record's lane and a count of 1,023. The replay judges every read as well.
+The test takes 660,824 edges, 93 s alone on a local Verilator build with
+sign-off's options, and joins the ``lock_standard`` run of all four lists
+with seed 25. Every port is checked, since sign-off draws its mutants in one
+instance at a time.
+
+With the change made in every port of a local copy of the RTL (never
+``rtl/``), the run fails in revision A and in revision B, with these lines
+among its 32 errors::
+
+    ERROR edge 659511: port 0 lane 10 INT_COUNT reads 30 at visit 655974, want above 32768
+    ERROR edge 659833: port 7 lane 12 INT_COUNT reads 46 at visit 656296, want above 32768
+    ERROR edge 660393: port 0 DRIFT[13] reads 001a24000c006003, want lane 13 with 1023 samples
+
+The count field of each of those records reads 72, the samples after the
+count passed 32,768.
+
+Sign-off's checks of the top on the bench of ``77a2d55`` passed (run
+``n1-amt_top``, ``--only lock,design,bench,coverage,mutants -j 6``)::
+
+    PASS  bench        16 of 16 items passed, 176 s
+            note: the runs took 131 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 223 s
+    PASS  mutants      2 of 2 items passed, 1386 s
+    all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    control: 100 % (at least 70), 20 of 20 caught (3 others proved equivalent)
+
+Its draw holds no mutant of line 165. The twelve runs took 131.3 s together,
+98.6 s of it the run with ``interval_count``, where the same lists without the
+test took 33.5 s on ``1fa3802`` (run ``n0-amt_top``, ``--only
+lock,design,bench -j 8``, same machine). Coverage stands at 99.31% of branches
+(432 of 435). The three left are the default of ``marker_code`` and the
+saturation branches of ``SAMPLES`` and ``INT_COUNT`` (``amt_sampler.sv``
+lines 201 and 224), which need about 86 billion and 1,310,700 visits.
+
+Sign-off's gate-level check of the partition (run ``g1-amt_port``, ``--only
+gatesim -j 4``) passed all 48 runs on the synthesized netlist, the new list's
+four in 162 s to 175 s each and the whole half in 417 s. Its half on the final
+netlist failed for want of ``build/amt_port/final.odb``, since no layout was
+built for this run, so the test has not been run on a routed netlist.
