@@ -180,7 +180,7 @@ and M8's rows, since a release run cannot record.
 - The shift moves each fast clock-to-output table by one offset: its load dependence and its transition tables stay those of the late analysis.
 - Survivors 6 and 105 of the partition's mutants are argued equivalent, and that argument was checked on every run of the bench, not proved. `write_answers`, which kills 16, rests on an answer-latency rule of the interface specification ("Histograms") that was written after the mutant's behaviour was seen ([mutants record](runs/mutants.rst#both-draws-on-the-merged-bench), "Both draws on the merged bench").
 - At the top the partitions' clk pins spread 18.3 ps on extracted wires (ports 2 and 3 latest).
-- The bench's runs take 131 s in all (run `n1-amt_top`, against 33 s without `interval_count`), 99 s of it the run that holds that test, against sign-off's advised 40 s; the bench check passes. In M10's sign-off runs the lists without it took 63 to 97 s.
+- The bench's runs take 131 s in all (run `n1-amt_top`, against 33 s without `interval_count`), 99 s of it the run that holds that test, and 130 s to 139 s in the four configurations of `.ci/run` on a clean checkout of `77a2d55` (1,962 s in all), against sign-off's advised 40 s; the bench check passes. In M10's sign-off runs the lists without it took 63 to 97 s.
 - No test reaches the saturation of `INT_COUNT` at 65,535 or of `SAMPLES` at 2^32 - 1, which need 1,310,700 and about 86 billion visits; sign-off's coverage leaves those two branches of `amt_sampler.sv` and the default of `marker_code` unreached (99.31% of branches, run `n1-amt_top`).
 - The clock-tree stage resizes the RTL's `ICGx1` gates to `ICGx2` and `ICGx4` in LVT.
 - The partition's worst register clock pin at TT is 56.7 ps, 3.3 ps under sign-off's 60 ps, on a lane leaf of the sampler that the repair stage's 58 ps threshold leaves alone.
