@@ -963,7 +963,8 @@ sampled at every visit, and ``INTERVAL`` is 656,800 visits (32,840 of each
 lane). Once the counts stand above 32,768 (from visit 655,960), the test reads
 ``INT_COUNT`` of two random lanes of each port and wants it above 32,768.
 After the closing visits it reads one random record of each port and wants
-the record's lane and a count of 1,023. The replay judges every read as well.
+the record's lane, interval 0 and a count of 1,023 (the bench's
+``check_record``). The replay judges every read as well.
 The test takes 660,824 edges, 93 s alone on a local Verilator build with
 sign-off's options, and joins the ``lock_standard`` run of all four lists
 with seed 25. Every port is checked, since sign-off draws its mutants in one
@@ -975,7 +976,7 @@ among its 32 errors::
 
     ERROR edge 659511: port 0 lane 10 INT_COUNT reads 30 at visit 655974, want above 32768
     ERROR edge 659833: port 7 lane 12 INT_COUNT reads 46 at visit 656296, want above 32768
-    ERROR edge 660393: port 0 DRIFT[13] reads 001a24000c006003, want lane 13 with 1023 samples
+    ERROR edge 660393: port 0 DRIFT[13] reads 001a24000c006003, want 1023 samples
 
 The count field of each of those records reads 72, the samples after the
 count passed 32,768.

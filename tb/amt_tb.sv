@@ -5394,8 +5394,9 @@ module amt_tb;
     return count;
   endfunction
 
-  // interval number and lane of a drift record, both halves read
-  task automatic check_record(int port, int record, int number, int lane);
+  // interval number, lane and, unless negative, sample count of a drift
+  // record, both halves read
+  task automatic check_record(int port, int record, int number, int lane, int samples = -1);
     logic [31:0] lower;
     logic [31:0] upper;
     axi_read(drift_address(port, record, 0), lower);
@@ -5403,6 +5404,9 @@ module amt_tb;
     if (upper[31:22] != number || upper[21:17] != lane) begin
       fail($sformatf("port %0d DRIFT[%0d] reads %h%h, want the record of lane %0d closing interval %0d",
                      port, record, upper, lower, lane, number));
+    end
+    if (samples >= 0 && upper[16:7] != samples) begin
+      fail($sformatf("port %0d DRIFT[%0d] reads %h%h, want %0d samples", port, record, upper, lower, samples));
     end
   endtask
 
@@ -6065,7 +6069,6 @@ module amt_tb;
     int reference [PORTS];
     int lane;
     logic [31:0] data;
-    logic [31:0] upper;
     longint base;
     longint start;
     longint first_visit;
@@ -6112,11 +6115,7 @@ module amt_tb;
     /*verilator unroll_disable*/
     for (int port = 0; port < PORTS; port++) begin
       lane = $urandom_range(0, LANES - 1);
-      axi_read(drift_address(port, lane, 0), data);
-      axi_read(drift_address(port, lane, 1), upper);
-      if (upper[21:17] != lane || upper[16:7] != 10'd1023) begin
-        fail($sformatf("port %0d DRIFT[%0d] reads %h%h, want lane %0d with 1023 samples", port, lane, upper, data, lane));
-      end
+      check_record(port, lane, 0, lane, 1023);
     end
     axi_run_command(2, stop);
     conclude_run(stop);
